@@ -61,13 +61,13 @@ The top has a tree from ``clk`` on the west edge and one from ``reg_clk``, with 
 lane's settings. The lanes' timing views carry their clock tree delay, and the tree
 builder starts each lane's ``clk`` pin that much ahead of the band registers, so that
 the lanes' registers and the band's are clocked together. The band registers then
-see a latency of about 450 ps at SS, most of it the wait for the lanes.
+see a latency of about 480 ps at SS, most of it the wait for the lanes.
 
 2.3 Figures
 -----------
 
 The table gives the clock figures of the last runs on extracted wires: lane-route-4
-for the lane and top-finish-4 for the top. Latency is the mean arrival at the
+for the lane and top-finish-8 for the top. Latency is the mean arrival at the
 registers, midway between early and late, spread the largest less the smallest, and
 the port offset the largest distance of a port register from that mean.
 
@@ -75,12 +75,12 @@ the port offset the largest distance of a port register from that mean.
 Figure                                   Lane ``clk``     Top ``clk``      Top ``reg_clk``
 =======================================  ===============  ===============  ===============
 registers                                3,562            9,585            86
-latency at SS / TT / FF, ps              254 / 185 / 147  451 / 337 / 273  197 / 144 / 114
-spread at SS, ps                         15.2             28.4             3.6
-port offset at SS, ps (limit 30)         5.9              15.6             1.9
-largest clock slew at TT, ps (limit 60)  31.3             33.4             16.8
+latency at SS / TT / FF, ps              254 / 185 / 147  478 / 355 / 286  193 / 141 / 113
+spread at SS, ps                         15.2             25.8             2.9
+port offset at SS, ps (limit 30)         5.9              11.1             2.0
+largest clock slew at TT, ps (limit 60)  31.3             33.4             15.5
 SRAM pins from the register mean, ps     +0.4 to +8.1     \-               \-
-lane ``clk`` pins ahead of the band      \-               201 to 207       \-
+lane ``clk`` pins ahead of the band      \-               204 to 211       \-
 =======================================  ===============  ===============  ===============
 
 3 Timing repair
@@ -120,17 +120,26 @@ Figure                                 Lane             Top
 =====================================  ===============  ===============
 global route overflow                  0                0
 router markers                         0                0
-wire length, um                        210,941          557,859
-wire on M2 / M3 / M4, um               24,592 / 51,886  81,344 / 108,004
-                                       / 35,577         / 151,366
-wire on M5 / M6 / M7, um               55,483 / 43,401  66,667 / 101,860
-                                       / 0              / 48,615
-setup at SS, global routes, repaired   +38.3 ps         +22.4 ps
-setup at SS, extracted                 +92.9 ps         +22.8 ps
-hold at FF, extracted                  +14.0 ps         +8.7 ps
-standard cell and tap area, um2        2,863            6,522
-cells and taps over the rows           67.2%            26.0%
+wire length, um                        210,941          555,000
+wire on M2 / M3 / M4, um               24,592 / 51,886  95,801 / 99,006
+                                       / 35,577         / 143,132
+wire on M5 / M6 / M7, um               55,483 / 43,401  67,912 / 96,674
+                                       / 0              / 52,472
+setup at SS, global routes, repaired   +38.3 ps         +19.1 ps
+setup at SS, extracted                 +92.9 ps         +4.2 ps
+hold at FF, extracted                  +14.0 ps         +9.0 ps
+standard cell and tap area, um2        2,863            6,396
+cells and taps over the rows           67.2%            25.5%
 =====================================  ===============  ===============
+
+On top-finish-8 the flow's own timer reads the top's setup at +4.2 ps on extracted
+wires. Flat timing of the same layout (run flat-2 in ``runs/flat_timing.rst``) reads
++4.5 ps on the same path, and sign-off on the lanes' views +21.0 ps (run 2 in
+``runs/signoff_top.rst``). The path runs from lane 1's ``u_input.u_stream.ready``
+register out through ``word_ready`` (744 ps at the lane's pin in both the view and
+flat timing) and through the word selection, four buffers of fanout 9 to 15 and a
+hold buffer into gearbox 1's ``word_data`` registers. The flat figure, +4.5 ps, is
+the margin that the top is known to have; the closure milestone takes this path.
 
 5 Fill and GDS
 ==============

@@ -267,12 +267,12 @@ skipped, since they carry the via stacks onto the lanes' supply pins.
 =====================  =======  ======  =========================================
 Ports                  Edge     Layer   Span
 =====================  =======  ======  =========================================
-ingress, ``in_*``      south    M7      over ``u_lane0`` and ``u_lane1``, 10.1 to
-                                        279.2 um, in the order ``in_valid``,
+ingress, ``in_*``      south    M7      over ``u_lane0`` and ``u_lane1``, 11.7 to
+                                        277.6 um, in the order ``in_valid``,
                                         ``in_ready``, ``in_lane``, ``in_type``,
                                         ``in_last``, ``in_data``
-egress, ``out_*``      south    M7      over ``u_lane2`` and ``u_lane3``, 299.3 to
-                                        568.5 um, in the order ``out_valid``,
+egress, ``out_*``      south    M7      over ``u_lane2`` and ``u_lane3``, 300.9 to
+                                        566.9 um, in the order ``out_valid``,
                                         ``out_ready``, ``out_lane``, ``out_group``,
                                         ``out_last``, ``out_data``
 clocks, resets,        west     M4      inside the band, 110.9 to 149.3 um, south to
@@ -281,11 +281,13 @@ register port, test                     north ``clk``, ``rst_n``, ``reg_clk``,
                                         ``scan_en``, ``scan_in``, ``scan_out``
 =====================  =======  ======  =========================================
 
-The top's grid has M1 and M2 rails in the band, M5 straps over them, and M8 and M9
-straps 1.6 um wide at a 25 um pitch over the whole die. M5 meets M8, and the lanes' M6
-pins meet M9, through via stacks on the layers between. Every via between M6 and M9
-uses a cut pitch of 0.34 by 0.114 um, which the kit's spacing rules need above M6.
-Signals route on M2 to M7.
+The pin spans are those of the final layout (top-finish-8), where the M7 tracks
+under the reworked M9 straps of section 8.2 are skipped.
+
+The top's grid has M1 and M2 rails in the band, M5 straps over them, M8 straps in the
+band and over the lane rows, and M9 straps 2.0 um wide over the whole die. M5 meets
+M8, and the lanes' M6 pins meet M9, through via stacks on the layers between. Section
+8 gives the straps, their pitches and the stacks. Signals route on M2 to M7.
 
 The top's ``clk`` flops are cut into eight horizontal stripes of equal count, the lower
 four for the lower lanes. Top chain k (0 to 7) starts at the west end of its stripe

@@ -92,11 +92,12 @@ ci-summary:
 ci-designs:
 	$(call ci_command,designs,2,$(CI_MAKE) designs)
 
+# Coverage counts every bench run together: 90% of lines and of branches at each level
 ci-lane-function: ci-designs
-	$(call ci_signoff,lane-function,40,signoff/peu_lane.toml -j $(CI_THREADS) --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)mutants)
+	$(call ci_signoff,lane-function,50,signoff/peu_lane.toml -j $(CI_THREADS) --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage$(ci_comma)mutants)
 
 ci-top-function:
-	$(call ci_signoff,top-function,40,signoff/peu.toml -j $(CI_THREADS) --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)mutants)
+	$(call ci_signoff,top-function,50,signoff/peu.toml -j $(CI_THREADS) --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage$(ci_comma)mutants)
 
 # ---------------------------------------------------------------
 # Libraries, synthesis and the lane through global placement

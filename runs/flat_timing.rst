@@ -191,3 +191,49 @@ about 5 minutes for shift, and its functional session was stopped after 10.
   because the top's sign-off copy is older than the database read here. With one
   set of extraction rules on this kit the three corners' files are identical.
 * Setup at TT and FF is not judged.
+
+6 Run flat-2
+============
+
+Flat-2 repeats flat-1 on the final top, top-finish-8 (the reworked power grid), with
+the lane of lane-route-4, by ``make flat-timing`` at commit f4820d4. The inputs are
+the same files as in section 1 but the top's netlist (4,973,414 bytes) and SPEF
+(70,764,004 bytes). Link gave 216,487 leaf cells. Every session passed, in 75 s.
+
+.. table:: Flat-2 slack
+
+   =====  =====  ======  =======  =====  ========  ======
+   Mode   Check  Corner  Worst    TNS    Crossing  Inside
+   =====  =====  ======  =======  =====  ========  ======
+   func   setup  SS      +4.5     0      +4.5      +92.9
+   func   hold   SS      +27.7    0      +120.1    +38.0
+   func   hold   TT      +19.7    0      +75.4     +25.6
+   func   hold   FF      +9.0     0      +47.3     +14.0
+   shift  setup  SS      +30.4    0      +4658.7   +9149.9
+   shift  hold   SS      +27.7    0      +120.1    +38.0
+   shift  hold   TT      +19.7    0      +75.4     +25.6
+   shift  hold   FF      +9.0     0      +47.3     +14.0
+   =====  =====  ======  =======  =====  ========  ======
+
+The worst setup path is again a lane's ready register into its gearbox's word
+select, now lane 1's stream class:
+
+::
+
+   Startpoint: u_lane1/u_input.u_stream.ready$_SDFF_PP0_
+   Endpoint: u_gearbox1.word_data[36]$_DFF_P_
+     506.4 ^ u_lane1/u_input.u_stream.ready$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+     744.3 ^ u_lane1/output3867/Y (BUFx2_ASAP7_75t_R)
+    1356.1 v u_gearbox1.word_data[36]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+       4.5   slack (MET)
+
+The top's own finish report on the lanes' views gives +4.2 ps on the same path, with
+the lane's pin at 745.3 ps against 744.3 ps here, so the views model this crossing
+to about 1 ps. Sign-off's run 2 on the views read +21.0 ps for the same layout with
+its own extraction. The worst hold at FF is inside the top
+(``u_merge_slice0.slice_group[0]`` to ``u_gearbox0.word_data[47]``, +9.0 ps), the
+worst crossing in hold +47.3 ps, and inside a lane +14.0 ps as before. Against
+flat-1 the worst setup fell by 14.7 ps and the worst hold at FF rose by 4.1 ps: the
+top was laid out again from its floorplan for the new grid, and repair ended on
+different paths. Setup of +4.5 ps is the top's known margin, to be widened in
+closure.
