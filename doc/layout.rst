@@ -172,37 +172,32 @@ its setup and hold checks at the inputs are derated once.
 7 Sign-off checks run
 =====================
 
-Sign-off was run by groups of checks on the last runs, lane-route-4 and
-top-finish-4, as the table shows. The top was timed with the lanes by their views,
-not flat.
+Both levels have a whole sign-off run on their final layouts, lane-route-4 and
+top-finish-8, with the top timed on the lanes' views.
 
-.. table:: Sign-off groups run on the layouts
+.. table:: Whole sign-off runs on the final layouts
 
    ======================  ===================================  ========================================
-   Group                   Lane                                 Top
+   Figure                  Lane, run 2                          Top, run 3
    ======================  ===================================  ========================================
-   slack                   PASS, setup +97.2 ps, hold +13.6 ps  PASS, setup +34.1 ps, hold +8.9 ps
-   electrical              PASS                                 PASS
-   clocks                  PASS, skew 16.6 ps, port skew        PASS, skew 35.1 ps, port skew 21.1 ps,
-                           6.5 ps, slew 30.6 ps at TT           slew 32.2 ps at TT
-   routing                 PASS, 0 markers                      PASS, 0 markers
-   drc                     PASS                                 not run
-   placement, macros,      PASS (on lane-route-3)               PASS
-   grid, lvs, parasitics,
-   corners
+   verdict                 SIGNOFF PASS, 27 checks              SIGNOFF PASS, 29 checks
+   slack                   setup +97.2 ps, hold +13.6 ps        setup +21.0 ps, hold +9.5 ps
+   clocks                  port skew 6.5 ps, slew 30.6 ps at    port skew 10.0 ps, slew 32.4 ps at TT
+                           TT
+   routing                 0 violations                         0 violations, 0 opens, 0 shorts
+   static drop             within the lane's 1.0%               VDD 1.64%, VSS 1.91% of 2.0%
+   drc                     PASS                                 PASS, on 314 of 1,566 windows
    ======================  ===================================  ========================================
 
-The top's deck check was not run to its end on top-finish-4.
-The function, logic, power, IR, constraint and project groups were not run on these
-layouts.
+Records: ``runs/signoff_lane.rst`` and ``runs/signoff_top.rst``.
 
 8 What is not done
 ==================
 
 * No stage after detailed routing repairs timing. None was needed in the runs above,
   and the top's hold at FF falls by about 5 ps from global to detailed routing.
+* The top's setup margin is thin: +4.2 ps by the flow and +4.5 ps flat, on the lane
+  1 ready path of section 4, against +21.0 ps by sign-off on the views.
 * The top's constraint report lists two resets without an input delay and two
   unused address bits as unconstrained. The top's stages report these and go on;
   the lane's stages fail on any such gap.
-* Sign-off was run on both levels only in part, by groups (``runs/``); the whole run
-  belongs to ``make signoff``.

@@ -664,3 +664,30 @@ and the lane's insertion delay, replace the first figures of section 2. A budget
 changes only if its new sum no longer fits its share. The lane's sign-off
 configuration holds the constraints to the shares, so a change in one must be made
 in the other.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit 4d0e9ef, the last commit that changed ``rtl/``. The final
+layouts of both levels (lane-route-4 and top-finish-8) are built from it, and both
+levels give SIGNOFF PASS on them: the lane in its run 2, the top in its run 3
+(``runs/signoff_lane.rst``, ``runs/signoff_top.rst``). Coverage of every bench run
+together is 99.7% of lines and 99.3% of branches at the top and 99.5% and 99.0% in the
+lane, without exclusions, and CI runs that check at both levels.
+
+From the freeze on, a change to the RTL needs a reason from a report, a review
+finding or a failing test, named in its commit and in the design review document,
+and takes both levels through layout and the whole sign-off again.
+
+The outlines at the freeze, for the limits:
+
+================  ==========================  ===============
+Level             Outline                     Area
+================  ==========================  ===============
+``peu``           578.610 x 260.280 um        150,601 um2
+``peu_lane``      132.624 x 102.600 um        13,607 um2
+================  ==========================  ===============
+
+What the freeze leaves open in the RTL's checks: two lines and two branches that no
+run reaches (the default arm of the combiner's bank-state case and the clamp of a
+query width of 0), and the mutant survivors of the test plan.

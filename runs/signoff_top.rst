@@ -145,3 +145,94 @@ The separate run of equivalence and the RTL comparison gave these lines.
    PASS  equiv        6 of 6 items passed, 69 s
    PASS  rtl          6 of 6 items passed, 115 s
    SIGNOFF PARTIAL peu (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clo
+
+=======================
+Sign-off of peu, run 3
+=======================
+
+The third run, ``signoff run signoff/peu.toml -j 8 --record``, is the first whole run
+of the top on its final layout, top-finish-8, which ``make layout`` built from commit
+f4820d4 (RTL of commit 4d0e9ef), with the lane of lane-route-4 and the feed points that
+``scripts/bump_sources.py`` writes from the routed top. For the levels check it read
+the lane's report of the lane's run 2 (SIGNOFF PASS), made on the same lane GDS. It
+ran beside the rebuild of the layout from a clean clone and took 58 minutes; DRC,
+which ends 3,468 s after the run's start, was the last check to end. It gave SIGNOFF PASS with 29 checks
+passed and four not applicable (frozen, antenna, rebuilt, faults) and the record
+written. Its figures are in ``runs/signoff.csv``.
+
+.. table:: Figures of run 3
+
+   ===================================  ===============================================
+   Figure                               Run 3
+   ===================================  ===============================================
+   setup slack, worst (func, SS)        +21.0 ps, ``u_lane1/word_ready[0]`` to
+                                        ``u_gearbox1.word_data[36]``
+   hold slack, worst                    +9.5 ps (FF)
+   port skew, clk at SS (limit 47 ps)   10.0 ps, 0 of 408 port registers over
+   clock slew at TT (limit 60 ps)       32.4 ps
+   static drop, VDD / VSS (limit 2%)    1.64% (10.3 mV, u_lane4) / 1.91% (12.0 mV,
+                                        u_lane6), fed at 540 points per rail
+   power, workload at SS                343.5 mW, each lane at its own run's 42.3 mW
+   throughput goal                      8.4836 G values/s (at least 8.48)
+   coverage                             99.71% lines, 99.31% branches
+   mutants                              29 of 30 and 20 of 20 control
+   router check                         0 violations, 0 opens, 0 shorts
+   DRC                                  deck on 314 of 1,566 windows: nothing judged
+   synthesis cells (sign-off's count)   20,218; 20,208 less buffers and ties
+   ===================================  ===============================================
+
+What the run leaves out, by its own notes:
+
+* The deck ran on 314 of the die's 1,566 windows, a sample that ``--seed`` redraws;
+  143,333 markers lie in 14 rules that stock blocks break too and are not judged.
+* The lanes are timed by their Liberty views, not flat; flat timing of the same
+  layout (flat-2 in ``runs/flat_timing.rst``) reads setup +4.5 ps on the same path.
+* The LVS step traces the GDS's metal and vias to the cells' pins; the kit has no
+  LVS deck and no device is extracted, and the lanes are not traced inside.
+* Power takes activity from a run without cell delays, so glitch power is left out.
+* Mutant 25, ``u_lane2.u_unpack.code_set`` inverted, survives (``doc/test_plan.rst``).
+
+The verdict lines of run 3 are these.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 77 s
+   PASS  placement    4 of 4 items passed, 80 s
+   PASS  design       14 of 14 items passed, 110 s
+   PASS  crossings    5 of 5 items passed, 159 s
+   PASS  equiv        6 of 6 items passed, 166 s
+   PASS  parasitics   3 of 3 items passed, 281 s
+   PASS  electrical   13 of 13 items passed, 282 s
+   PASS  slack        36 of 36 items passed, 287 s
+   PASS  corners      11 of 11 items passed, 289 s
+   PASS  grid         7 of 7 items passed, 322 s
+   PASS  bench        16 of 16 items passed, 352 s
+   PASS  rtl          6 of 6 items passed, 427 s
+   PASS  macros       7 of 7 items passed, 447 s
+   PASS  coverage     3 of 3 items passed, 470 s
+   PASS  gatesim      24 of 24 items passed, 654 s
+   PASS  power        4 of 4 items passed, 669 s
+   PASS  lvs          7 of 7 items passed, 832 s
+   PASS  exceptions   3 of 3 items passed, 844 s
+   PASS  clocks       16 of 16 items passed, 845 s
+   PASS  constrained  19 of 19 items passed, 845 s
+   PASS  sdc          23 of 23 items passed, 846 s
+   PASS  ir           2 of 2 items passed, 1109 s
+   PASS  routing      6 of 6 items passed, 1347 s
+   PASS  mutants      2 of 2 items passed, 1991 s
+   PASS  drc          3 of 3 items passed, 3468 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_values_per_kcycle=8000 bench_cycles=35556 synth_cells=20218
+     die_area_um2=1.506e+05 core_area_um2=25085 cell_area_um2=6333.2
+     wire_length_um=5.55e+05 power_mw=343.5 period_ns=0.943 setup_slack_ns=0.021037
+     hold_slack_ns=0.009516 timed_endpoints=41258 exceptions=10 excepted_endpoints=366
+     max_delays_ns=0.943 throughput_gvalues_s=8.4836
+   SIGNOFF PASS peu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
