@@ -336,3 +336,45 @@ unknown from the fourth edge on.
 the reset of ``in_ready``'s register and runs the RTL check on it. ``in_ready`` is
 unknown from the fourth edge until the first edge after the reset ends, 12
 samples, and the target fails unless the check does.
+
+8 Mutants, coverage and their gaps
+==================================
+
+Sign-off's mutant and coverage checks run on every bench run together, at both
+levels, in the whole sign-off runs and in CI's function steps. In the top's run 3
+the benches caught 29 of 30 mutants and 20 of 20 in control logic; in the lane's
+run 2, 30 of 30 and 19 of 20. One survivor stands at each level. Neither has a
+better test, for the reasons below.
+
+* Top, mutant 25: ``u_lane2.u_unpack.code_set`` inverted (``rtl/peu_unpack.sv``,
+  the register ``code_set <= query_set``). This bit is the only source of the row's
+  set index, which follows the row down the pipeline (``row_set`` in
+  ``rtl/peu_lane.sv``) and picks both the pattern-register set that the query's first
+  row loads and the set that every later stage of its rows reads. Inverted at its
+  source, it swaps the two sets for every query, loading and reading alike. The two
+  sets are the same registers with the same clock-gate logic and no reset, so no
+  output differs under any input: the mutant is equivalent. Sign-off's proof of
+  equivalence did not end at the top's size, so it counts as a survivor. The
+  assertion on the set index in ``rtl/peu_lane.sv`` compares it against
+  ``query_set`` and would fire, but the mutants are drawn from the RTL without its
+  assertions.
+* Lane, control mutant 92: ``!message_done`` stuck at 1 in
+  ``head_codes && !drop_old && !message_done`` (``pull_word`` in
+  ``rtl/peu_unpack.sv``). ``message_done`` is 1 once the codes message's last word is
+  taken. With it stuck, the unpacker would take a further word for the same group
+  only if the group still needs one, which happens only when the message is shorter
+  than ceil(R*W/256) words. The interface specification, section 4.1, makes such a
+  message a protocol error with an unspecified outcome, so no bench run that keeps
+  the protocol can tell the mutant apart.
+
+Coverage of lines and branches is 99.7% and 99.3% at the top and 99.5% and 99.0% in
+the lane, with no exclusion. Two lines and two branches are not reached:
+
+* the ``default`` arm of the bank-state case in ``rtl/peu_combine.sv``, for a state
+  code that no input sequence reaches;
+* the arm of the lane's own query-width clamp in ``rtl/peu_query.sv`` that maps a
+  width of 0 to 1. The ``descriptors`` run writes widths 0 and 15 (lane 7), but the
+  top's dispatch (``rtl/peu_dispatch.sv``) clamps the width before the lane's port,
+  so within ``peu`` the lane sees widths 1 to 9 alone. Both levels' coverage comes
+  from the top's bench, so the lane's clamp is reached by no run. It stays as the
+  lane's guard on its own port.
