@@ -26,7 +26,7 @@ report_corner_timing 4_route.global $corners
 # ---------------------------------------------------------------
 global_route -start_incremental
 repair_design_all
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

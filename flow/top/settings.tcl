@@ -131,6 +131,11 @@ set clock_max_slew      45
 set setup_margin        15
 set hold_margin         14
 
+# On the reworked grid (top-finish-8) the worst path, a lane's ready output into its
+# gearbox's word select, lost 14.6 ps from global routes (+19.1) to extracted wires (+4.5),
+# so repair on global routes aims that much higher
+set route_setup_margin  30
+
 # ---------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------
