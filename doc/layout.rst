@@ -67,7 +67,7 @@ see a latency of about 480 ps at SS, most of it the wait for the lanes.
 -----------
 
 The table gives the clock figures of the last runs on extracted wires: lane-route-4
-for the lane and top-finish-8 for the top. Latency is the mean arrival at the
+for the lane and top-finish-9 for the top. Latency is the mean arrival at the
 registers, midway between early and late, spread the largest less the smallest, and
 the port offset the largest distance of a port register from that mean.
 
@@ -75,24 +75,25 @@ the port offset the largest distance of a port register from that mean.
 Figure                                   Lane ``clk``     Top ``clk``      Top ``reg_clk``
 =======================================  ===============  ===============  ===============
 registers                                3,562            9,585            86
-latency at SS / TT / FF, ps              254 / 185 / 147  478 / 355 / 286  193 / 141 / 113
-spread at SS, ps                         15.2             25.8             2.9
-port offset at SS, ps (limit 30)         5.9              11.1             2.0
-largest clock slew at TT, ps (limit 60)  31.3             33.4             15.5
+latency at SS / TT / FF, ps              254 / 185 / 147  480 / 356 / 288  194 / 142 / 113
+spread at SS, ps                         15.2             24.7             3.2
+port offset at SS, ps (limit 30)         5.9              9.5              2.0
+largest clock slew at TT, ps (limit 60)  31.3             32.9             15.6
 SRAM pins from the register mean, ps     +0.4 to +8.1     \-               \-
-lane ``clk`` pins ahead of the band      \-               204 to 211       \-
+lane ``clk`` pins ahead of the band      \-               203 to 212       \-
 =======================================  ===============  ===============  ===============
 
 3 Timing repair
 ===============
 
 Repair after the tree and on global routes aims at a setup margin of 0 ps in the
-lane and 15 ps at the top, and a hold margin of 16 ps in the lane and 14 ps at the
-top. The SRAM inputs need 50 ps of hold at every corner. Sign-off read the lane's hold
-about 4 ps worse than the flow, and flat timing of the top reads a block's inner hold
-a few ps worse again, which the lane's margin covers. At the top, extraction and the
-port budgets' reference register, chosen again on the routed wires, took 2 ps of
-setup and about 5 ps of hold from what repair on global routes had left.
+lane, and at the top 15 ps after the tree and 30 ps on global routes. The hold margin
+is 16 ps in the lane and 14 ps at the top. The SRAM inputs need 50 ps of hold at every
+corner. Sign-off read the lane's hold about 4 ps worse than the flow, and flat timing
+of the top reads a block's inner hold a few ps worse again, which the lane's margin
+covers. At the top, extraction and the port budgets' reference register, chosen again
+on the routed wires, took 7 to 15 ps of setup on the lanes' word-select paths and
+about 5 ps of hold from what repair on global routes had left.
 
 Repair leaves the nets of ports held by case analysis alone, and ``scan_en`` and
 ``test_mode`` are held in both modes, so the stages lift those holds around each
@@ -120,26 +121,26 @@ Figure                                 Lane             Top
 =====================================  ===============  ===============
 global route overflow                  0                0
 router markers                         0                0
-wire length, um                        210,941          555,000
-wire on M2 / M3 / M4, um               24,592 / 51,886  95,801 / 99,006
-                                       / 35,577         / 143,132
-wire on M5 / M6 / M7, um               55,483 / 43,401  67,912 / 96,674
-                                       / 0              / 52,472
-setup at SS, global routes, repaired   +38.3 ps         +19.1 ps
-setup at SS, extracted                 +92.9 ps         +4.2 ps
-hold at FF, extracted                  +14.0 ps         +9.0 ps
-standard cell and tap area, um2        2,863            6,396
-cells and taps over the rows           67.2%            25.5%
+wire length, um                        210,941          554,558
+wire on M2 / M3 / M4, um               24,592 / 51,886  96,021 / 98,713
+                                       / 35,577         / 142,566
+wire on M5 / M6 / M7, um               55,483 / 43,401  67,457 / 96,922
+                                       / 0              / 52,876
+setup at SS, global routes, repaired   +38.3 ps         +19.2 ps
+setup at SS, extracted                 +92.9 ps         +12.2 ps
+hold at FF, extracted                  +14.0 ps         +9.7 ps
+standard cell and tap area, um2        2,863            6,375
+cells and taps over the rows           67.2%            25.4%
 =====================================  ===============  ===============
 
-On top-finish-8 the flow's own timer reads the top's setup at +4.2 ps on extracted
-wires. Flat timing of the same layout (run flat-2 in ``runs/flat_timing.rst``) reads
-+4.5 ps on the same path, and sign-off on the lanes' views +21.0 ps (run 2 in
-``runs/signoff_top.rst``). The path runs from lane 1's ``u_input.u_stream.ready``
-register out through ``word_ready`` (744 ps at the lane's pin in both the view and
-flat timing) and through the word selection, four buffers of fanout 9 to 15 and a
-hold buffer into gearbox 1's ``word_data`` registers. The flat figure, +4.5 ps, is
-the margin that the top is known to have; the closure milestone takes this path.
+On top-finish-9 the flow's own timer reads the top's setup at +12.2 ps on extracted
+wires, and flat timing of the same layout +12.5 ps (flat-3 in
+``runs/flat_timing.rst``). The worst path runs from lane 1's ready register out
+through ``word_ready[1]`` and the word selection, a chain of five BUFx2 repair
+buffers of fanout 10 to 14, into gearbox 1's ``word_data`` registers. Repair on
+global routes aims at 30 ps of setup at the top, since the extracted wires take 10 to
+15 ps from such paths (``runs/top_closure.rst``). Top-finish-8, with an aim of 15 ps,
+ended at +4.2 ps.
 
 5 Fill and GDS
 ==============
@@ -173,16 +174,16 @@ its setup and hold checks at the inputs are derated once.
 =====================
 
 Both levels have a whole sign-off run on their final layouts, lane-route-4 and
-top-finish-8, with the top timed on the lanes' views.
+top-finish-9, with the top timed on the lanes' views.
 
 .. table:: Whole sign-off runs on the final layouts
 
    ======================  ===================================  ========================================
-   Figure                  Lane, run 2                          Top, run 3
+   Figure                  Lane, run 2                          Top, run 4
    ======================  ===================================  ========================================
    verdict                 SIGNOFF PASS, 27 checks              SIGNOFF PASS, 29 checks
-   slack                   setup +97.2 ps, hold +13.6 ps        setup +21.0 ps, hold +9.5 ps
-   clocks                  port skew 6.5 ps, slew 30.6 ps at    port skew 10.0 ps, slew 32.4 ps at TT
+   slack                   setup +97.2 ps, hold +13.6 ps        setup +26.7 ps, hold +9.1 ps
+   clocks                  port skew 6.5 ps, slew 30.6 ps at    port skew 9.0 ps, slew 32.1 ps at TT
                            TT
    routing                 0 violations                         0 violations, 0 opens, 0 shorts
    static drop             within the lane's 1.0%               VDD 1.64%, VSS 1.91% of 2.0%
@@ -196,8 +197,9 @@ Records: ``runs/signoff_lane.rst`` and ``runs/signoff_top.rst``.
 
 * No stage after detailed routing repairs timing. None was needed in the runs above,
   and the top's hold at FF falls by about 5 ps from global to detailed routing.
-* The top's setup margin is thin: +4.2 ps by the flow and +4.5 ps flat, on the lane
-  1 ready path of section 4, against +21.0 ps by sign-off on the views.
+* The top's setup margin is +12.2 ps by the flow and +12.5 ps flat, on the lane 1
+  ready path of section 4, against +26.7 ps by sign-off on the views. The word
+  select's chain of BUFx2 repair buffers is left as it is.
 * The top's constraint report lists two resets without an input delay and two
   unused address bits as unconstrained. The top's stages report these and go on;
   the lane's stages fail on any such gap.

@@ -669,8 +669,8 @@ in the other.
 =============
 
 The RTL is frozen at commit 4d0e9ef, the last commit that changed ``rtl/``. The final
-layouts of both levels (lane-route-4 and top-finish-8) are built from it, and both
-levels give SIGNOFF PASS on them: the lane in its run 2, the top in its run 3
+layouts of both levels (lane-route-4 and top-finish-9) are built from it, and both
+levels give SIGNOFF PASS on them: the lane in its run 2, the top in its run 4
 (``runs/signoff_lane.rst``, ``runs/signoff_top.rst``). Coverage of every bench run
 together is 99.7% of lines and 99.3% of branches at the top and 99.5% and 99.0% in the
 lane, without exclusions, and CI runs that check at both levels.

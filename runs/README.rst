@@ -38,6 +38,7 @@ A dash marks a figure that the run did not reach or did not record.
    top-finish-6    top    GDS           +18.9     0         +4.9   0         0        \-
    top-finish-7    top    GDS           +30.6     0         +5.2   0         224504   \-
    top-finish-8    top    GDS           +4.2      0         +9.0   0         0        6396.0
+   top-finish-9    top    GDS           +12.2     0         +9.7   0         0        6374.8
    ==============  =====  ============  ========  ========  =====  ========  =======  =======
 
 The first lane run was stopped at the tree and timed before repair. The placement
@@ -55,4 +56,11 @@ Records:
 * ``top_finish.rst``: top-finish-1 to top-finish-4.
 * ``top_ir.rst``: top-finish-5 to top-finish-8, the top's power grid and its IR
   drop.
+* ``top_closure.rst``: top-finish-9, the aim of repair on global routes and the
+  top's setup margin.
 * ``layout_checks.rst``: the stages' own checks, each seen to fail once.
+* ``clean_build.rst``: the layouts and ``make signoff`` rebuilt from a clean clone.
+
+Sign-off runs are recorded in ``signoff_lane.rst`` and ``signoff_top.rst``, flat
+timing in ``flat_timing.rst``, and the figures of the last whole run of each level
+in ``signoff.csv``.

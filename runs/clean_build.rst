@@ -41,3 +41,37 @@ top against the RTL, the scan shift simulation of both levels and of its failing
 cases, the four-state reset check on the RTL and the top's final netlist with its
 failing case, and flat timing in both modes (the figures of flat-2). They took about
 a minute and a half together.
+
+3 ``make signoff``
+==================
+
+``make signoff SIGNOFF_CORES=8`` then ran in the same clone of f4820d4, its layout
+already built, and took 77 minutes. It ran the whole sign-off of the lane, the own
+checks of section 2 again, the feed points from the routed top, and the whole
+sign-off of the top.
+
+* ``peu_lane``: SIGNOFF PASS, 28 checks, the record among them: its figures equal
+  the lane's row in ``runs/signoff.csv``.
+* own checks: all passed, as in section 2.
+* ``peu``: SIGNOFF FAIL with 29 checks passed and the record failed, with
+  ``error run: runs/signoff.csv has no row for peu: run once with --record, and commit
+  it``. At f4820d4 the file had no row for the top; run 3 wrote it, and it was
+  committed after that commit. Every figure of this run equals run 3's
+  (``runs/signoff_top.rst``), and the make target stopped with status 1, as it must
+  on anything but SIGNOFF PASS.
+
+So ``make signoff`` rebuilt and judged both levels from a clean clone, and its one
+miss was the missing record of the commit it ran on. It has not been run again on a
+later commit.
+
+4 Rebuild of commit 9ca549f
+===========================
+
+After the top's repair aim changed (top-finish-9, ``runs/top_closure.rst``), a second
+fresh clone of commit 9ca549f, with an empty build folder, ran ``make layout`` in
+13.6 minutes on 8 threads, beside the top's sign-off run 4. The final DEF of both
+levels, the top's final netlist and SPEF and the lane's views came out byte for byte
+equal to those of the build that run 4 judged, and both GDS files of the same
+geometry. The own checks of section 2 all passed on it again; the cell-list check
+gives SLVT 1.2% in the lane and 12.3% at the top, with no withdrawn cell, and flat
+timing the figures of flat-3. ``make signoff`` was not run again on this commit.

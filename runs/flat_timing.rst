@@ -237,3 +237,40 @@ flat-1 the worst setup fell by 14.7 ps and the worst hold at FF rose by 4.1 ps: 
 top was laid out again from its floorplan for the new grid, and repair ended on
 different paths. Setup of +4.5 ps is the top's known margin, to be widened in
 closure.
+
+7 Run flat-3
+============
+
+Flat-3 times top-finish-9, the top rebuilt with repair on global routes aiming at
+30 ps of setup (``runs/top_closure.rst``), with the lane of lane-route-4. It ran by
+``make flat-timing`` at commit 9ca549f, in a clone with a build folder of its own. The top's netlist is 4,965,223 bytes and its SPEF
+70,741,230 bytes; link gave 216,384 leaf cells. Every session passed.
+
+.. table:: Flat-3 slack
+
+   =====  =====  ======  =======  =====  ========  ======
+   Mode   Check  Corner  Worst    TNS    Crossing  Inside
+   =====  =====  ======  =======  =====  ========  ======
+   func   setup  SS      +12.5    0      +12.5     +92.9
+   func   hold   SS      +34.6    0      +119.0    +38.0
+   func   hold   TT      +21.4    0      +73.1     +25.6
+   func   hold   FF      +9.7     0      +45.6     +14.0
+   shift  setup  SS      +27.4    0      +4667.0   +9149.9
+   shift  hold   SS      +34.6    0      +119.0    +38.0
+   shift  hold   TT      +21.4    0      +73.1     +25.6
+   shift  hold   FF      +9.7     0      +45.6     +14.0
+   =====  =====  ======  =======  =====  ========  ======
+
+::
+
+   Startpoint: u_lane1/u_input.u_prior.ready$_SDFF_PP0_
+   Endpoint: u_gearbox1.word_data[44]$_DFF_P_
+     506.3 ^ u_lane1/u_input.u_prior.ready$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+     763.5 ^ u_lane1/output3868/Y (BUFx2_ASAP7_75t_R)
+    1340.6 ^ u_gearbox1.word_data[44]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+      12.5   slack (MET)
+
+The worst setup path is of the same kind as in flat-2 and 8.0 ps better. The top's own
+finish report gives +12.2 ps on it. The worst hold at FF is inside the top
+(``u_merge_slice0.slice_data[43]`` to ``u_gearbox0.u_prior.g_entry[0].data[120]``,
++9.7 ps).

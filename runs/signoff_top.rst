@@ -184,7 +184,11 @@ written. Its figures are in ``runs/signoff.csv``.
 What the run leaves out, by its own notes:
 
 * The deck ran on 314 of the die's 1,566 windows, a sample that ``--seed`` redraws;
-  143,333 markers lie in 14 rules that stock blocks break too and are not judged.
+  143,333 markers lie in 14 rules that stock blocks break too and are not judged. A
+  second draw on the same layout, ``signoff run signoff/peu.toml --only drc --seed 2
+  -j 4 --out build/signoff_drc_seed2``, passed too (another 314 windows; 139,662
+  markers in the same 14 rules, not judged). The two draws may share windows, and
+  the rest of the die has not been through the deck.
 * The lanes are timed by their Liberty views, not flat; flat timing of the same
   layout (flat-2 in ``runs/flat_timing.rst``) reads setup +4.5 ps on the same path.
 * The LVS step traces the GDS's metal and vias to the cells' pins; the kit has no
@@ -234,5 +238,90 @@ The verdict lines of run 3 are these.
      die_area_um2=1.506e+05 core_area_um2=25085 cell_area_um2=6333.2
      wire_length_um=5.55e+05 power_mw=343.5 period_ns=0.943 setup_slack_ns=0.021037
      hold_slack_ns=0.009516 timed_endpoints=41258 exceptions=10 excepted_endpoints=366
+     max_delays_ns=0.943 throughput_gvalues_s=8.4836
+   SIGNOFF PASS peu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=======================
+Sign-off of peu, run 4
+=======================
+
+Run 4, ``signoff run signoff/peu.toml -j 8 --record``, judged top-finish-9, the top
+rebuilt with repair on global routes aiming at 30 ps of setup
+(``runs/top_closure.rst``), built by ``make layout`` at commit 9ca549f in a clone with
+a build folder of its own. The lane, its views and the feed points are those of run
+3 (the regenerated feed points were the same file), and the levels check read the
+lane's report of its run 2 on the same lane GDS. It took 63 minutes on 8 cores, beside
+a rebuild of the same commit from a clean clone and the end of a second DRC draw on
+top-finish-8. It gave SIGNOFF PASS with 29 checks passed, and its figures replaced
+run 3's in ``runs/signoff.csv``.
+
+.. table:: Run 3 against run 4
+
+   ===================================  =====================  =====================
+   Figure                               Run 3, top-finish-8    Run 4, top-finish-9
+   ===================================  =====================  =====================
+   setup slack, worst (func, SS)        +21.0 ps               +26.7 ps
+   worst setup path, lane 1 into        word_ready[0] to       word_ready[1] to
+   gearbox 1                            word_data[36]          word_data[44]
+   hold slack, worst (FF)               +9.5 ps                +9.1 ps
+   port skew, clk at SS (limit 47 ps)   10.0 ps                9.0 ps
+   clock slew at TT (limit 60 ps)       32.4 ps                32.1 ps
+   static drop, VDD / VSS (limit 2%)    1.64% / 1.91%          1.64% / 1.91%
+   power, workload at SS                343.5 mW               343.5 mW
+   cell area, um2                       6,333.2                6,312.0
+   wire length, um                      555,001                554,558
+   coverage, lines / branches           99.71% / 99.31%        99.71% / 99.31%
+   mutants                              29 of 30, 20 of 20     29 of 30, 20 of 20
+   DRC                                  PASS, 314 windows      PASS, 314 windows
+   ===================================  =====================  =====================
+
+The worst hold at FF and TT is a scan input inside the top
+(``u_merge_slice0.slice_data[43]`` to ``u_gearbox0.u_prior.g_entry[0].data[120]``,
+pin SI), timed in both modes. The deck's notes are those of run 3: 314 of 1,566
+windows, and 142,902 markers in the 14 rules that stock blocks break too, not judged.
+No second draw of the deck was made on top-finish-9. Mutant 25 survives as in run 3.
+
+The verdict lines of run 4 are these.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  structure    7 of 7 items passed, 59 s
+   PASS  placement    4 of 4 items passed, 68 s
+   PASS  design       14 of 14 items passed, 112 s
+   PASS  crossings    5 of 5 items passed, 132 s
+   PASS  equiv        6 of 6 items passed, 208 s
+   PASS  parasitics   3 of 3 items passed, 235 s
+   PASS  electrical   13 of 13 items passed, 236 s
+   PASS  slack        36 of 36 items passed, 242 s
+   PASS  corners      11 of 11 items passed, 245 s
+   PASS  grid         7 of 7 items passed, 257 s
+   PASS  coverage     3 of 3 items passed, 280 s
+   PASS  macros       7 of 7 items passed, 517 s
+   PASS  rtl          6 of 6 items passed, 534 s
+   PASS  bench        16 of 16 items passed, 558 s
+   PASS  power        4 of 4 items passed, 617 s
+   PASS  gatesim      24 of 24 items passed, 682 s
+   PASS  exceptions   3 of 3 items passed, 718 s
+   PASS  constrained  19 of 19 items passed, 719 s
+   PASS  clocks       16 of 16 items passed, 719 s
+   PASS  sdc          23 of 23 items passed, 723 s
+   PASS  lvs          7 of 7 items passed, 862 s
+   PASS  ir           2 of 2 items passed, 1243 s
+   PASS  routing      6 of 6 items passed, 1559 s
+   PASS  mutants      2 of 2 items passed, 1988 s
+   PASS  drc          3 of 3 items passed, 3762 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_values_per_kcycle=8000 bench_cycles=35556 synth_cells=20218
+     die_area_um2=1.506e+05 core_area_um2=25085 cell_area_um2=6312
+     wire_length_um=5.5456e+05 power_mw=343.51 period_ns=0.943 setup_slack_ns=0.026657
+     hold_slack_ns=0.009063 timed_endpoints=41258 exceptions=10 excepted_endpoints=366
      max_delays_ns=0.943 throughput_gvalues_s=8.4836
    SIGNOFF PASS peu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
