@@ -281,7 +281,7 @@ register port, test                     north ``clk``, ``rst_n``, ``reg_clk``,
                                         ``scan_en``, ``scan_in``, ``scan_out``
 =====================  =======  ======  =========================================
 
-The pin spans are those of the final layout (top-finish-8), where the M7 tracks
+The pin spans are those of the final layouts (top-finish-8 and top-finish-9), where the M7 tracks
 under the reworked M9 straps of section 8.2 are skipped.
 
 The top's grid has M1 and M2 rails in the band, M5 straps over them, M8 straps in the

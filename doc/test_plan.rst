@@ -341,8 +341,8 @@ samples, and the target fails unless the check does.
 ==================================
 
 Sign-off's mutant and coverage checks run on every bench run together, at both
-levels, in the whole sign-off runs and in CI's function steps. In the top's run 3
-the benches caught 29 of 30 mutants and 20 of 20 in control logic; in the lane's
+levels, in the whole sign-off runs and in CI's function steps. In the top's runs 3
+and 4 the benches caught 29 of 30 mutants and 20 of 20 in control logic; in the lane's
 run 2, 30 of 30 and 19 of 20. One survivor stands at each level. Neither has a
 better test, for the reasons below.
 

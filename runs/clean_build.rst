@@ -61,7 +61,7 @@ sign-off of the top.
   on anything but SIGNOFF PASS.
 
 So ``make signoff`` rebuilt and judged both levels from a clean clone, and its one
-miss was the missing record of the commit it ran on. It has not been run again on a
+miss was the missing record of the commit it ran on. Section 5 gives the run on a
 later commit.
 
 4 Rebuild of commit 9ca549f
@@ -74,4 +74,27 @@ levels, the top's final netlist and SPEF and the lane's views came out byte for 
 equal to those of the build that run 4 judged, and both GDS files of the same
 geometry. The own checks of section 2 all passed on it again; the cell-list check
 gives SLVT 1.2% in the lane and 12.3% at the top, with no withdrawn cell, and flat
-timing the figures of flat-3. ``make signoff`` was not run again on this commit.
+timing the figures of flat-3.
+
+5 ``make signoff`` at commit a0d5473
+====================================
+
+The clone of section 4 was then brought to commit a0d5473, which changed only
+documents and the records (``runs/signoff.csv`` with run 4's figures), so its
+``make layout`` step found every stage up to date. ``make signoff SIGNOFF_CORES=8``
+took 81 minutes and ended with status 0:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS peu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS peu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Between the two sign-off runs every own check passed again (cell list, floorplan
+and its failing cases, equivalence, scan shift and its failing cases, reset and its
+failing case, flat timing). The top's figures equal run 4's, and its record check
+compared them with the committed rows. With section 4 this is the whole of
+``make signoff`` from an empty build folder: 13.6 minutes of layout and 81 minutes
+of checks and sign-off.
