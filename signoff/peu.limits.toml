@@ -86,3 +86,8 @@ corner = "SS"
 figure = "throughput_gvalues_s"
 value = "bench_values_per_kcycle * 0.001 / period_clk_ns"
 min = 8.48
+
+# outline at RTL freeze: 578.61 x 260.28 um, eight lanes, 12 um channels and the central band
+[[goal]]
+figure = "die_area_um2"
+max = 150601

@@ -38,3 +38,8 @@ top_supply_layer = "M6"
 corner = "SS"
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64 = 1.8
+
+# outline at RTL freeze: 132.624 x 102.6 um, 46% starting utilization of the core less its macros
+[[goal]]
+figure = "die_area_um2"
+max = 13608
