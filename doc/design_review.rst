@@ -74,6 +74,10 @@ The findings of both reviews are listed below.
    R18    A program write does not reach a query whose pattern   medium    A query keeps the program its slot holds when    ``test=loads``
           is already active.                                                its first code is taken. The shadow is copied
                                                                             with that row, after earlier program writes.
+   R19    A codes message of the wrong length had no stated      low       The specification states the outcome (section    ``test=handshake_reset``
+          outcome, so sign-off's control mutant 92, which                  4.1): beats past the length are dropped, and a
+          differs only on a short message, survived.                       short message stops its lane until a core
+                                                                           reset.
    =====  =====================================================  ========  ===============================================  =========================
 
 The first review found no fault in the outline, the lane height, the fakeram pin

@@ -184,7 +184,18 @@ ceil(R*W/256) beats. Bits after the last code are ignored. A code of W bits is a
 dictionary index, zero-extended to 9 bits.
 
 Every message has exactly the length given for its type in this section. A
-message of another length is a protocol error, and its outcome is not specified.
+message of another length is a protocol error. Its outcome is not specified,
+except for a codes message, as follows.
+
+A codes message longer than ceil(R*W/256) beats is taken whole. The lane
+evaluates the group from its first ceil(R*W/256) beats, drops the rest, and
+evaluates the next group from the next codes message as usual. A codes message
+shorter than that stops its lane at the first row whose code is missing. The
+lane then sends no egress word of that group or of any later group, stays busy
+in STATUS, and counts no further group in GROUPS_DONE. Beats that follow for
+the lane fill its queues, and then stop ingress for every lane, as in section 8.
+Other lanes work on until then. A core reset recovers the lane. At the lane's
+port the same holds in words, with ceil(R*W/64) words in place of the beats.
 
 4.2 Prior bitmap
 ----------------

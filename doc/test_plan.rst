@@ -139,6 +139,20 @@ must raise ``in_ready`` at the fourth edge after ``rst_n`` rises. With
 ``test_mode`` at 1 both happen at the second edge. A word held at egress shows
 ``out_valid`` falling, and a read held through ``reg_rst_n`` shows ``reg_ack``.
 
+The same run ends with codes messages of the wrong length on lane 0, whose
+outcome the interface specification gives in section 4.1. The bench predicts
+these groups itself, because the model rejects such a message. A query of
+three 150-row groups of 3-bit codes gets one extra beat in its first message,
+two extra beats 400 cycles late in its second, after that group has ended, and
+none in its third, and all three groups must come out as usual. A query of two
+300-row groups of 1-bit codes then gets a first message of one beat instead of
+two, followed by the second group's codes. Neither group has expected words,
+so any word of them fails the run. While lane 0 is stopped, a group on lane 1
+must complete, and 2,000 cycles later lane 0 must still be busy in STATUS, its
+GROUPS_DONE unchanged and ``in_ready`` high. After a core reset a fresh query on
+lane 0 must be evaluated and counted. The run takes 22,576 cycles, against
+18,207 before these cases were added.
+
 4 Findings and cover
 ====================
 
@@ -199,6 +213,8 @@ Each finding of the plan reviews is covered as listed below.
                                     on slot 5, which keeps the old program, and the next query
                                     on that slot, which takes the new one (lane 6); the idle
                                     lane with the descriptor before the program (lane 3)
+   R19    ``test=handshake_reset``  codes messages with extra beats, in time and late, and one
+                                    beat short, then a core reset (lanes 0 and 1)
    =====  ========================  ==========================================================
 
 5 Buffer depths the cases assume
@@ -342,9 +358,12 @@ samples, and the target fails unless the check does.
 
 Sign-off's mutant and coverage checks run on every bench run together, at both
 levels, in the whole sign-off runs and in CI's function steps. In the top's runs 3
-and 4 the benches caught 29 of 30 mutants and 20 of 20 in control logic; in the lane's
-run 2, 30 of 30 and 19 of 20. One survivor stands at each level. Neither has a
-better test, for the reasons below.
+and 4 the benches caught 29 of 30 mutants and 20 of 20 in control logic. In the
+lane's run 2 they caught 30 of 30 and 19 of 20. Since the codes messages of the
+wrong length joined ``test=handshake_reset``, the lane's function checks (lock,
+design, bench, coverage and mutants) catch 30 of 30 and 20 of 20, with every
+bench run passing. One survivor stands at the top, with no better test for the
+reason below, and the lane's former survivor is caught as described after it.
 
 * Top, mutant 25: ``u_lane2.u_unpack.code_set`` inverted (``rtl/peu_unpack.sv``,
   the register ``code_set <= query_set``). This bit is the only source of the row's
@@ -361,11 +380,19 @@ better test, for the reasons below.
 * Lane, control mutant 92: ``!message_done`` stuck at 1 in
   ``head_codes && !drop_old && !message_done`` (``pull_word`` in
   ``rtl/peu_unpack.sv``). ``message_done`` is 1 once the codes message's last word is
-  taken. With it stuck, the unpacker would take a further word for the same group
-  only if the group still needs one, which happens only when the message is shorter
-  than ceil(R*W/256) words. The interface specification, section 4.1, makes such a
-  message a protocol error with an unspecified outcome, so no bench run that keeps
-  the protocol can tell the mutant apart.
+  taken. With it stuck, the unpacker takes a further word for the same group
+  whenever the group still needs one, which happens only when the message is
+  shorter than ceil(R*W/64) words. The mutant survived the lane's run 2 while the
+  interface specification left the outcome of such a message open. Its section
+  4.1 now states that a short message stops the lane in that group until a core
+  reset, and ``test=handshake_reset`` sends one, followed by the next group's
+  codes. The mutant completes the short group with the next group's words and
+  sends words of both, which the bench reports as extra words of groups 0x6100
+  and 0x6101, so that run catches it. The mutants report lists it as follows.
+
+  .. code-block:: text
+
+     92,control,caught,test=handshake_reset,"rtl/peu_unpack.sv:124: '!message_done' stuck at 1 in 'head_codes && !drop_old && !message_done', in the logic of u_unpack.pull_word"
 
 Coverage of lines and branches is 99.7% and 99.3% at the top and 99.5% and 99.0% in
 the lane, with no exclusion. Two lines and two branches are not reached:

@@ -1250,6 +1250,87 @@ module peu_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Codes messages of the wrong length
+  // ---------------------------------------------------------------
+
+  // A probe group whose codes message has beats added or removed. Added
+  // beats can follow a gap, so that they arrive after the group has ended.
+  // A group that is not evaluated has no expected words, so any word of it
+  // fails the run.
+  task automatic post_sized_group(input int lane, input int width, input int rows, input logic [15:0] group,
+                                  input int beats_added, input int gap, input bit evaluated);
+    int words_before = expected[lane].size();
+
+    pace_probe_group(lane, width, rows, group);
+    if (!evaluated)
+      while (expected[lane].size() > words_before)
+        void'(expected[lane].pop_back());
+    if (beats_added < 0) begin
+      repeat (-beats_added)
+        void'(paced[lane].pop_back());
+      paced[lane][paced[lane].size() - 1].last = 1'b1;
+    end else if (beats_added > 0) begin
+      paced[lane][paced[lane].size() - 1].last = 1'b0;
+    end
+    post_paced();
+
+    if (beats_added > 0 && gap > 0)
+      post_gap(gap);
+    for (int i = 0; i < beats_added; i++)
+      post_beat(lane, TYPE_CODES, i == beats_added - 1, random_beat());
+  endtask
+
+  localparam int STOPPED_CYCLES = 2000;
+
+  task automatic codes_length_errors(input int lane, input int other);
+    logic [15:0] done_address = ADDR_GROUPS_DONE + 16'(4 * lane);
+    logic [31:0] done_before;
+    logic [31:0] rdata;
+
+    // beats past the length, dropped during the group and after it
+    post_probe_loads(lane);
+    stage_descriptor(lane, 3, PROBE_SLOT, 150, 3, 16'h6000);
+    push_descriptor(lane);
+    post_sized_group(lane, 3, 150, 16'h6000, 1, 0, 1'b1);
+    post_sized_group(lane, 3, 150, 16'h6001, 2, 400, 1'b1);
+    post_sized_group(lane, 3, 150, 16'h6002, 0, 0, 1'b1);
+    wait_lane_done(lane);
+    register_read(done_address, done_before);
+
+    // one beat short: the lane stops in that group, other lanes run on
+    stage_descriptor(lane, 1, PROBE_SLOT, 300, 2, 16'h6100);
+    push_descriptor(lane);
+    post_sized_group(lane, 1, 300, 16'h6100, -1, 0, 1'b0);
+    post_sized_group(lane, 1, 300, 16'h6101, 0, 0, 1'b0);
+    ingress_drain();
+    post_probe_loads(other);
+    stage_descriptor(other, 4, PROBE_SLOT, 200, 1, 16'h6180);
+    push_descriptor(other);
+    post_probe_group(other, 4, 200, 16'h6180);
+    wait_lane_done(other);
+    repeat (STOPPED_CYCLES) begin
+      clk_step();
+      progress();
+    end
+    register_read(ADDR_STATUS, rdata);
+    if (rdata[lane] !== 1'b1)
+      fail($sformatf("lane %0d is not busy after a short codes message: STATUS %h", lane, rdata));
+    register_check(done_address, done_before, "GROUPS_DONE after a short codes message");
+    if (in_ready !== 1'b1)
+      fail("in_ready is low although the stopped lane's queues took all its beats");
+
+    // recovery by a core reset
+    core_reset_pulse(20);
+    reg_step();
+    post_probe_loads(lane);
+    stage_descriptor(lane, 5, PROBE_SLOT, 120, 1, 16'h6200);
+    push_descriptor(lane);
+    post_probe_group(lane, 5, 120, 16'h6200);
+    wait_lane_done(lane);
+    register_check(done_address, 32'h1, "GROUPS_DONE of the first group after a short codes message and a core reset");
+  endtask
+
+  // ---------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------
 
@@ -1282,6 +1363,8 @@ module peu_tb;
       core_reset_edges(test, 5 + test);
       reg_reset_edges(test);
     end
+    $display("%s: cycle %0d, codes messages of the wrong length", now(), cycle);
+    codes_length_errors(0, 1);
   endtask
 
   // ===============================================================
