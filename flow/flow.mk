@@ -180,7 +180,7 @@ $(LANE_VIEW_DIR)/peu_lane_%.lib: $(call sum,$(LANE_DIR)/final/5_finish.odb $(COR
 # ---------------------------------------------------------------
 TOP_FLOORPLAN_IN := $(COMMON) $(VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_NETLIST) $(TOP_SDCS) \
                     flow/top/settings.tcl flow/top/floorplan.tcl flow/top/pins.tcl \
-                    scripts/scan_swap.tcl
+                    scripts/pin_order.py rtl/peu.sv scripts/scan_swap.tcl
 TOP_PLACE_IN     := $(COMMON) $(VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_SDCS) $(TOP_DIR)/floorplan/1_floorplan.odb \
                     flow/top/settings.tcl flow/top/place.tcl scripts/scan_procs.tcl \
                     scripts/scan_stitch_top.tcl flow/common/report_mode.tcl flow/common/picture.tcl

@@ -2,28 +2,6 @@
 # pins.tcl  Top pins: buses on the south edge, control on the west
 # ---------------------------------------------------------------
 
-proc port_bits {block names} {
-    set ordered {}
-    foreach base $names {
-        set bits {}
-        foreach bterm [$block getBTerms] {
-            set name [$bterm getName]
-            if {$name eq $base} {
-                lappend bits [list -1 $name]
-            } elseif {[regexp "^${base}\\\[(\\d+)\\\]$" $name -> index]} {
-                lappend bits [list $index $name]
-            }
-        }
-        if {$bits eq {}} {
-            error "pins: no port $base"
-        }
-        foreach bit [lsort -integer -index 0 $bits] {
-            lappend ordered [lindex $bit 1]
-        }
-    }
-    return $ordered
-}
-
 # Supply straps on a layer, as intervals across the pins' direction, widened by a track
 proc strap_spans {block layer vertical} {
     set spans {}
@@ -98,25 +76,32 @@ proc lanes_span {block names} {
 }
 
 # ---------------------------------------------------------------
+# Order
+# ---------------------------------------------------------------
+# The pin order file is written by the same script from the same port list and pin lists,
+# so the file and the layout cannot disagree on the order
+set pin_order [exec python3 scripts/pin_order.py order --rtl rtl/peu.sv --settings flow/top/settings.tcl]
+
+# ---------------------------------------------------------------
 # South edge
 # ---------------------------------------------------------------
 # M7 tracks under the M9 straps carry the via stacks onto the lanes' supply pins
 set stacks [strap_spans $block M9 1]
 
 set span [lanes_span $block $ingress_lanes]
-spread_pins [port_bits $block $ingress_order] $south_layer \
+spread_pins [dict get $pin_order ingress] $south_layer \
     [expr {[lindex $span 0] / double($dbu) + $pin_margin}] [expr {[lindex $span 1] / double($dbu) - $pin_margin}] \
     1 $stacks $pin_size_south 0
 
 set span [lanes_span $block $egress_lanes]
-spread_pins [port_bits $block $egress_order] $south_layer \
+spread_pins [dict get $pin_order egress] $south_layer \
     [expr {[lindex $span 0] / double($dbu) + $pin_margin}] [expr {[lindex $span 1] / double($dbu) - $pin_margin}] \
     1 $stacks $pin_size_south 0
 
 # ---------------------------------------------------------------
 # West edge, at the band
 # ---------------------------------------------------------------
-spread_pins [port_bits $block $west_order] $west_layer \
+spread_pins [dict get $pin_order west] $west_layer \
     [expr {$band_ly + $pin_margin}] [expr {$band_uy - $pin_margin}] 0 {} $pin_size_west 0
 
 set placed 0
