@@ -14,6 +14,7 @@ help:
 	@echo "         cts-lane route-lane finish-lane gds-lane views-lane"
 	@echo "         cts-top route-top finish-top gds-top layout"
 	@echo "         equiv-lane equiv-top check-cells check-floorplan flat-timing sim test signoff ci"
+	@echo "         handoff test-handoff"
 
 # ---------------------------------------------------------------
 # Restricted libraries and cell-list check
@@ -63,3 +64,5 @@ include mk/ci.mk
 include mk/docs.mk
 include mk/signoff.mk
 include mk/flat_timing.mk
+include mk/pins.mk
+include mk/handoff.mk

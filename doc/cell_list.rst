@@ -128,9 +128,54 @@ level. The check fails on any of the following:
 * an instance in none of the classes, such as a cell of the SRAM threshold or a
   multi-bit flip-flop;
 * a file that is missing or unreadable, a statement it cannot parse, a DEF whose
-  component count differs from its header, or a level with no standard cell.
+  component count differs from its header, or a level with no standard cell;
+* with LEF files given, an instance of a cell that none of them sizes.
+
+Given the cell and macro LEF files (``--lef``), the report adds the area of each
+threshold and class from the LEF footprints. ``--run`` names the layout run of
+each level in the report.
 
 ``make test-cell-check`` runs the check on the cases in ``tests/cases/cell_list``.
 Cases named ``good_*`` must pass and ``bad_*`` must fail, as must a missing file.
 The bad cases hold withdrawn cells one level down, an SLVT flip-flop, SLVT at 30%,
 unknown cells, behavioural text, and a DEF with a component missing.
+
+4 Hand-off report
+=================
+
+``make handoff`` runs the check on the final netlist and the placed DEF of both
+levels, with the cell, macro and lane LEF files for the areas, and writes the
+report to ``build/handoff/cell_list.txt``, where it joins the hand-off manifest.
+The caller names the layout runs in ``LANE_LAYOUT_RUN`` and ``TOP_LAYOUT_RUN``,
+and the report reads "not given" for a run that was not named. ``make
+test-handoff`` shows that the area columns fail on cells that no LEF sizes.
+
+The table gives the report on the final layouts lane-route-4 and top-finish-9,
+made by ``make handoff`` on the working tree of commit e7d1077, which the manifest
+marks as modified. Each level's netlist and DEF give the same standard cells, and
+the DEF adds the physical cells. Shares are of the level's standard cells, and
+areas are LEF footprints in um2. The top's figures count its own cells, and the
+cells of the eight lane copies belong to the lane's level.
+
+=========================  ========================  ========================
+Figure                     ``peu_lane``              ``peu``
+=========================  ========================  ========================
+layout run                 lane-route-4              top-finish-9
+standard cells             21,572                    43,752
+RVT cells                  20,365 (94.4%)            33,340 (76.2%)
+LVT cells                  954 (4.4%)                5,051 (11.5%)
+SLVT cells                 253 (1.2%)                5,361 (12.3%)
+SLVT limit                 28%                       28%
+standard cell area         2,783.21                  6,311.96
+RVT area                   2,614.75 (93.9%)          5,280.18 (83.7%)
+LVT area                   149.07 (5.4%)             574.32 (9.1%)
+SLVT area                  19.39 (0.7%)              457.46 (7.2%)
+registers                  3,562                     9,679
+clock gates                32                        78
+SRAM macros                7, 7,724.64               none
+lane partitions            none                      8, 108,857.78
+physical cells (DEF)       23,233, 1,479.64          91,312, 18,773.28
+withdrawn cells            0                         0
+unclassified instances     0                         0
+verdict                    PASS                      PASS
+=========================  ========================  ========================

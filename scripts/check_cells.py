@@ -158,13 +158,40 @@ def read_def(path):
 
 
 # ---------------------------------------------------------------
+# Cell areas
+# ---------------------------------------------------------------
+
+def read_lef_areas(paths):
+    """Returns the area in um2 of every macro that the LEF files define."""
+    areas = {}
+    for path in paths:
+        macro = None
+        for line in read_text(path).splitlines():
+            words = line.replace(";", " ; ").split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                try:
+                    areas[macro] = float(words[1]) * float(words[3])
+                except ValueError:
+                    raise InputError(f"{path}: unreadable SIZE of {macro}")
+            elif macro and len(words) >= 2 and words[0] == "END" and words[1] == macro:
+                macro = None
+    if paths and not areas:
+        raise InputError(f"no MACRO with a SIZE in {', '.join(str(path) for path in paths)}")
+    return areas
+
+
+# ---------------------------------------------------------------
 # Classification
 # ---------------------------------------------------------------
 
-def classify(modules, top, table, blocks):
+def classify(modules, top, table, blocks, areas):
     """Flattens the level below top and sorts every instance; returns counters and offending paths."""
     counts = Counter()
     thresholds = Counter()
+    area = Counter()
+    unsized = Counter()
     withdrawn = Counter()
     unknown = Counter()
     examples = {"withdrawn": [], "unknown": []}
@@ -172,6 +199,14 @@ def classify(modules, top, table, blocks):
     physical = table["physical"]
     macros = set(table["macros"])
     active = set()
+
+    def measure(key, cell, number):
+        if areas is None:
+            return
+        if cell in areas:
+            area[key] += number * areas[cell]
+        else:
+            unsized[cell] += number
 
     def walk(module, prefix, weight):
         if module in active:
@@ -182,12 +217,14 @@ def classify(modules, top, table, blocks):
             path = prefix + instance
             if cell in blocks:
                 counts["blocks"] += number
+                measure("blocks", cell, number)
             elif cell in modules:
                 walk(cell, path + "/", number)
             elif cell in cells:
                 entry = cells[cell]
                 counts["standard"] += number
                 thresholds[entry["threshold"]] += number
+                measure(entry["threshold"], cell, number)
                 if entry["kind"] != "combinational":
                     counts["registers" if entry["kind"] == "sequential" else "clock_gates"] += number
                 if entry["rules"]:
@@ -196,8 +233,10 @@ def classify(modules, top, table, blocks):
                         examples["withdrawn"].append(f"{path} ({cell}: {', '.join(entry['rules'])})")
             elif cell in physical:
                 counts["physical"] += number
+                measure("physical", cell, number)
             elif cell in macros:
                 counts["macros"] += number
+                measure("macros", cell, number)
             else:
                 unknown[cell] += number
                 if len(examples["unknown"]) < SHOWN:
@@ -205,7 +244,7 @@ def classify(modules, top, table, blocks):
         active.discard(module)
 
     walk(top, "", 1)
-    return counts, thresholds, withdrawn, unknown, examples
+    return counts, thresholds, area, unsized, withdrawn, unknown, examples
 
 
 def top_module(modules, level, path):
@@ -222,7 +261,7 @@ def top_module(modules, level, path):
 # Main
 # ---------------------------------------------------------------
 
-def check_file(level, path, table, blocks, limit, lines):
+def check_file(level, path, table, blocks, limit, lines, areas=None, run=None):
     suffixes = "".join(path.suffixes[-2:]) if path.suffix == ".gz" else path.suffix
     if suffixes in (".v", ".sv", ".v.gz"):
         modules = read_verilog(path)
@@ -232,24 +271,42 @@ def check_file(level, path, table, blocks, limit, lines):
     else:
         raise InputError(f"{path}: neither a Verilog netlist (.v) nor a DEF (.def)")
 
-    counts, thresholds, withdrawn, unknown, examples = classify(modules, top, table, blocks)
+    counts, thresholds, area, unsized, withdrawn, unknown, examples = classify(modules, top, table, blocks, areas)
     failures = []
     standard = counts["standard"]
-    lines.append(f"{level}  {path}  (top {top})")
-    lines.append(f"  {'standard cells':<18}{standard:>9}")
+    standard_area = sum(area[threshold] for threshold in THRESHOLDS)
+    lines.append(f"{level}  {path}  (top {top}{', run ' + run if run else ''})")
+    if areas is None:
+        lines.append(f"  {'standard cells':<18}{standard:>9}")
+    else:
+        lines.append(f"  {'':<18}{'cells':>9}{'share':>10}{'area (um2)':>14}{'share':>10}")
+        lines.append(f"  {'standard cells':<18}{standard:>9}{'':>10}{standard_area:>14.2f}")
     for threshold in THRESHOLDS:
         share = 100.0 * thresholds[threshold] / standard if standard else 0.0
-        lines.append(f"  {threshold:<18}{thresholds[threshold]:>9}{share:>8.1f} %")
+        if areas is None:
+            lines.append(f"  {threshold:<18}{thresholds[threshold]:>9}{share:>8.1f} %")
+        else:
+            area_share = 100.0 * area[threshold] / standard_area if standard_area else 0.0
+            lines.append(f"  {threshold:<18}{thresholds[threshold]:>9}{share:>8.1f} %"
+                         f"{area[threshold]:>14.2f}{area_share:>8.1f} %")
     for key, label in (("registers", "registers"), ("clock_gates", "clock gates"), ("macros", "macros"),
                        ("blocks", "partitions"), ("physical", "physical cells")):
-        lines.append(f"  {label:<18}{counts[key]:>9}")
+        if areas is not None and key in ("macros", "blocks", "physical"):
+            lines.append(f"  {label:<18}{counts[key]:>9}{'':>10}{area[key]:>14.2f}")
+        else:
+            lines.append(f"  {label:<18}{counts[key]:>9}")
     lines.append(f"  {'withdrawn':<18}{sum(withdrawn.values()):>9}")
     lines.append(f"  {'unclassified':<18}{sum(unknown.values()):>9}")
 
+    if standard:
+        lines.append(f"  {'SLVT limit':<18}{limit:>17g} % of standard cells")
     if not standard:
         failures.append("no standard cell, so there is no threshold mix to judge")
     elif 100.0 * thresholds["SLVT"] / standard > limit:
         failures.append(f"SLVT is {100.0 * thresholds['SLVT'] / standard:.1f} % of standard cells, over {limit:g} %")
+    if unsized:
+        failures.append(f"{sum(unsized.values())} instances of cells that no LEF sizes: " +
+                        ", ".join(f"{cell} {number}" for cell, number in unsized.most_common()))
     if withdrawn:
         failures.append(f"{sum(withdrawn.values())} withdrawn cells: " +
                         ", ".join(f"{cell} {number}" for cell, number in withdrawn.most_common()))
@@ -274,6 +331,10 @@ def main():
     parser.add_argument("--block", action="append", default=[],
                         help="a hardened partition, counted at its own level")
     parser.add_argument("--slvt-max", type=float, default=SLVT_LIMIT_PCT, help="SLVT share limit in percent")
+    parser.add_argument("--lef", type=Path, action="append", default=[],
+                        help="a LEF file whose cell sizes give the area columns")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
+                        help="the layout run that made a level's files")
     parser.add_argument("--report", type=Path)
     args = parser.parse_args()
 
@@ -284,6 +345,13 @@ def main():
         for key in ("cells", "physical", "macros"):
             if key not in table:
                 raise InputError(f"{args.cells}: no {key} table")
+        areas = read_lef_areas(args.lef) if args.lef else None
+        runs = {}
+        for entry in args.run:
+            name, _, run = entry.partition("=")
+            if not run:
+                raise InputError(f"--run {entry}: give LEVEL=NAME")
+            runs[name] = run
     except (InputError, json.JSONDecodeError) as error:
         print(f"check_cells: FAIL {error}")
         sys.exit(1)
@@ -294,7 +362,8 @@ def main():
             sys.exit(1)
         for name in level[1:]:
             try:
-                passed &= check_file(level[0], Path(name), table, set(args.block), args.slvt_max, lines)
+                passed &= check_file(level[0], Path(name), table, set(args.block), args.slvt_max, lines,
+                                     areas, runs.get(level[0]))
             except InputError as error:
                 lines.append(f"{level[0]}  {name}")
                 lines.append(f"  FAIL {error}")
