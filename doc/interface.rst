@@ -62,36 +62,36 @@ The top-level ports are listed below. Every output comes from a register.
 
 .. table:: Ports of ``peu``
 
-   ===============  =====  =====  ==========  ==============================================
-   Port             Dir    Bits   Clock       Function
-   ===============  =====  =====  ==========  ==============================================
-   ``clk``          in     1                  core clock
-   ``rst_n``        in     1      async       core reset, active low
-   ``in_valid``     in     1      ``clk``     ingress beat valid
-   ``in_ready``     out    1      ``clk``     ingress can take a beat
-   ``in_data``      in     256    ``clk``     beat payload
-   ``in_lane``      in     3      ``clk``     target lane
-   ``in_type``      in     2      ``clk``     message type (section 4)
-   ``in_last``      in     1      ``clk``     last beat of a message
-   ``out_valid``    out    1      ``clk``     egress word valid
-   ``out_ready``    in     1      ``clk``     egress can take a word
-   ``out_data``     out    64     ``clk``     64 rows of a bitmap
-   ``out_lane``     out    3      ``clk``     lane of the word
-   ``out_group``    out    16     ``clk``     group number of the word
-   ``out_last``     out    1      ``clk``     last word of the group
-   ``reg_clk``      in     1                  register-port clock
-   ``reg_rst_n``    in     1      async       register-port reset, active low
-   ``reg_req``      in     1      ``reg_clk`` four-phase request
-   ``reg_ack``      out    1      ``reg_clk`` four-phase acknowledge
-   ``reg_write``    in     1      ``reg_clk`` 1 for a write, 0 for a read
-   ``reg_addr``     in     16     ``reg_clk`` byte address, bits 1:0 ignored
-   ``reg_wdata``    in     32     ``reg_clk`` write data
-   ``reg_rdata``    out    32     ``reg_clk`` read data, valid while ``reg_ack`` is high
-   ``test_mode``    in     1      static      0 in functional operation (section 10)
-   ``scan_en``      in     1      ``clk``     scan shift enable
-   ``scan_in``      in     9      ``clk``     scan chain inputs
-   ``scan_out``     out    9      ``clk``     scan chain outputs
-   ===============  =====  =====  ==========  ==============================================
+   ===============  =====  =====  ===========  ==============================================
+   Port             Dir    Bits   Clock        Function
+   ===============  =====  =====  ===========  ==============================================
+   ``clk``          in     1                   core clock
+   ``rst_n``        in     1      async        core reset, active low
+   ``in_valid``     in     1      ``clk``      ingress beat valid
+   ``in_ready``     out    1      ``clk``      ingress can take a beat
+   ``in_data``      in     256    ``clk``      beat payload
+   ``in_lane``      in     3      ``clk``      target lane
+   ``in_type``      in     2      ``clk``      message type (section 4)
+   ``in_last``      in     1      ``clk``      last beat of a message
+   ``out_valid``    out    1      ``clk``      egress word valid
+   ``out_ready``    in     1      ``clk``      egress can take a word
+   ``out_data``     out    64     ``clk``      64 rows of a bitmap
+   ``out_lane``     out    3      ``clk``      lane of the word
+   ``out_group``    out    16     ``clk``      group number of the word
+   ``out_last``     out    1      ``clk``      last word of the group
+   ``reg_clk``      in     1                   register-port clock
+   ``reg_rst_n``    in     1      async        register-port reset, active low
+   ``reg_req``      in     1      ``reg_clk``  four-phase request
+   ``reg_ack``      out    1      ``reg_clk``  four-phase acknowledge
+   ``reg_write``    in     1      ``reg_clk``  1 for a write, 0 for a read
+   ``reg_addr``     in     16     ``reg_clk``  byte address, bits 1:0 ignored
+   ``reg_wdata``    in     32     ``reg_clk``  write data
+   ``reg_rdata``    out    32     ``reg_clk``  read data, valid while ``reg_ack`` is high
+   ``test_mode``    in     1      static       0 in functional operation (section 10)
+   ``scan_en``      in     1      ``clk``      scan shift enable
+   ``scan_in``      in     9      ``clk``      scan chain inputs
+   ``scan_out``     out    9      ``clk``      scan chain outputs
+   ===============  =====  =====  ===========  ==============================================
 
 Ingress and egress are valid/ready interfaces. A transfer takes place at a rising
 edge of ``clk`` at which valid and ready are both high. While valid is high and
@@ -165,14 +165,14 @@ their order.
 
 .. table:: Message types
 
-   ==========  ===================  ====================================================
-   ``in_type`` Message              Beats
-   ==========  ===================  ====================================================
-   0           codes                one row group's codes, bit-packed LSB first
-   1           prior bitmap         the prior bitmap of one row group, 256 rows a beat
-   2           dictionary page      a header beat, then one entry a beat
-   3           pattern program      a header beat, then two program beats
-   ==========  ===================  ====================================================
+   ===========  ===================  ====================================================
+   ``in_type``  Message              Beats
+   ===========  ===================  ====================================================
+   0            codes                one row group's codes, bit-packed LSB first
+   1            prior bitmap         the prior bitmap of one row group, 256 rows a beat
+   2            dictionary page      a header beat, then one entry a beat
+   3            pattern program      a header beat, then two program beats
+   ===========  ===================  ====================================================
 
 4.1 Codes
 ---------
@@ -461,22 +461,22 @@ core's synchronized acknowledge.
 
 .. table:: Reset outcomes
 
-   =================================================  ====================================================
-   Case                                               Outcome
-   =================================================  ====================================================
-   ``rst_n`` before the core acknowledged a request   The request waits without ``reg_ack`` and is performed
-                                                      after the core leaves reset.
-   ``rst_n`` after the core acknowledged a request    The request completes with the read data captured at
-                                                      the acknowledge. A write's effect is cleared with the
-                                                      rest of the core.
-   ``rst_n`` during traffic                           Ingress, egress, queues, lanes and registers return to
-                                                      reset. ``in_ready`` and ``out_valid`` are low in reset.
-   ``reg_rst_n`` with no request                      ``reg_ack`` is low and the core sees no request.
-   ``reg_rst_n`` while the master holds ``reg_req``   After the reset the front end passes the request on.
-                                                      If the core has already performed it, the core answers
-                                                      with the stored read data and does not perform it again.
+   ==================================================  ====================================================
+   Case                                                Outcome
+   ==================================================  ====================================================
+   ``rst_n`` before the core acknowledged a request    The request waits without ``reg_ack`` and is performed
+                                                       after the core leaves reset.
+   ``rst_n`` after the core acknowledged a request     The request completes with the read data captured at
+                                                       the acknowledge. A write's effect is cleared with the
+                                                       rest of the core.
+   ``rst_n`` during traffic                            Ingress, egress, queues, lanes and registers return to
+                                                       reset. ``in_ready`` and ``out_valid`` are low in reset.
+   ``reg_rst_n`` with no request                       ``reg_ack`` is low and the core sees no request.
+   ``reg_rst_n`` while the master holds ``reg_req``    After the reset the front end passes the request on.
+                                                       If the core has already performed it, the core answers
+                                                       with the stored read data and does not perform it again.
    ``reg_rst_n`` after the master lowered ``reg_req``  The request is complete. The next one is served normally.
-   =================================================  ====================================================
+   ==================================================  ====================================================
 
 The core tracks the port's ``reg_req`` through a synchronizer of its own. It keeps a
 performed request's done flag and read data until it sees ``reg_req`` low, so a
