@@ -182,7 +182,7 @@ TOP_FLOORPLAN_IN := $(COMMON) $(VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_NET
                     flow/top/settings.tcl flow/top/floorplan.tcl flow/top/pins.tcl \
                     scripts/pin_order.py rtl/peu.sv scripts/scan_swap.tcl
 TOP_PLACE_IN     := $(COMMON) $(VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_SDCS) $(TOP_DIR)/floorplan/1_floorplan.odb \
-                    flow/top/settings.tcl flow/top/place.tcl scripts/scan_procs.tcl \
+                    flow/top/settings.tcl flow/top/place.tcl flow/top/fanout_trees.tcl scripts/scan_procs.tcl \
                     scripts/scan_stitch_top.tcl flow/common/report_mode.tcl flow/common/picture.tcl
 
 floorplan-top: $(TOP_DIR)/floorplan/1_floorplan.odb

@@ -26,6 +26,26 @@ source scripts/scan_stitch_top.tcl
 # ---------------------------------------------------------------
 global_placement -timing_driven -incremental -density $place_density
 
+# ---------------------------------------------------------------
+# Select trees
+# ---------------------------------------------------------------
+# Repair would drive a wide select through a chain of small buffers, which cost the
+# gearboxes' word select about 250 ps; the tree's nets are kept from repair
+source flow/top/fanout_trees.tcl
+set block       [ord::get_db_block]
+set tree_master [[ord::get_db] findMaster $select_tree_buffer]
+set tree_nets   {}
+set tree_index  0
+foreach net [wide_logic_nets $block $select_tree_min_loads] {
+    lappend tree_nets {*}[build_fanout_tree $block $net $tree_master $select_tree_group select_tree_$tree_index]
+    incr tree_index
+}
+foreach net $tree_nets {
+    $net setDoNotTouch 1
+}
+global_connect
+puts "place: $tree_index select trees, [expr {[llength $tree_nets] - $tree_index}] leaf buffers"
+
 # Slew, load and fanout limits, the scan enable tree among them
 estimate_parasitics -placement
 repair_design_all

@@ -27,7 +27,7 @@ report_corner_timing 4_route.global $corners
 global_route -start_incremental
 repair_design_all
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/4_route.congestion.rpt

@@ -108,6 +108,11 @@ set signal_layers       M2-M7
 set clock_layers        M4-M7
 set place_density       0.50
 
+# Logic nets of this many loads or more get a tree of one leaf buffer per group
+set select_tree_min_loads   24
+set select_tree_group       16
+set select_tree_buffer      BUFx4f_ASAP7_75t_L
+
 # ---------------------------------------------------------------
 # Timing corners
 # ---------------------------------------------------------------
@@ -135,6 +140,10 @@ set hold_margin         14
 # gearbox's word select, lost 14.6 ps from global routes (+19.1) to extracted wires (+4.5),
 # so repair on global routes aims that much higher
 set route_setup_margin  30
+
+# With the select trees (top-finish-10), hold at FF lost 6.1 ps from global routes (+14.0)
+# to extracted wires (+7.9), so repair on global routes aims that much higher for hold too
+set route_hold_margin   17
 
 # ---------------------------------------------------------------
 # Fill
