@@ -31,13 +31,13 @@ synthesis on the restricted libraries at 943 ps.
 
 .. table:: Levels
 
-   ==========  ==========  ===========================  ========  ==========  ==========
-   Level       Module      Instances                    Planned   First       Flops
-                                                        cells     synthesis
-   ==========  ==========  ===========================  ========  ==========  ==========
-   top         ``peu``     1                            15,000    19,999      9,671
-   partition   ``peu_lane`` ``u_lane0`` to ``u_lane7``   24,000    16,087      3,395
-   ==========  ==========  ===========================  ========  ==========  ==========
+   ==========  ============  ===========================  ========  ==========  ==========
+   Level       Module        Instances                    Planned   First       Flops
+                                                          cells     synthesis
+   ==========  ============  ===========================  ========  ==========  ==========
+   top         ``peu``       1                            15,000    19,999      9,671
+   partition   ``peu_lane``  ``u_lane0`` to ``u_lane7``   24,000    16,087      3,395
+   ==========  ============  ===========================  ========  ==========  ==========
 
 ``PATTERN_CHARS`` sets the number of pattern characters, and with them the
 comparator triangle. It may lie between 24 and 32, and is chosen as the value whose
@@ -128,7 +128,7 @@ registered.
    ===================  ======  ===============================================  ==============
    fakeram_256x128      4       dictionary, bank = code bit 8, half = value      16.72 x 84.0
                                 bits 127:0 or 255:128
-   fakeram_256x64       2       bitmap banks A and B, 256 words of 64 rows      16.72 x 42.0
+   fakeram_256x64       2       bitmap banks A and B, 256 words of 64 rows       16.72 x 42.0
    fakeram_256x64       1       32 pattern programs of 8 words                   16.72 x 42.0
    ===================  ======  ===============================================  ==============
 
@@ -245,13 +245,42 @@ half, so both ends lie near the scan ports. The 3,395 flops give chains of 849, 
 
 The lanes stand in two rows of four around the band. The lower row is R0 and the upper
 row MX, so every lane's pin edge faces the band. Channels between neighbours are
-12.0 um, the band is 46.44 um high, and the lanes sit 6.048 um and 4.32 um inside the
-die edges, on the tracks of their M5 pins. The die is 578.61 x 260.28 um, which is
-2.2 to 1. The specification's outline of about 2.5 to 1 rested on lanes 150 um
-wide, and the narrower lane of section 7.1 lowers the ratio. Lanes of 150 um would
-fill only 34% of their core, and a band of 17 um could not hold the top's logic and
-its wide buses, so the outline is kept at 2.2 to 1 and the aspect stays an open
-item of the specification.
+12.0 um, and the lanes sit 6.048 um and 4.32 um inside the die edges, on the tracks of
+their M5 pins. With the lanes fixed, the die is 578.61 um wide, and its height is
+213.84 um plus the band. The specification's outline of about 2.5 to 1 would need a
+die 231.4 um high, a band of 17.6 um. The band's height is derived here from what it
+holds.
+
+Cells. The top's standard cells and taps take 6,375 um2 (top-finish-9), of which
+the gearboxes, dispatch and merge slices are about 5,000 um2 with their logic. The
+band's rows lose 1.08 um to the lanes' halo at either edge and are 566.5 um long.
+At 60% utilization, which the lane and the top both routed at, the cells need
+6,375 / (0.60 x 566.5) = 18.8 um of rows, a band of 20.9 um. At the 50% of the
+top's placement density they need 22.5 um of rows, a band of 24.7 um.
+
+Horizontal tracks. The lanes block M1 to M6, so every east-west route of the top runs
+inside the band, on M2, M4 and M6 (27.8, 20.8 and 15.6 tracks per um). The 256-bit
+beat reaches all eight gearboxes from the ingress registers, the merge slices' words
+converge on the merger above the egress pins, and the register port's 80 wires run
+from the west edge. On top-finish-9 the routed wires crossing a vertical cut of the
+band number up to 859 (at x = 190 um: 283 on M2, 349 on M4, 259 on M6). M2 carries
+the cells' pins and rails, so about a quarter of its tracks and half of those of M4
+and M6 serve long routes, 25 tracks per um of rows in all. At that share the routes
+need 34 um of rows. The router found room for them in 28 um (top-band-3), so the
+routes ask for a band of 30 um or more, against 21 to 25 um for the cells. The
+tracks, not the cells, set the band.
+
+Three bands below 46.44 um were laid out and judged at global route and after
+extraction (top-band-1 to top-band-3 in the table of runs, and the run record
+Top outline). A band of 24.84 um (2.42 to 1), from the cell area, overflowed at
+the east edge of the ingress control region, and with that region kept to 30 um it
+routed, but the clock tree grew by about 100 ps and dispatch paths missed setup by
+267 ps on global routes. A band of 30.24 um (2.37 to 1) routed and met setup on its
+register paths, but missed the input budget of ``in_data`` by 4.5 ps and hold at FF
+by a margin of 4.7 ps, below the 8 ps kept at the top. The band therefore stays at
+46.44 um, the die is 578.61 x 260.28 um, 2.2 to 1, and the aspect remains an open
+item of the specification. A lower band needs the beat's distribution and the port
+budgets reworked with the clock tree, which is more than the outline goal asks for.
 
 Rows exist only in the band. Each lane's gearbox, dispatch and merge slice is held
 to a strip 11.34 um deep along the band edge that faces the lane, across the lane's
