@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------
 
 SIGNOFF_CORES   ?= 4
+SIGNOFF_FLAGS   ?=
 SIGNOFF_LOG     := $(BUILD)/signoff_all
 
 .PHONY: signoff signoff-lane signoff-top signoff-checks
@@ -13,7 +14,7 @@ signoff: signoff-lane signoff-checks signoff-top
 signoff-lane: designs
 	$(MAKE) --no-print-directory layout
 	@mkdir -p $(SIGNOFF_LOG)
-	signoff run signoff/peu_lane.toml -j $(SIGNOFF_CORES) | tee $(SIGNOFF_LOG)/peu_lane.log
+	signoff run signoff/peu_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_LOG)/peu_lane.log
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)/peu_lane.log
 
 # The project's own checks of what the command does not judge
@@ -31,5 +32,5 @@ signoff-checks: signoff-lane
 signoff-top: signoff-lane
 	$(PYTHON) scripts/bump_sources.py $(TOP_DIR)/final/peu.def signoff/peu_bumps.toml
 	@mkdir -p $(SIGNOFF_LOG)
-	signoff run signoff/peu.toml -j $(SIGNOFF_CORES) | tee $(SIGNOFF_LOG)/peu.log
+	signoff run signoff/peu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_LOG)/peu.log
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)/peu.log
