@@ -2,48 +2,582 @@
 .. integration.rst  Notes for chip integration of Kington-PEU
 .. ---------------------------------------------------------------
 
-===========================
+=============================
 Kington-PEU integration notes
-===========================
+=============================
 
-1 Placement in the chip
-=======================
+1 Design
+========
 
-The chip carries four Kington-PEU blocks, each behind one flash decompressor. The
-block's wide buses are on its south edge. Ingress pins take the west part of the
-edge and egress pins the east part, in the pin order of the decompressor and the
-result writer. The register port, ``clk``, ``rst_n`` and the test ports are on the
-west edge at the block's central band.
+Kington-PEU evaluates a column predicate or a SQL LIKE pattern on dictionary-coded
+column data and writes one result bit per row into a row-group bitmap. The chip
+carries four Kington-PEU blocks, each behind one flash decompressor, and each
+sends its results to the result writer.
 
-2 Source order
+The block is handed over as the hardened top ``peu``. It holds eight copies of the
+hardened partition ``peu_lane`` (``u_lane0`` to ``u_lane7``) with their 56 SRAM
+macros, already placed and routed inside it, so the chip places ``peu`` alone. The
+final layouts are lane-route-4 for the lane and top-finish-9 for the top, and each
+figure below names the run that made it.
+
+2 Outline and orientation
+=========================
+
+2.1 Outlines
+------------
+
+The outlines of both levels are listed below, from the final DEF files and the
+hand-off abstracts of top-finish-9 and lane-route-4.
+
+=========================  ==============================  ==============================
+Figure                     ``peu``                         ``peu_lane``
+=========================  ==============================  ==============================
+outline, um                578.610 x 260.280               132.624 x 102.600
+area, um2                  150,601                         13,607
+origin                     lower left corner at (0, 0)     lower left corner at (0, 0)
+class in the abstract      BLOCK                           BLOCK
+signal pins                457, south edge on M7 and       226, north edge on M5
+                           west edge on M4
+supply pins                M9 straps                       M6 straps
+layers used and blocked    M1 to M9                        M1 to M6
+signal routing             M2 to M7                        M2 to M6
+=========================  ==============================  ==============================
+
+The top is placed as drawn (R0), with its south edge facing the decompressor and
+the result writer. Its abstract blocks every layer from M1 to M9 over the whole
+outline, so the chip routes nothing across the block. M8 and M9 carry the block's
+supply alone.
+
+2.2 Lanes
+---------
+
+The lanes are hardened partitions with an outline of their own. They stand in two
+rows of four, 12.0 um apart, around a central band of top logic. The lower row is
+placed R0 with its pins on its north edge, and the upper row MX (FS in DEF) with its
+pins on its south edge, so every lane faces the band. The band runs from
+y = 106.92 um to y = 153.36 um and is 46.44 um high. Standard cell rows exist only in
+the band.
+
+The placements are listed below, from the final DEF of top-finish-9.
+
+==============  =======  ===========  ============================
+Instance        Row      Orientation  Lower left corner (um)
+==============  =======  ===========  ============================
+``u_lane0``     lower    R0           (6.048, 4.320)
+``u_lane1``     lower    R0           (150.672, 4.320)
+``u_lane2``     lower    R0           (295.296, 4.320)
+``u_lane3``     lower    R0           (439.920, 4.320)
+``u_lane4``     upper    MX           (6.048, 153.360)
+``u_lane5``     upper    MX           (150.672, 153.360)
+``u_lane6``     upper    MX           (295.296, 153.360)
+``u_lane7``     upper    MX           (439.920, 153.360)
+==============  =======  ===========  ============================
+
+The lanes leave M7 free. The top's ingress wires cross ``u_lane0`` and ``u_lane1`` on
+M7 from the south edge to the band, and its egress wires cross ``u_lane2`` and
+``u_lane3``.
+
+The lane's layout is part of the top's GDS. The kit has no layout of the SRAM
+macros (``fakeram_256x128`` and ``fakeram_256x64``), so they stay empty cells in both
+levels' GDS, and the chip's stream-out must supply them.
+
+3 Pins and pin order
+====================
+
+The wide buses stand on the south edge on M7, ingress in the west part and egress
+in the east part, in the pin order of the decompressor and the result writer.
+Clocks, resets, the register port and the test ports stand on the west edge on M4,
+at the height of the band. South-edge pins are 0.032 x 0.128 um with their centres at
+y = 0.064 um, and west-edge pins 0.096 x 0.024 um with their centres at x = 0.048 um.
+
+The pin order is the generated file ``flow/top/pin_order.csv``. ``make pin-order``
+writes it from the port list of ``peu`` in the RTL, the pin lists of the top's layout
+settings and the top's floorplan, and the placement script reads the order from
+the same source. The file gives each ingress and egress pin west to east with its
+layer and x coordinate, and the west-edge pins south to north. ``make
+check-pin-order`` holds the final DEF to the file, and passes on top-finish-9 with
+all 457 pins in place. ``make test-pin-order`` runs the same check on a copy of the
+DEF with two neighbouring pins exchanged, which must fail.
+
+The order is listed below by bus, from the order file of top-finish-9. Coordinates
+are pin centres in um. Every bus runs from bit 0, west to east on the south edge and
+south to north on the west edge.
+
+=======  ===============  =====  =====  =====  =======  =======
+Group    Bus              Width  Edge   Layer  First    Last
+=======  ===============  =====  =====  =====  =======  =======
+ingress  ``in_valid``     1      south  M7     11.728   11.728
+ingress  ``in_ready``     1      south  M7     12.048   12.048
+ingress  ``in_lane``      3      south  M7     12.304   15.056
+ingress  ``in_type``      2      south  M7     15.376   17.808
+ingress  ``in_last``      1      south  M7     18.128   18.128
+ingress  ``in_data``      256    south  M7     18.384   277.648
+egress   ``out_valid``    1      south  M7     300.944  300.944
+egress   ``out_ready``    1      south  M7     304.016  304.016
+egress   ``out_lane``     3      south  M7     307.024  313.040
+egress   ``out_group``    16     south  M7     316.112  361.936
+egress   ``out_last``     1      south  M7     365.008  365.008
+egress   ``out_data``     64     south  M7     368.016  566.864
+west     ``clk``          1      west   M4     110.940  110.940
+west     ``rst_n``        1      west   M4     111.324  111.324
+west     ``reg_clk``      1      west   M4     111.660  111.660
+west     ``reg_rst_n``    1      west   M4     112.044  112.044
+west     ``reg_req``      1      west   M4     112.380  112.380
+west     ``reg_ack``      1      west   M4     112.764  112.764
+west     ``reg_write``    1      west   M4     113.100  113.100
+west     ``reg_addr``     16     west   M4     113.484  118.908
+west     ``reg_wdata``    32     west   M4     119.292  130.524
+west     ``reg_rdata``    32     west   M4     130.860  142.092
+west     ``test_mode``    1      west   M4     142.476  142.476
+west     ``scan_en``      1      west   M4     142.812  142.812
+west     ``scan_in``      9      west   M4     143.196  146.076
+west     ``scan_out``     9      west   M4     146.460  149.340
+=======  ===============  =====  =====  =====  =======  =======
+
+South-edge coordinates are x and west-edge coordinates are y. ``reg_addr[1:0]`` have
+no load, because the register port is word addressed (the interface specification,
+section 3.1).
+
+4 Clocks
+========
+
+4.1 Clocks and periods
+----------------------
+
+The block has two clocks, both on its west edge, which are asynchronous to each
+other. Their periods and uncertainty are listed below, with the pin capacitance of
+the hand-off timing view of top-finish-9 at SS.
+
+===========  ==========  ==========  ===================  ===============  ===========
+Clock        func        shift       Uncertainty          Relation         Pin, SS
+===========  ==========  ==========  ===================  ===============  ===========
+``clk``      943 ps      10 ns       28 ps setup,         asynchronous to  7.83 fF
+                                     8 ps hold            ``reg_clk``
+``reg_clk``  10 ns       10 ns       28 ps setup,         asynchronous to  7.99 fF
+                                     8 ps hold            ``clk``
+===========  ==========  ==========  ===================  ===============  ===========
+
+``reg_clk`` clocks the register front end alone and ``clk`` everything else,
+``peu_lane`` included. Each clock has its own tree inside the block. Clock gates are
+integrated clock gate cells whose test enable is ``scan_en``.
+
+4.2 Insertion delay
+-------------------
+
+The insertion delay from each clock pin to the mean arrival at its registers, midway
+between early and late, is listed below in ps. The flow's figures come from the
+finish stages' clock reports of top-finish-9 and lane-route-4, and sign-off's from
+top sign-off run 4 and lane sign-off run 2.
+
+====================================  =========  ======  ======  ======  ======================
+Clock and registers                   Registers  SS      TT      FF      Run
+====================================  =========  ======  ======  ======  ======================
+``clk``, top                          9,585      479.7   356.2   287.6   top-finish-9, flow
+``clk``, top                                     485.8   361.8   293.0   top sign-off run 4
+``reg_clk``, top                      86         194.2   141.9   112.8   top-finish-9, flow
+``reg_clk``, top                                 197.0   145.3   116.4   top sign-off run 4
+``clk``, lane, from the lane's pin    3,562      253.9   184.9   146.9   lane-route-4, flow
+``clk``, lane, from the lane's pin               253.4   184.9   147.3   lane sign-off run 2
+====================================  =========  ======  ======  ======  ======================
+
+Inside the top, the lanes' ``clk`` pins are reached 267.6 to 276.8 ps after the top's
+``clk`` pin at SS, which is 202.9 to 212.2 ps ahead of the top's register mean
+(top-finish-9, flow).
+
+The spread of each tree and the offset of its port registers are listed below in ps.
+
+============================================  =========  ===========  ==========  ======================
+Figure                                        ``clk``,   ``reg_clk``  ``clk``,    Run
+                                              top        top          lane
+============================================  =========  ===========  ==========  ======================
+spread at SS                                  24.7       3.2          15.2        top-finish-9 and
+                                                                                  lane-route-4, flow
+farthest port register from the mean, SS      9.5        2.0          5.9         as above
+largest clock slew at TT                      32.9       15.6         31.3        as above
+port skew at SS (limit 47 ps on ``clk``)      9.0        2.4          6.5         top sign-off run 4,
+                                                                                  lane sign-off run 2
+largest clock slew at TT (limit 60 ps)        32.1       \-           30.6        as above
+============================================  =========  ===========  ==========  ======================
+
+Sign-off's slew figure of the top covers both of its clocks.
+
+4.3 What the chip provides
+--------------------------
+
+The port budgets of section 6 count from the mean clock arrival at the block's port
+registers. The chip must therefore clock the decompressor's and the result writer's
+registers that face the block together with those port registers, about one
+insertion delay of ``clk`` (section 4.2) after the edge at the block's ``clk`` pin.
+The register port's master is clocked the same way against ``reg_clk``.
+
+The timing views count from the clock pins, so their arcs hold the insertion delay.
+In the view of top-finish-9 at SS, ``clk`` to ``in_ready`` takes 594 ps at the
+smallest load, and ``in_data[0]`` has a setup time of -141.6 ps and a hold time of
++243.5 ps for a rising input at the smallest slews.
+
+5 Resets
+========
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register front end. Both are
+asynchronous and active low, and may be asserted at any time for at least two cycles
+of their own clock. Each passes a two-flop synchronizer in its own domain and then
+acts synchronously. The ports of a domain are quiet from the fourth edge of its clock
+after its reset input falls, and the domain works from the fourth edge after the input
+rises.
+
+What each reset does alone is listed below, from the interface specification,
+sections 2 and 10.
+
+=============  ======================================================================
+Reset          Outcome when asserted alone
+=============  ======================================================================
+``rst_n``      Ingress, gearboxes, dispatch, lanes, merger and registers return to
+               reset, and ``in_ready`` and ``out_valid`` are low. The register front
+               end keeps running. A request that the core has not acknowledged waits
+               without ``reg_ack`` and is performed after the reset. A request that
+               the core has acknowledged completes with the read data captured at the
+               acknowledge, and a write's effect is cleared with the rest of the core.
+               The core takes no register request for 63 core cycles after the reset
+               ends. The dictionary, program and bank memories are not cleared, so the
+               source reloads what it uses.
+``reg_rst_n``  ``reg_ack`` is low and the core sees no request. The core and its
+               traffic keep running. A request that the master holds across the reset
+               is passed on after it and performed once. If the core has already
+               performed it, the core answers with the stored read data. A request
+               that the master had lowered before the reset is complete.
+=============  ======================================================================
+
+``test_mode`` is static and tied to 0 in functional operation. At 1 the synchronized
+resets follow ``rst_n`` and ``reg_rst_n`` directly, so that a tester controls them.
+
+Each reset input is bounded by a maximum delay of 943 ps from its pin, with the clock
+latency ignored, and has no hold check. In flat timing of top-finish-9 (flat-3) at
+SS, the bound holds with +278.0 ps from ``rst_n`` to the core's synchronizer and
++566.4 ps from ``reg_rst_n`` in functional mode. In shift mode, where ``test_mode``
+passes ``rst_n`` on to every reset stage, it holds with +27.4 ps. The timing views
+cannot express this bound (section 7.3), so the chip takes it from these figures.
+
+6 Port budgets
 ==============
 
-The rate of 8 values per cycle holds only for the source order stated in the
-interface specification, section 9. The decompressor's owners are asked to confirm
-that their output keeps it.
+The port budgets are the specification's. Each counts from the mean clock arrival at
+the block's port registers. For an input it is the time that the chip takes before
+the pin, and for an output the time that the chip needs after the pin. The maximum
+delays are listed below in ps, and every minimum delay is 0 ps.
 
-* Each lane's codes beats come in proportion to the lane's code width, in bursts
-  of at most two beats.
+==================  ================================================  ===========  ======  ======
+Interface           Ports                                             Clock        func    shift
+==================  ================================================  ===========  ======  ======
+ingress in          ``in_valid in_data in_lane in_type in_last``,     ``clk``      380     5000
+                    ``out_ready``
+egress out          ``in_ready out_valid out_data out_lane``,         ``clk``      470     5000
+                    ``out_group out_last``
+register port in    ``reg_req reg_write reg_addr reg_wdata``          ``reg_clk``  4500    5000
+register port out   ``reg_ack reg_rdata``                             ``reg_clk``  4500    5000
+test, chains 0-7    ``test_mode scan_en scan_in[7:0] scan_out[7:0]``  ``clk``      471.5   5000
+test, chain 8       ``scan_in[8] scan_out[8]``                        ``reg_clk``  5000    5000
+==================  ================================================  ===========  ======  ======
+
+The scan ports carry no data in functional mode and keep half a period each way. The
+constraints drive every input as by a BUFx2_ASAP7_75t_R and load every port with
+5 fF. A chip that drives or loads a port otherwise times that port with the views.
+Cells and wires carry derates of 5% early and late, and the SRAM macros 10%, since
+they have a typical timing view alone. Paths between ``clk`` and ``reg_clk`` are
+bounded at 943 ps each way with the clock latency ignored, and have no hold check.
+No path inside one clock has a multicycle or false path. The design plan, section 9,
+gives the constraints and their reasons.
+
+Top sign-off run 4 met every budget in both modes at every corner.
+
+7 Timing views and flat timing
+==============================
+
+7.1 How the views are made
+--------------------------
+
+The top's timing views ``peu_SS.lib``, ``peu_TT.lib`` and ``peu_FF.lib`` are what the
+chip times this block with. ``make handoff`` writes them from the final database and
+the parasitics that its finish stage extracted, one corner in a session of its own.
+Each session reads the restricted libraries and SRAM views of its corner and the
+lane's view of the same corner, made the same way from the lane's layout. The
+functional constraints are applied without the ports' driving cell, so that the
+chip's own drivers are not counted twice.
+
+The arcs at the ports carry no on-chip variation derate, and the chip applies its
+own. Paths inside the top enter the view only as the minimum period of ``clk``, which
+is 930.8 ps at SS in the view of top-finish-9, or +12.2 ps at 943 ps. The worst hold
+of the top lies inside it and is not in the view. The lane's views in the hand-off are
+the files that the top was laid out and signed off on.
+
+7.2 Agreement inside the block
+------------------------------
+
+The timings of the final layouts are compared below, at SS for setup and FF for
+hold, in ps. Flat timing reads both levels' netlists and parasitics with the eight lane
+copies in place.
+
+============================================  ========  =======  ==========================
+Timing                                        Setup,    Hold,    Run
+                                              SS        FF
+============================================  ========  =======  ==========================
+top on the lanes' views, the flow's timer     +12.2     +9.7     top-finish-9, finish
+                                                                 report
+top's hand-off view, minimum period of        +12.2     \-       ``make handoff`` on
+``clk``                                                          top-finish-9
+flat, whole design                            +12.5     +9.7     flat-3
+top on the lanes' views, sign-off             +26.7     +9.1     top sign-off run 4
+lane alone, the flow's timer                  +92.9     +14.0    lane-route-4, finish
+                                                                 report
+flat, inside one lane copy                    +92.9     +14.0    flat-3
+lane alone, sign-off                          +97.2     +13.6    lane sign-off run 2
+============================================  ========  =======  ==========================
+
+The worst setup path of the whole design crosses a lane boundary. It runs from lane
+1's ready register out through ``word_ready[1]`` into gearbox 1's word select and
+``word_data`` registers. On the lanes' views the flow's timer gives this crossing
+within 0.3 ps of flat timing, and inside a lane flat timing gives the lane's own
+figures (flat-3, and the flat timing record, section 2).
+
+7.3 Agreement at the ports
+--------------------------
+
+The top's view of top-finish-9 was timed in a wrapper with the hand-off functional
+constraints and the 5% derate, and compared port by port with flat timing of the same
+layout. These were scratch sessions, not a committed check.
+
+* Input setup at SS agrees within 3.3 ps, with the view at most 0.4 ps optimistic.
+* Outputs are 12 to 43 ps pessimistic in the view, because it cannot credit the clock
+  reconvergence between the launching register and the reference register.
+* Input hold is 1.4 to 3.7 ps optimistic in the view at SS and FF, against a worst
+  input hold of +37.3 ps at FF in flat timing.
+* The reset inputs' bound of section 5 cannot be expressed in the view, whose bound
+  is 145 to 413 ps looser than in flat timing.
+
+The view leaves out the exceptions that name a ``-to`` or ``-through`` point, which
+at the top are the bounds on the clock crossings and their false hold paths, so it
+may be too tight there.
+
+7.4 Which figure to expect
+--------------------------
+
+On top-finish-9 sign-off gives +26.7 ps where the flow and flat timing give +12.2 and
++12.5 ps. The whole 14.5 ps lies in the top's extraction. Sign-off's extractor reads
+the same wires about 8.5% lighter (92.55 pF against 101.19 pF in all), and the timers,
+libraries, lane views and derates cause none of the difference. The hand-off carries
+the flow's extraction and the views made from it, so a chip that times the block
+from the hand-off sees +12.2 ps on the views and +12.5 ps flat, and those are the
+figures to budget with. Which extraction is nearer silicon is not known (the run record
+"Top setup: the flow's figure and sign-off's", sections 3 to 5 and 7).
+
+8 Supply and IR drop
+====================
+
+8.1 Supply pins
+---------------
+
+The supply pins of both levels are listed below, from the hand-off abstracts of
+top-finish-9 and lane-route-4.
+
+=============  =====  ======  =====================  =====================  ==========
+Level          Net    Straps  Layer and direction    Width, length (um)     Pitch (um)
+=============  =====  ======  =====================  =====================  ==========
+``peu``        VDD    94      M9, south to north     2.0, 251.658           6.026
+``peu``        VSS    93      M9, south to north     2.0, 251.658           6.026
+``peu_lane``   VDD    19      M6, west to east       0.288, 130.896         5.4
+``peu_lane``   VSS    19      M6, west to east       0.288, 130.896         5.4
+=============  =====  ======  =====================  =====================  ==========
+
+The top's straps run from y = 4.311 um to y = 255.969 um, with each VSS strap
+3.013 um east of a VDD strap. The chip connects only to the top's M9 straps. The
+top's grid reaches every lane's M6 pins through via stacks on M7 and M8, under every
+M9 strap of their net.
+
+8.2 Bump assumption
+-------------------
+
+The top's static IR drop holds only under an assumption about the chip's bumps. One
+VDD and one VSS bump stand in every 50 x 50 um cell of the outline whose centre lies
+on the die, 60 of each, the VDD bump 12.5 um west of the cell's centre and the VSS
+bump 12.5 um east of it. Each bump feeds a 16 um pad on the nearest M9 strap of its
+net, which sign-off takes as points 2 um apart along the strap, 540 points per rail.
+The feed points are the generated file ``signoff/peu_bumps.toml``, written from the
+top's routed DEF by ``scripts/bump_sources.py``. A chip with another bump plan must
+confirm the drop with its own feed points.
+
+8.3 Power and the split of the IR limit
+---------------------------------------
+
+Static drop is at most 3% per rail in all. The drops of the two levels add, so the
+limit is shared as 1.0% inside a lane and 2.0% in the top's grid (the design plan,
+section 8). The worst drop of each level is listed below, from the whole sign-off
+runs.
+
+============  =====  =========================  ======  ==================  =====================
+Level         Rail   Worst drop                 Share   Fed at              Run
+============  =====  =========================  ======  ==================  =====================
+``peu_lane``  VDD    0.58%, 3.63 mV             1.0%    its 19 M6 pins      lane sign-off run 2
+``peu_lane``  VSS    0.65%, 4.07 mV             1.0%    its 19 M6 pins      lane sign-off run 2
+``peu``       VDD    1.64%, 10.3 mV at          2.0%    540 bump points     top sign-off run 4
+                     ``u_lane4``
+``peu``       VSS    1.91%, 12.0 mV at          2.0%    540 bump points     top sign-off run 4
+                     ``u_lane6``
+============  =====  =========================  ======  ==================  =====================
+
+The sums of the two levels' worst figures are 2.22% on VDD and 2.56% on VSS, within
+3%. The top's analysis loads each lane as one load of 42.3 mW, the lane's own figure
+in lane sign-off run 2, which enters the top's grid along the lane's vertical centre
+line. The block draws 343.5 mW in the workload at SS (top sign-off run 4), of which
+338.4 mW are in the lanes. These figures use the workload's activity and the
+specification's estimates of 3.0 mW per 256x128 and 1.8 mW per 256x64 macro, so they
+are estimates. VSS keeps 0.6 mV of the top's share, so a lane that draws more than
+about 44 mW needs the top's analysis again (the design plan, section 8.4).
+
+9 Scan
+======
+
+The block has full scan with muxed-D scan flops. The top has nine chains, and each of
+chains 0 to 7 threads one lane's four chains. The chains are listed below, from the
+chain file that the placement of top-finish-9 wrote and from the scan shift
+simulation of both levels' final netlists (the test plan, section 7.1).
+
+==================  ===========  ======  =================================================  =======
+Chain               Clock        Length  Contents                                           Inverts
+==================  ===========  ======  =================================================  =======
+top 0 to 3, 5 to 7  ``clk``      4,761   1,199 top flops, one lockup latch, and lane k's    odd
+                                         four chains (3,562 flops)
+top 4               ``clk``      4,754   1,192 top flops, one lockup latch, and lane 4's    even
+                                         four chains
+top 8               ``reg_clk``  86      ``reg_clk`` flops                                  even
+lane 0 to 2         ``clk``      891     lane flops                                         odd
+lane 3              ``clk``      889     lane flops                                         odd
+==================  ===========  ======  =================================================  =======
+
+Top chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and lane chain k from the
+lane's ``scan_in[k]`` to its ``scan_out[k]``. Length is the number of flops, which is
+the number of shift cycles from a chain's input to its output. A lockup latch
+(DLLx1_ASAP7_75t_R, clocked by ``clk``) stands ahead of each lane's chains, eight in
+all. The kit's scan flop gives its output inverted from its scan input, and the last
+column gives whether a chain inverts, as the simulation saw it. No chain crosses a
+clock domain or ends on a synchronizer's first stage. All 38,167 flops of the block,
+lanes included, are on chains.
+
+The test pins set the mode as listed below.
+
+=======  ===========  =============  ==============================================
+Mode     ``scan_en``  ``test_mode``  Timed
+=======  ===========  =============  ==============================================
+func     0            0              functional paths, ``clk`` at 943 ps
+shift    1            1              scan chains at 100 MHz on both clocks, resets
+                                     from the tester
+=======  ===========  =============  ==============================================
+
+``scan_en`` selects the scan input of every flop and opens every clock gate. Shift
+holds +60.1 ps of setup at SS and +9.1 ps of hold at FF in top sign-off run 4, and
++27.4 ps and +9.7 ps in flat-3, where the worst setup is the reset bound of section 5.
+No mode with ``test_mode`` at 1 and ``scan_en`` at 0 is timed, so capture under test
+mode has no timing figure.
+
+10 Source order and rate
+========================
+
+Each lane takes one code per cycle, so eight lanes give 8 values per cycle, which is
+8.48 G values/s at 943 ps. The rate holds only while the source keeps the order of
+the interface specification, section 9. The decompressor's owners are asked to
+confirm that their output keeps it.
+
+* Each lane's codes beats come in proportion to its code width, about one beat every
+  256/W cycles, in bursts of at most two beats.
 * The prior message of group g+1 comes during the second half of group g.
-* Groups have at least 16 rows.
+* Groups have at least 16 rows and are no shorter than the drain of the bank that
+  they reuse.
+* A query's descriptor is pushed, and its program loaded, before its first group is
+  due.
 
-The prior rule of the interface specification, section 8, is not a rate condition
-but a protocol rule. A source that sends a group's prior after its codes, or more
-than one group early, can hang ingress for every lane.
+Under that order the testbench's sustained workload (eight lanes, four groups of
+7,950 rows each) gives 8,000 values per kilocycle, which top sign-off run 4 reports
+as 8.4836 G values/s against the specification's 8.48. A source that breaks the order
+stalls the lanes without losing a row.
 
-3 Power feed
-============
+The prior rule of the interface specification, section 8, is a protocol rule, not a
+rate condition. A lane's prior message for group g must come after the last codes
+beat of group g-2 and before the first codes beat of group g. A source that breaks it
+can fill the shared ingress queue and hang ingress for every lane.
 
-The top's supply is fed from the chip's bumps. The block assumes one VDD and one
-VSS bump in every 50 x 50 um cell of its outline, each feeding a 16 um pad on the
-M9 straps. The static IR drop figures of the block hold only under this
-assumption. The drop limit of 3% per rail is shared as 1.0% inside a lane and 2.0%
-in the top's grid.
+On egress, one lane alone drains one word every three cycles, and three or more lanes
+keep egress at one word per cycle (the interface specification, section 7).
 
-4 Clocks and resets
-===================
+11 Hand-off views
+=================
 
-``clk`` and ``reg_clk`` are asynchronous. ``rst_n`` and ``reg_rst_n`` may be
-asserted independently and at any time. The outcome of each reset on requests in
-flight is given in the interface specification, section 10. ``test_mode`` must be
-tied to 0 in functional operation.
+``make handoff`` builds the hand-off of both levels from the final layouts into
+``build/handoff/``, with a folder for each level, and starts no layout run. The caller
+names the layout runs, for example ``make handoff LANE_LAYOUT_RUN=lane-route-4
+TOP_LAYOUT_RUN=top-finish-9``, and the names go into the manifest and the cell-list
+report. Nothing that it builds is committed.
+
+The files of each level are listed below, where NAME is ``peu`` or ``peu_lane``.
+
+=================================  =================================================================
+File                               Contents
+=================================  =================================================================
+``NAME/NAME.gds``                  layout, with the lane's layout inside the top's and the SRAM
+                                   macros as empty cells
+``NAME/NAME.lef``                  abstract with the outline, signal pins, supply pins and
+                                   obstructions on every layer that the level uses
+``NAME/NAME_SS.lib``, ``_TT``,     timing views of the functional mode at SS, TT and FF
+``_FF``
+``NAME/NAME.v``                    final netlist without supply connections
+``NAME/NAME.pg.v``                 final netlist with supply connections
+``NAME/NAME.spef``                 parasitics of the layout flow's extraction, which the views and
+                                   flat timing read, one file for all corners, since the kit has
+                                   one set of extraction rules
+``NAME/NAME_func.sdc``,            constraints of each mode, written by the timer
+``NAME/NAME_shift.sdc``
+``cell_list.txt``                  cell-list report of both levels
+``MANIFEST.txt``                   every file with its level, size, SHA-256 checksum, layout run and
+                                   commit
+=================================  =================================================================
+
+The hand-off constraints stand alone. The timer writes them from the project's
+constraints with every object resolved, and they name no file outside themselves and
+no machine path. The chip reads these files rather than the repository's constraint
+files, which call on the sign-off installation. ``make handoff`` reads each file back
+into a fresh timer session and fails on any error or unmatched object. It also holds
+each abstract to its netlist's ports, supply pins and layers, checks that the lane's
+views are the files that the top was laid out and signed off on, and fails on a
+withdrawn cell. ``make test-handoff`` runs these checks on broken copies, which must
+fail.
+
+The cell-list report of lane-route-4 and top-finish-9 finds no withdrawn cell at
+either level. SLVT cells are 1.2% of the lane's standard cells and 12.3% of the top's,
+against the limit of 28% (the cell-list document, section 4).
+
+12 Open items
+=============
+
+What is open at the block is listed below, with the run behind each figure.
+
+======================  =========================================================================
+Item                    State
+======================  =========================================================================
+top setup margin        +12.5 ps flat (flat-3) and +12.2 ps by the flow on lane 1's word-select
+                        path into gearbox 1, against +26.7 ps by top sign-off run 4. In
+                        top-finish-9 the word select runs through a chain of five BUFx2 repair
+                        buffers.
+extraction              The flow's and sign-off's extractions of top-finish-9 differ by 8.5% in
+                        total capacitance, and which is nearer silicon is not known.
+top IR margin           VSS 1.91% against 2.0% (top sign-off run 4), on estimates of the lanes'
+                        power.
+top outline             2.2 to 1 against the specification's about 2.5 to 1. The best lower
+                        band, top-band-3 at 2.37 to 1, routed but missed the ``in_data`` budget
+                        by 4.5 ps and kept +4.7 ps of hold at FF (the design plan, section 7.5).
+DRC                     The sign-off deck runs on a sample of windows, 314 of 1,566 at the top,
+                        with two draws on top-finish-8 and one on top-finish-9. No full-die deck
+                        run has been made.
+views at the ports      The port-by-port comparison of section 7.3 was made in scratch sessions,
+                        not in a committed check.
+test mode capture       No mode with ``test_mode`` at 1 and ``scan_en`` at 0 is timed.
+mutants and coverage    Top mutant 25 survives and is equivalent. The lane's former survivor is
+                        caught since the testbench sends codes messages of the wrong length. Two
+                        lines and two branches are unreached (the test plan, section 8).
+======================  =========================================================================
