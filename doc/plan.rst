@@ -353,6 +353,19 @@ placement adds about 4 points of utilization over the floorplan, mostly the scan
 enable tree and repair buffers. The most crowded spots are at the dictionary macros'
 pin edges and in the comparator array.
 
+Wide selects. A logic net with many loads in one slice, such as a gearbox's word
+select into its 64 ``word_data`` registers, is driven by a designed tree rather than
+left to repair, which strings small buffers one behind the other. After timing-driven
+placement every logic net of 24 loads or more gets one BUFx4f for each group of 16
+loads, placed at the group's centre, and its nets and buffers are kept from later
+repair. A select that placement has already buffered is not reached, and the gearboxes'
+word selects are of that kind. Taking placement's buffers out as well made those selects
+fast but moved hold padding onto the same ``word_data`` pins and cost more setup than it
+gave (top-finish-11 in the run record Top setup margin), so the word select keeps its
+repair buffers. Registering the select, or deciding it a cycle early from the lane's
+credit state, would part the setup and hold paths; that is an RTL change and is left
+open.
+
 7.7 Checks
 ----------
 
