@@ -39,6 +39,13 @@ A dash marks a figure that the run did not reach or did not record.
    top-finish-7    top    GDS           +30.6     0         +5.2   0         224504   \-
    top-finish-8    top    GDS           +4.2      0         +9.0   0         0        6396.0
    top-finish-9    top    GDS           +12.2     0         +9.7   0         0        6374.8
+   top-trees-1     top    GDS           +29.6     0         +7.9   0         0        6448.0
+   top-band-1      top    global route  \-        \-        \-     6905      \-       \-
+   top-band-2      top    route, stop   -267.4    \-        \-     0         28548    \-
+   top-band-3      top    route         -4.5      \-        +4.7   0         0        6744.4
+   top-finish-10   top    GDS           +31.1     0         +9.9   0         0        6471.5
+   top-trees-2     top    placement     -278.1    \-        \-     \-        \-       \-
+   top-finish-11   top    GDS           -14.6     \-        +8.8   0         0        6790.6
    ==============  =====  ============  ========  ========  =====  ========  =======  =======
 
 The first lane run was stopped at the tree and timed before repair. The placement
@@ -56,8 +63,10 @@ Records:
 * ``top_finish.rst``: top-finish-1 to top-finish-4.
 * ``top_ir.rst``: top-finish-5 to top-finish-8, the top's power grid and its IR
   drop.
-* ``top_closure.rst``: top-finish-9, the aim of repair on global routes and the
-  top's setup margin.
+* ``top_closure.rst``: top-finish-9 to top-finish-11, the aim of repair on global
+  routes, the select trees and the top's setup margin.
+* ``top_outline.rst``: top-band-1 to top-band-3, lower bands for the outline aspect.
+* ``timing_gap.rst``: why sign-off's top setup figure differs from the flow's.
 * ``layout_checks.rst``: the stages' own checks, each seen to fail once.
 * ``clean_build.rst``: the layouts and ``make signoff`` rebuilt from a clean clone.
 

@@ -274,3 +274,33 @@ The worst setup path is of the same kind as in flat-2 and 8.0 ps better. The top
 finish report gives +12.2 ps on it. The worst hold at FF is inside the top
 (``u_merge_slice0.slice_data[43]`` to ``u_gearbox0.u_prior.g_entry[0].data[120]``,
 +9.7 ps).
+
+8 Run flat-4
+============
+
+Flat-4 times top-finish-10, the top with the select trees (``runs/top_closure.rst``,
+section 4), with the lane of lane-route-4. It ran by ``make flat-timing FLAT_JOBS=3`` at
+commit 4e63ece, in a worktree with a build folder of its own. The top's netlist is
+5,083,519 bytes and its SPEF 71,455,638 bytes; link gave 217,623 leaf cells. Every
+session passed, in 47 s.
+
+.. table:: Flat-4 slack
+
+   =====  =====  ======  =======  =====  ========  ======
+   Mode   Check  Corner  Worst    TNS    Crossing  Inside
+   =====  =====  ======  =======  =====  ========  ======
+   func   setup  SS      +31.6    0      +31.6     +92.9
+   func   hold   SS      +34.0    0      +98.1     +38.0
+   func   hold   TT      +19.5    0      +61.5     +25.6
+   func   hold   FF      +9.9     0      +39.5     +14.0
+   shift  setup  SS      +40.9    0      +4671.1   +9149.9
+   shift  hold   SS      +34.0    0      +98.1     +38.0
+   shift  hold   TT      +19.5    0      +61.5     +25.6
+   shift  hold   FF      +9.9     0      +39.5     +14.0
+   =====  =====  ======  =======  =====  ========  ======
+
+The worst setup path runs from lane 1's ``query_ready`` register into
+``u_dispatch1.active``, and the gearboxes' word-select paths follow 8 ps behind it;
+the worst ten endpoints are listed in ``runs/top_closure.rst``, section 4. The top's
+own finish report gives +31.1 ps. The worst hold at FF is inside the top
+(``u_merge.out_group[9]`` to ``u_merge.spare_group[1]``, +9.9 ps).
