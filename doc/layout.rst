@@ -61,13 +61,13 @@ The top has a tree from ``clk`` on the west edge and one from ``reg_clk``, with 
 lane's settings. The lanes' timing views carry their clock tree delay, and the tree
 builder starts each lane's ``clk`` pin that much ahead of the band registers, so that
 the lanes' registers and the band's are clocked together. The band registers then
-see a latency of about 480 ps at SS, most of it the wait for the lanes.
+see a latency of about 530 ps at SS, most of it the wait for the lanes.
 
 2.3 Figures
 -----------
 
 The table gives the clock figures of the last runs on extracted wires: lane-route-4
-for the lane and top-finish-9 for the top. Latency is the mean arrival at the
+for the lane and top-finish-10 for the top. Latency is the mean arrival at the
 registers, midway between early and late, spread the largest less the smallest, and
 the port offset the largest distance of a port register from that mean.
 
@@ -75,12 +75,12 @@ the port offset the largest distance of a port register from that mean.
 Figure                                   Lane ``clk``     Top ``clk``      Top ``reg_clk``
 =======================================  ===============  ===============  ===============
 registers                                3,562            9,585            86
-latency at SS / TT / FF, ps              254 / 185 / 147  480 / 356 / 288  194 / 142 / 113
-spread at SS, ps                         15.2             24.7             3.2
-port offset at SS, ps (limit 30)         5.9              9.5              2.0
-largest clock slew at TT, ps (limit 60)  31.3             32.9             15.6
+latency at SS / TT / FF, ps              254 / 185 / 147  533 / 395 / 319  196 / 144 / 115
+spread at SS, ps                         15.2             27.4             2.5
+port offset at SS, ps (limit 30)         5.9              13.2             1.6
+largest clock slew at TT, ps (limit 60)  31.3             33.2             16.1
 SRAM pins from the register mean, ps     +0.4 to +8.1     \-               \-
-lane ``clk`` pins ahead of the band      \-               203 to 212       \-
+lane ``clk`` pins ahead of the band      \-               210 to 221       \-
 =======================================  ===============  ===============  ===============
 
 3 Timing repair
@@ -88,12 +88,20 @@ lane ``clk`` pins ahead of the band      \-               203 to 212       \-
 
 Repair after the tree and on global routes aims at a setup margin of 0 ps in the
 lane, and at the top 15 ps after the tree and 30 ps on global routes. The hold margin
-is 16 ps in the lane and 14 ps at the top. The SRAM inputs need 50 ps of hold at every
-corner. Sign-off read the lane's hold about 4 ps worse than the flow, and flat timing
-of the top reads a block's inner hold a few ps worse again, which the lane's margin
-covers. At the top, extraction and the port budgets' reference register, chosen again
-on the routed wires, took 7 to 15 ps of setup on the lanes' word-select paths and
-about 5 ps of hold from what repair on global routes had left.
+is 16 ps in the lane, and at the top 14 ps after the tree and 17 ps on global routes.
+The SRAM inputs need 50 ps of hold at every corner. Sign-off read the lane's hold about
+4 ps worse than the flow, and flat timing of the top reads a block's inner hold a few
+ps worse again, which the lane's margin covers. At the top, extraction and the port
+budgets' reference register, chosen again on the routed wires, took 7 to 15 ps of
+setup on the lanes' word-select paths from what repair on global routes had left. The
+top's hold margin on global routes is 17 ps because extraction took about 6 ps of hold
+at FF in the same way on top-trees-1, the first run with the select trees.
+
+Before any repair, the top's place stage drives every logic net of 24 loads or more
+through a select tree, one BUFx4f for each group of 16 loads taken west to east, in
+place of the chain of small buffers that repair would build. On top-finish-10 it built
+42 trees of 87 buffers. The trees' nets are kept from repair, so no buffer is added to
+them, but the tree buffers can still be sized, and 48 of the 87 ended as BUFx2.
 
 Repair leaves the nets of ports held by case analysis alone, and ``scan_en`` and
 ``test_mode`` are held in both modes, so the stages lift those holds around each
@@ -121,26 +129,29 @@ Figure                                 Lane             Top
 =====================================  ===============  ===============
 global route overflow                  0                0
 router markers                         0                0
-wire length, um                        210,941          554,558
-wire on M2 / M3 / M4, um               24,592 / 51,886  96,021 / 98,713
-                                       / 35,577         / 142,566
-wire on M5 / M6 / M7, um               55,483 / 43,401  67,457 / 96,922
-                                       / 0              / 52,876
-setup at SS, global routes, repaired   +38.3 ps         +19.2 ps
-setup at SS, extracted                 +92.9 ps         +12.2 ps
-hold at FF, extracted                  +14.0 ps         +9.7 ps
-standard cell and tap area, um2        2,863            6,375
-cells and taps over the rows           67.2%            25.4%
+wire length, um                        210,941          558,489
+wire on M2 / M3 / M4, um               24,592 / 51,886  97,163 / 99,758
+                                       / 35,577         / 143,377
+wire on M5 / M6 / M7, um               55,483 / 43,401  67,272 / 96,856
+                                       / 0              / 54,060
+setup at SS, global routes, repaired   +38.3 ps         -9.6 ps
+setup at SS, extracted                 +92.9 ps         +31.1 ps
+hold at FF, extracted                  +14.0 ps         +9.9 ps
+standard cell and tap area, um2        2,863            6,472
+cells and taps over the rows           67.2%            25.8%
 =====================================  ===============  ===============
 
-On top-finish-9 the flow's own timer reads the top's setup at +12.2 ps on extracted
-wires, and flat timing of the same layout +12.5 ps (flat-3 in
-``runs/flat_timing.rst``). The worst path runs from lane 1's ready register out
-through ``word_ready[1]`` and the word selection, a chain of five BUFx2 repair
-buffers of fanout 10 to 14, into gearbox 1's ``word_data`` registers. Repair on
-global routes aims at 30 ps of setup at the top, since the extracted wires take 10 to
-15 ps from such paths (``runs/top_closure.rst``). Top-finish-8, with an aim of 15 ps,
-ended at +4.2 ps.
+On top-finish-10 the flow's own timer reads the top's setup at +31.1 ps on extracted
+wires, and flat timing of the same layout +31.6 ps (flat-4 in
+``runs/flat_timing.rst``). The worst path runs from lane 1's ``query_ready`` output
+into ``u_dispatch1.active``, and the gearboxes' word-select paths follow 8 to 13 ps
+behind it. Timing-driven placement had already put a buffer behind each word select's
+driver, so the select trees did not reach them, and they still carry chains of repair
+buffers, five in gearbox 1 and four in gearbox 0 (``runs/top_closure.rst``, sections 4
+and 6). On global routes, repair took the budget of ``in_valid`` into the ingress
+clock gate's enable from -32.5 to -9.6 ps and no further, and it is the only endpoint
+below zero there (TNS -9.6 ps). On extracted wires that path is not among the five
+worst of the finish report.
 
 5 Fill and GDS
 ==============
@@ -196,10 +207,13 @@ Records: ``runs/signoff_lane.rst`` and ``runs/signoff_top.rst``.
 ==================
 
 * No stage after detailed routing repairs timing. None was needed in the runs above,
-  and the top's hold at FF falls by about 5 ps from global to detailed routing.
-* The top's setup margin is +12.2 ps by the flow and +12.5 ps flat, on the lane 1
-  ready path of section 4, against +26.7 ps by sign-off on the views. The word
-  select's chain of BUFx2 repair buffers is left as it is.
+  and the top's hold at FF falls by about 7 ps from global to detailed routing on
+  top-finish-10.
+* The top's setup margin is +31.1 ps by the flow and +31.6 ps flat, on lane 1's
+  ``query_ready`` path of section 4. The gearboxes' word selects keep their chains of
+  repair buffers, which the select trees did not reach. A word select registered or
+  replicated in the RTL would remove them, and that change after the freeze is left
+  open.
 * The top's constraint report lists two resets without an input delay and two
   unused address bits as unconstrained. The top's stages report these and go on;
   the lane's stages fail on any such gap.

@@ -357,8 +357,8 @@ Wide selects. A logic net with many loads in one slice, such as a gearbox's word
 select into its 64 ``word_data`` registers, is driven by a designed tree rather than
 left to repair, which strings small buffers one behind the other. After timing-driven
 placement every logic net of 24 loads or more gets one BUFx4f for each group of 16
-loads, placed at the group's centre, and its nets and buffers are kept from later
-repair. A select that placement has already buffered is not reached, and the gearboxes'
+loads, placed at the group's centre, and its nets are kept from later repair, which
+may still resize the buffers. A select that placement has already buffered is not reached, and the gearboxes'
 word selects are of that kind. Taking placement's buffers out as well made those selects
 fast but moved hold padding onto the same ``word_data`` pins and cost more setup than it
 gave (top-finish-11 in the run record Top setup margin), so the word select keeps its

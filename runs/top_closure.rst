@@ -77,7 +77,8 @@ word select to its 57 ``word_data`` registers in about 250 ps. The place stage n
 builds a tree for every logic net of 24 loads or more (``flow/top/fanout_trees.tcl``,
 called from ``flow/top/place.tcl`` after timing-driven placement): the loads are taken
 west to east in groups of 16, each group gets a BUFx4f placed at its centre, and the
-tree's nets and buffers are kept from later repair. On the first run, top-trees-1, hold at
+tree's nets are kept from later repair, which may still resize its buffers (on
+top-finish-10, 48 of the 87 ended as BUFx2 and 3 as HB1). On the first run, top-trees-1, hold at
 FF came out at +7.9 ps, 6.1 ps below what repair on global routes had left, so repair
 on global routes now aims at 17 ps of hold (``route_hold_margin``). That run is
 top-finish-10.
