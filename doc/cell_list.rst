@@ -150,9 +150,9 @@ The caller names the layout runs in ``LANE_LAYOUT_RUN`` and ``TOP_LAYOUT_RUN``,
 and the report reads "not given" for a run that was not named. ``make
 test-handoff`` shows that the area columns fail on cells that no LEF sizes.
 
-The table gives the report on the final layouts lane-route-4 and top-finish-9,
-made by ``make handoff`` on the working tree of commit e7d1077, which the manifest
-marks as modified. Each level's netlist and DEF give the same standard cells, and
+The table gives the report on the final layouts lane-route-4 and top-finish-10,
+made by ``make handoff`` in a worktree of commit 4e63ece, whose layout files are those
+of the release. Each level's netlist and DEF give the same standard cells, and
 the DEF adds the physical cells. Shares are of the level's standard cells, and
 areas are LEF footprints in um2. The top's figures count its own cells, and the
 cells of the eight lane copies belong to the lane's level.
@@ -160,21 +160,21 @@ cells of the eight lane copies belong to the lane's level.
 =========================  ========================  ========================
 Figure                     ``peu_lane``              ``peu``
 =========================  ========================  ========================
-layout run                 lane-route-4              top-finish-9
-standard cells             21,572                    43,752
-RVT cells                  20,365 (94.4%)            33,340 (76.2%)
-LVT cells                  954 (4.4%)                5,051 (11.5%)
-SLVT cells                 253 (1.2%)                5,361 (12.3%)
+layout run                 lane-route-4              top-finish-10
+standard cells             21,572                    44,991
+RVT cells                  20,365 (94.4%)            34,228 (76.1%)
+LVT cells                  954 (4.4%)                4,911 (10.9%)
+SLVT cells                 253 (1.2%)                5,852 (13.0%)
 SLVT limit                 28%                       28%
-standard cell area         2,783.21                  6,311.96
-RVT area                   2,614.75 (93.9%)          5,280.18 (83.7%)
-LVT area                   149.07 (5.4%)             574.32 (9.1%)
-SLVT area                  19.39 (0.7%)              457.46 (7.2%)
+standard cell area         2,783.21                  6,408.68
+RVT area                   2,614.75 (93.9%)          5,348.53 (83.5%)
+LVT area                   149.07 (5.4%)             538.96 (8.4%)
+SLVT area                  19.39 (0.7%)              521.19 (8.1%)
 registers                  3,562                     9,679
 clock gates                32                        78
 SRAM macros                7, 7,724.64               none
 lane partitions            none                      8, 108,857.78
-physical cells (DEF)       23,233, 1,479.64          91,312, 18,773.28
+physical cells (DEF)       23,233, 1,479.64          91,609, 18,676.56
 withdrawn cells            0                         0
 unclassified instances     0                         0
 verdict                    PASS                      PASS
