@@ -2,9 +2,9 @@
 .. signoff_lane.rst  Whole sign-off run of the lane partition
 .. ---------------------------------------------------------------
 
-=============================
-Sign-off of peu_lane, run 2
-=============================
+===================================
+Sign-off of peu_lane, runs 2 and 3
+===================================
 
 The second whole sign-off run of the lane, ``signoff run signoff/peu_lane.toml -j 4
 --record``, on the layout that ``make layout`` built from the RTL and flow of commit 7a5c7ba,
@@ -58,3 +58,58 @@ The verdict lines of run 2 are these.
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    figures: bench_values_per_kcycle=8000 bench_cycles=35556 synth_cells=16389 die_area_um2=13607 core_area_um2=12864 cell_area_um2=2783.2 wire_length_um=2.1094e+05 power_mw=42.297 period_ns=0.943 setup_slack_ns=0.097163 hold_slack_ns=0.013588 timed_endpoints=15990 exceptions=4 excepted_endpoints=0
    SIGNOFF PASS peu_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Run 3
+=====
+
+Run 3 is the whole run of the lane for the final sign-off, on the same layout
+lane-route-4 (commit 4e63ece; the lane's DEF, netlist and GDS are those of run 2). Its
+bench has the case of a wrong-length codes message (``test=handshake_reset``), which
+catches control mutant 92, and its limits carry the outline goal of at most 13,608 um2.
+It ran with ``--record`` at ``-j 10``, in a worktree with a build folder of its own, and
+gave SIGNOFF PASS with 28 checks: goals passed (die 13,607.2 um2), mutants 30 of 30 and
+20 of 20, coverage 99.54% of lines and 98.96% of branches, 15 bench runs, setup
++97.2 ps and hold +13.6 ps, 42.3 mW, static drop 0.65% (4.07 mV on VSS). An earlier
+whole run of the same commit an hour before gave the same verdict and figures; it was
+repeated because the top's run rebuilds the lane's report first.
+
+The verdict lines of run 3 are these.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 20 s
+   PASS  grid         7 of 7 items passed, 26 s
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  macros       11 of 11 items passed, 54 s
+   PASS  structure    7 of 7 items passed, 60 s
+   PASS  design       14 of 14 items passed, 74 s
+   PASS  electrical   13 of 13 items passed, 102 s
+   PASS  parasitics   3 of 3 items passed, 104 s
+   PASS  corners      11 of 11 items passed, 106 s
+   PASS  slack        36 of 36 items passed, 107 s
+   PASS  equiv        6 of 6 items passed, 123 s
+   PASS  crossings    2 of 2 items passed, 146 s
+   PASS  lvs          7 of 7 items passed, 160 s
+   PASS  routing      6 of 6 items passed, 209 s
+   PASS  exceptions   3 of 3 items passed, 253 s
+   PASS  clocks       10 of 10 items passed, 253 s
+   PASS  constrained  19 of 19 items passed, 253 s
+   PASS  sdc          20 of 20 items passed, 254 s
+   PASS  rtl          6 of 6 items passed, 256 s
+   PASS  coverage     3 of 3 items passed, 404 s
+   PASS  bench        15 of 15 items passed, 476 s
+   PASS  gatesim      24 of 24 items passed, 517 s
+   PASS  drc          3 of 3 items passed, 528 s
+   PASS  power        3 of 3 items passed, 556 s
+   PASS  mutants      2 of 2 items passed, 567 s
+   PASS  ir           2 of 2 items passed, 592 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_values_per_kcycle=8000 bench_cycles=35556 synth_cells=16389 die_area_um2=13607 core_area_um2=12864 cell_area_um2=2783.2 wire_length_um=2.1094e+05 power_mw=42.297 period_ns=0.943 setup_slack_ns=0.097163 hold_slack_ns=0.013588 timed_endpoints=15990 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS peu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
