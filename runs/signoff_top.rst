@@ -325,3 +325,101 @@ The verdict lines of run 4 are these.
      hold_slack_ns=0.009063 timed_endpoints=41258 exceptions=10 excepted_endpoints=366
      max_delays_ns=0.943 throughput_gvalues_s=8.4836
    SIGNOFF PASS peu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=======================
+Sign-off of peu, run 5
+=======================
+
+Run 5, ``make signoff-top SIGNOFF_CORES=10 SIGNOFF_FLAGS=--record``, judged
+top-finish-10, the top with the select trees and a hold margin of 17 ps on global
+routes (``runs/top_closure.rst``, section 4), built by ``make layout`` at commit 4e63ece
+in a worktree with a build folder of its own. The make rule first ran the lane's
+whole run again (lane run 3, SIGNOFF PASS with 28 checks), whose report the levels
+check read, and regenerated the feed points, which came out the same file. The limits
+now carry the outline goal of at most 150,601 um2. The top's run took 50 minutes on 10
+cores, 27 of them in DRC. It gave SIGNOFF PASS with 29 checks passed, the goals among
+them, and its figures replaced run 4's in ``runs/signoff.csv``.
+
+.. table:: Run 4 against run 5
+
+   ===================================  =======================  =======================
+   Figure                               Run 4, top-finish-9      Run 5, top-finish-10
+   ===================================  =======================  =======================
+   setup slack, worst (func, SS)        +26.7 ps                 +38.0 ps
+   worst setup path                     lane 1 ``word_ready``    lane 1 ``query_ready``
+                                        to gearbox 1             to ``u_dispatch1``
+   hold slack, worst (FF)               +9.1 ps                  +9.8 ps
+   shift setup, worst (SS)              +60.1 ps                 +69.1 ps
+   port skew, clk at SS (limit 47 ps)   9.0 ps                   14.5 ps
+   clock slew at TT (limit 60 ps)       32.1 ps                  32.6 ps
+   static drop, VDD / VSS (limit 2%)    1.64% / 1.91%            1.64% / 1.91%
+   power, workload at SS                343.5 mW                 343.5 mW
+   throughput                           8.4836 G values/s        8.4836 G values/s
+   die area, um2 (goal at most          150,600.6                150,600.6
+   150,601)
+   cell area, um2                       6,312.0                  6,408.7
+   wire length, um                      554,558                  558,490
+   coverage, lines / branches           99.71% / 99.31%          99.71% / 99.31%
+   mutants                              29 of 30, 20 of 20       29 of 30, 20 of 20
+   DRC                                  PASS, 314 windows        PASS, 314 windows
+   ===================================  =======================  =======================
+
+Sign-off reads the top's setup 6.4 ps better than flat timing of the same layout
+(flat-4, +31.6 ps), where on top-finish-9 it read 14.2 ps better; the difference lies
+in the top's extraction (``runs/timing_gap.rst``). The worst hold at FF is a scan input
+inside gearbox 2 (``u_gearbox2.u_stream.g_entry[1].data[248]`` to
+``g_entry[0].data[235]``, pin SI), timed in both modes. The deck ran on 314 of the die's
+1,566 windows, and 143,345 markers lie in the 14 rules that stock blocks break too,
+not judged. Mutant 25 survives as before.
+
+The project's own checks ran on the same layouts in the same worktree and passed: the
+cell list (SLVT lane 1.2%, top 13.0%, nothing withdrawn) and its failing cases, the
+floorplan and scan targets and their failing cases, the pin order and its swapped
+pair, equivalence of the placed lane and top, scan shift through every chain with its
+broken-chain case, the four-state reset check and its failing case, and flat timing
+(flat-4).
+
+The verdict lines of run 5 are these.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 59 s
+   PASS  placement    4 of 4 items passed, 69 s
+   PASS  structure    7 of 7 items passed, 73 s
+   PASS  design       14 of 14 items passed, 111 s
+   PASS  crossings    5 of 5 items passed, 141 s
+   PASS  equiv        6 of 6 items passed, 150 s
+   PASS  parasitics   3 of 3 items passed, 225 s
+   PASS  electrical   13 of 13 items passed, 226 s
+   PASS  grid         7 of 7 items passed, 235 s
+   PASS  slack        36 of 36 items passed, 236 s
+   PASS  corners      11 of 11 items passed, 242 s
+   PASS  bench        16 of 16 items passed, 284 s
+   PASS  rtl          6 of 6 items passed, 306 s
+   PASS  macros       7 of 7 items passed, 307 s
+   PASS  coverage     3 of 3 items passed, 307 s
+   PASS  gatesim      24 of 24 items passed, 538 s
+   PASS  power        4 of 4 items passed, 558 s
+   PASS  exceptions   3 of 3 items passed, 683 s
+   PASS  constrained  19 of 19 items passed, 684 s
+   PASS  clocks       16 of 16 items passed, 684 s
+   PASS  sdc          23 of 23 items passed, 686 s
+   PASS  lvs          7 of 7 items passed, 795 s
+   PASS  ir           2 of 2 items passed, 1033 s
+   PASS  mutants      2 of 2 items passed, 1317 s
+   PASS  routing      6 of 6 items passed, 1355 s
+   PASS  drc          3 of 3 items passed, 2892 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_values_per_kcycle=8000 bench_cycles=35556 synth_cells=20218 
+   die_area_um2=1.506e+05 core_area_um2=25085 cell_area_um2=6408.7 
+   wire_length_um=5.5849e+05 power_mw=343.5 period_ns=0.943 setup_slack_ns=0.03802 
+   hold_slack_ns=0.00981 timed_endpoints=41258 exceptions=10 excepted_endpoints=366 
+   max_delays_ns=0.943 throughput_gvalues_s=8.4836
+   SIGNOFF PASS peu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
