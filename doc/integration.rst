@@ -17,7 +17,7 @@ sends its results to the result writer.
 The block is handed over as the hardened top ``peu``. It holds eight copies of the
 hardened partition ``peu_lane`` (``u_lane0`` to ``u_lane7``) with their 56 SRAM
 macros, already placed and routed inside it, so the chip places ``peu`` alone. The
-final layouts are lane-route-4 for the lane and top-finish-9 for the top, and each
+final layouts are lane-route-4 for the lane and top-finish-10 for the top, and each
 figure below names the run that made it.
 
 2 Outline and orientation
@@ -27,7 +27,7 @@ figure below names the run that made it.
 ------------
 
 The outlines of both levels are listed below, from the final DEF files and the
-hand-off abstracts of top-finish-9 and lane-route-4.
+hand-off abstracts of top-finish-10 and lane-route-4.
 
 =========================  ==============================  ==============================
 Figure                     ``peu``                         ``peu_lane``
@@ -58,7 +58,7 @@ pins on its south edge, so every lane faces the band. The band runs from
 y = 106.92 um to y = 153.36 um and is 46.44 um high. Standard cell rows exist only in
 the band.
 
-The placements are listed below, from the final DEF of top-finish-9.
+The placements are listed below, from the final DEF of top-finish-10.
 
 ==============  =======  ===========  ============================
 Instance        Row      Orientation  Lower left corner (um)
@@ -95,11 +95,11 @@ writes it from the port list of ``peu`` in the RTL, the pin lists of the top's l
 settings and the top's floorplan, and the placement script reads the order from
 the same source. The file gives each ingress and egress pin west to east with its
 layer and x coordinate, and the west-edge pins south to north. ``make
-check-pin-order`` holds the final DEF to the file, and passes on top-finish-9 with
+check-pin-order`` holds the final DEF to the file, and passes on top-finish-10 with
 all 457 pins in place. ``make test-pin-order`` runs the same check on a copy of the
 DEF with two neighbouring pins exchanged, which must fail.
 
-The order is listed below by bus, from the order file of top-finish-9. Coordinates
+The order is listed below by bus, from the order file of top-finish-10. Coordinates
 are pin centres in um. Every bus runs from bit 0, west to east on the south edge and
 south to north on the west edge.
 
@@ -146,14 +146,14 @@ section 3.1).
 
 The block has two clocks, both on its west edge, which are asynchronous to each
 other. Their periods and uncertainty are listed below, with the pin capacitance of
-the hand-off timing view of top-finish-9 at SS.
+the hand-off timing view of top-finish-10 at SS.
 
 ===========  ==========  ==========  ===================  ===============  ===========
 Clock        func        shift       Uncertainty          Relation         Pin, SS
 ===========  ==========  ==========  ===================  ===============  ===========
-``clk``      943 ps      10 ns       28 ps setup,         asynchronous to  7.83 fF
+``clk``      943 ps      10 ns       28 ps setup,         asynchronous to  9.53 fF
                                      8 ps hold            ``reg_clk``
-``reg_clk``  10 ns       10 ns       28 ps setup,         asynchronous to  7.99 fF
+``reg_clk``  10 ns       10 ns       28 ps setup,         asynchronous to  7.67 fF
                                      8 ps hold            ``clk``
 ===========  ==========  ==========  ===================  ===============  ===========
 
@@ -166,23 +166,23 @@ integrated clock gate cells whose test enable is ``scan_en``.
 
 The insertion delay from each clock pin to the mean arrival at its registers, midway
 between early and late, is listed below in ps. The flow's figures come from the
-finish stages' clock reports of top-finish-9 and lane-route-4, and sign-off's from
-top sign-off run 4 and lane sign-off run 2.
+finish stages' clock reports of top-finish-10 and lane-route-4, and sign-off's from
+top sign-off run 5 and lane sign-off run 3.
 
 ====================================  =========  ======  ======  ======  ======================
 Clock and registers                   Registers  SS      TT      FF      Run
 ====================================  =========  ======  ======  ======  ======================
-``clk``, top                          9,585      479.7   356.2   287.6   top-finish-9, flow
-``clk``, top                                     485.8   361.8   293.0   top sign-off run 4
-``reg_clk``, top                      86         194.2   141.9   112.8   top-finish-9, flow
-``reg_clk``, top                                 197.0   145.3   116.4   top sign-off run 4
+``clk``, top                          9,585      533.0   395.3   318.6   top-finish-10, flow
+``clk``, top                                     543.3   404.2   327.1   top sign-off run 5
+``reg_clk``, top                      86         195.9   143.7   114.7   top-finish-10, flow
+``reg_clk``, top                                 197.8   145.5   116.3   top sign-off run 5
 ``clk``, lane, from the lane's pin    3,562      253.9   184.9   146.9   lane-route-4, flow
-``clk``, lane, from the lane's pin               253.4   184.9   147.3   lane sign-off run 2
+``clk``, lane, from the lane's pin               253.4   184.9   147.3   lane sign-off run 3
 ====================================  =========  ======  ======  ======  ======================
 
-Inside the top, the lanes' ``clk`` pins are reached 267.6 to 276.8 ps after the top's
-``clk`` pin at SS, which is 202.9 to 212.2 ps ahead of the top's register mean
-(top-finish-9, flow).
+Inside the top, the lanes' ``clk`` pins are reached 311.5 to 322.8 ps after the top's
+``clk`` pin at SS, which is 210.2 to 221.4 ps ahead of the top's register mean
+(top-finish-10, flow).
 
 The spread of each tree and the offset of its port registers are listed below in ps.
 
@@ -190,13 +190,13 @@ The spread of each tree and the offset of its port registers are listed below in
 Figure                                        ``clk``,   ``reg_clk``  ``clk``,    Run
                                               top        top          lane
 ============================================  =========  ===========  ==========  ======================
-spread at SS                                  24.7       3.2          15.2        top-finish-9 and
+spread at SS                                  27.4       2.5          15.2        top-finish-10 and
                                                                                   lane-route-4, flow
-farthest port register from the mean, SS      9.5        2.0          5.9         as above
-largest clock slew at TT                      32.9       15.6         31.3        as above
-port skew at SS (limit 47 ps on ``clk``)      9.0        2.4          6.5         top sign-off run 4,
-                                                                                  lane sign-off run 2
-largest clock slew at TT (limit 60 ps)        32.1       \-           30.6        as above
+farthest port register from the mean, SS      13.2       1.6          5.9         as above
+largest clock slew at TT                      33.2       16.1         31.3        as above
+port skew at SS (limit 47 ps on ``clk``)      14.5       1.5          6.5         top sign-off run 5,
+                                                                                  lane sign-off run 3
+largest clock slew at TT (limit 60 ps)        32.6       \-           30.6        as above
 ============================================  =========  ===========  ==========  ======================
 
 Sign-off's slew figure of the top covers both of its clocks.
@@ -211,9 +211,10 @@ insertion delay of ``clk`` (section 4.2) after the edge at the block's ``clk`` p
 The register port's master is clocked the same way against ``reg_clk``.
 
 The timing views count from the clock pins, so their arcs hold the insertion delay.
-In the view of top-finish-9 at SS, ``clk`` to ``in_ready`` takes 594 ps at the
-smallest load, and ``in_data[0]`` has a setup time of -141.6 ps and a hold time of
-+243.5 ps for a rising input at the smallest slews.
+In the view of top-finish-10 at SS, ``clk`` to ``in_ready`` takes 645 ps early and
+682 ps late at the smallest load, and ``in_data[0]`` has a setup time of -156.2 ps and
+a hold time of +266.7 ps for a rising input at the smallest slews. Section 7.1 lists
+how these arcs moved from the views of top-finish-9.
 
 5 Resets
 ========
@@ -251,11 +252,12 @@ Reset          Outcome when asserted alone
 resets follow ``rst_n`` and ``reg_rst_n`` directly, so that a tester controls them.
 
 Each reset input is bounded by a maximum delay of 943 ps from its pin, with the clock
-latency ignored, and has no hold check. In flat timing of top-finish-9 (flat-3) at
-SS, the bound holds with +278.0 ps from ``rst_n`` to the core's synchronizer and
-+566.4 ps from ``reg_rst_n`` in functional mode. In shift mode, where ``test_mode``
-passes ``rst_n`` on to every reset stage, it holds with +27.4 ps. The timing views
-cannot express this bound (section 7.3), so the chip takes it from these figures.
+latency ignored, and has no hold check. In flat timing of top-finish-10 (flat-4) at
+SS, the bound holds with +331.4 ps from ``rst_n`` to the core's synchronizer and
++584.3 ps from ``reg_rst_n`` to the register front end's synchronizer in functional
+mode. In shift mode, where ``test_mode`` passes ``rst_n`` on to every reset stage, it
+holds with +40.9 ps, to the reset stage ``u_reset_lane3``. The timing views cannot
+express this bound (section 7.3), so the chip takes it from these figures.
 
 6 Port budgets
 ==============
@@ -287,7 +289,7 @@ bounded at 943 ps each way with the clock latency ignored, and have no hold chec
 No path inside one clock has a multicycle or false path. The design plan, section 9,
 gives the constraints and their reasons.
 
-Top sign-off run 4 met every budget in both modes at every corner.
+Top sign-off run 5 met every budget in both modes at every corner.
 
 7 Timing views and flat timing
 ==============================
@@ -305,9 +307,31 @@ chip's own drivers are not counted twice.
 
 The arcs at the ports carry no on-chip variation derate, and the chip applies its
 own. Paths inside the top enter the view only as the minimum period of ``clk``, which
-is 930.8 ps at SS in the view of top-finish-9, or +12.2 ps at 943 ps. The worst hold
+is 911.9 ps at SS in the view of top-finish-10, or +31.1 ps at 943 ps. The worst hold
 of the top lies inside it and is not in the view. The lane's views in the hand-off are
 the files that the top was laid out and signed off on.
+
+The figures of the SS view that this document quotes are compared below with those of
+the hand-off of top-finish-9, in ps and fF. Every arc holds the insertion delay of its
+clock. That of ``clk`` grew by 53 ps at SS (section 4.2), and the output arcs of ``clk``
+by 39 to 51 ps. A chip that timed the block with the views of top-finish-9 must time
+it again with the new ones.
+
+============================================  ==============  ==============
+Figure of ``peu_SS.lib``                      top-finish-9    top-finish-10
+============================================  ==============  ==============
+minimum period of ``clk``                     930.8           911.9
+pin capacitance of ``clk``                    7.83            9.53
+pin capacitance of ``reg_clk``                7.99            7.67
+``clk`` to ``in_ready``, early and late       594.2, 633.0    645.5, 681.9
+``clk`` to ``out_valid``, early and late      586.4, 620.1    625.5, 659.1
+``reg_clk`` to ``reg_ack``, early and late    518.9, 538.6    538.5, 558.2
+``in_data[0]`` setup, rising                  -141.6          -156.2
+``in_data[0]`` hold, rising                   +243.5          +266.7
+============================================  ==============  ==============
+
+Output delays are for a rising output at the smallest clock slew and load, and the
+input constraints for a rising input at the smallest slews.
 
 7.2 Agreement inside the block
 ------------------------------
@@ -320,30 +344,35 @@ copies in place.
 Timing                                        Setup,    Hold,    Run
                                               SS        FF
 ============================================  ========  =======  ==========================
-top on the lanes' views, the flow's timer     +12.2     +9.7     top-finish-9, finish
+top on the lanes' views, the flow's timer     +31.1     +9.9     top-finish-10, finish
                                                                  report
-top's hand-off view, minimum period of        +12.2     \-       ``make handoff`` on
-``clk``                                                          top-finish-9
-flat, whole design                            +12.5     +9.7     flat-3
-top on the lanes' views, sign-off             +26.7     +9.1     top sign-off run 4
+top's hand-off view, minimum period of        +31.1     \-       ``make handoff`` on
+``clk``                                                          top-finish-10
+flat, whole design                            +31.6     +9.9     flat-4
+top on the lanes' views, sign-off             +38.0     +9.8     top sign-off run 5
 lane alone, the flow's timer                  +92.9     +14.0    lane-route-4, finish
                                                                  report
-flat, inside one lane copy                    +92.9     +14.0    flat-3
-lane alone, sign-off                          +97.2     +13.6    lane sign-off run 2
+flat, inside one lane copy                    +92.9     +14.0    flat-4
+lane alone, sign-off                          +97.2     +13.6    lane sign-off run 3
 ============================================  ========  =======  ==========================
 
 The worst setup path of the whole design crosses a lane boundary. It runs from lane
-1's ready register out through ``word_ready[1]`` into gearbox 1's word select and
-``word_data`` registers. On the lanes' views the flow's timer gives this crossing
-within 0.3 ps of flat timing, and inside a lane flat timing gives the lane's own
-figures (flat-3, and the flat timing record, section 2).
+1's ``query_ready`` register out through the lane's ``query_ready`` port into dispatch
+1's ``active`` register, and the gearboxes' word-select paths into ``word_data`` follow
+8 ps behind it. On the lanes' views the flow's timer gives this crossing within
+0.5 ps of flat timing, and inside a lane flat timing gives the lane's own figures
+(flat-4, and the run record "Flat timing of the top", sections 2 and 8). The worst
+hold at FF lies inside the top, from ``u_merge.out_group[9]`` to
+``u_merge.spare_group[1]``.
 
 7.3 Agreement at the ports
 --------------------------
 
 The top's view of top-finish-9 was timed in a wrapper with the hand-off functional
 constraints and the 5% derate, and compared port by port with flat timing of the same
-layout. These were scratch sessions, not a committed check.
+layout (flat-3). These were scratch sessions, not a committed check, and the
+comparison has not been made again on the view of top-finish-10. The figures below
+are therefore those of top-finish-9.
 
 * Input setup at SS agrees within 3.3 ps, with the view at most 0.4 ps optimistic.
 * Outputs are 12 to 43 ps pessimistic in the view, because it cannot credit the clock
@@ -360,14 +389,20 @@ may be too tight there.
 7.4 Which figure to expect
 --------------------------
 
-On top-finish-9 sign-off gives +26.7 ps where the flow and flat timing give +12.2 and
-+12.5 ps. The whole 14.5 ps lies in the top's extraction. Sign-off's extractor reads
-the same wires about 8.5% lighter (92.55 pF against 101.19 pF in all), and the timers,
-libraries, lane views and derates cause none of the difference. The hand-off carries
-the flow's extraction and the views made from it, so a chip that times the block
-from the hand-off sees +12.2 ps on the views and +12.5 ps flat, and those are the
-figures to budget with. Which extraction is nearer silicon is not known (the run record
-"Top setup: the flow's figure and sign-off's", sections 3 to 5 and 7).
+On top-finish-10 sign-off gives +38.0 ps (top sign-off run 5) where the flow and flat
+timing give +31.1 and +31.6 ps (flat-4), all three on the same path from lane 1's
+``query_ready`` into ``u_dispatch1.active``. Sign-off extracts the top again with its
+own extractor, which reads the wires about 8.5% lighter (93.27 pF against the flow's
+101.99 pF in all). The hand-off carries the flow's extraction and the views made from
+it, so a chip that times the block from the hand-off sees +31.1 ps on the views and
++31.6 ps flat, and those are the figures to budget with.
+
+The difference was traced on top-finish-9 and not again on top-finish-10. There
+sign-off gave +26.7 ps where the flow and flat timing gave +12.2 and +12.5 ps, and the
+whole 14.5 ps lay in the top's extraction (92.55 pF against 101.19 pF), while the
+timers, libraries, lane views and derates caused none of it. Which extraction is
+nearer silicon is not known (the run record "Top setup: the flow's figure and
+sign-off's", sections 3 to 5 and 7).
 
 8 Supply and IR drop
 ====================
@@ -376,7 +411,7 @@ figures to budget with. Which extraction is nearer silicon is not known (the run
 ---------------
 
 The supply pins of both levels are listed below, from the hand-off abstracts of
-top-finish-9 and lane-route-4.
+top-finish-10 and lane-route-4.
 
 =============  =====  ======  =====================  =====================  ==========
 Level          Net    Straps  Layer and direction    Width, length (um)     Pitch (um)
@@ -415,18 +450,18 @@ runs.
 ============  =====  =========================  ======  ==================  =====================
 Level         Rail   Worst drop                 Share   Fed at              Run
 ============  =====  =========================  ======  ==================  =====================
-``peu_lane``  VDD    0.58%, 3.63 mV             1.0%    its 19 M6 pins      lane sign-off run 2
-``peu_lane``  VSS    0.65%, 4.07 mV             1.0%    its 19 M6 pins      lane sign-off run 2
-``peu``       VDD    1.64%, 10.3 mV at          2.0%    540 bump points     top sign-off run 4
+``peu_lane``  VDD    0.58%, 3.63 mV             1.0%    its 19 M6 pins      lane sign-off run 3
+``peu_lane``  VSS    0.65%, 4.07 mV             1.0%    its 19 M6 pins      lane sign-off run 3
+``peu``       VDD    1.64%, 10.3 mV at          2.0%    540 bump points     top sign-off run 5
                      ``u_lane4``
-``peu``       VSS    1.91%, 12.0 mV at          2.0%    540 bump points     top sign-off run 4
+``peu``       VSS    1.91%, 12.0 mV at          2.0%    540 bump points     top sign-off run 5
                      ``u_lane6``
 ============  =====  =========================  ======  ==================  =====================
 
 The sums of the two levels' worst figures are 2.22% on VDD and 2.56% on VSS, within
 3%. The top's analysis loads each lane as one load of 42.3 mW, the lane's own figure
-in lane sign-off run 2, which enters the top's grid along the lane's vertical centre
-line. The block draws 343.5 mW in the workload at SS (top sign-off run 4), of which
+in lane sign-off run 3, which enters the top's grid along the lane's vertical centre
+line. The block draws 343.5 mW in the workload at SS (top sign-off run 5), of which
 338.4 mW are in the lanes. These figures use the workload's activity and the
 specification's estimates of 3.0 mW per 256x128 and 1.8 mW per 256x64 macro, so they
 are estimates. VSS keeps 0.6 mV of the top's share, so a lane that draws more than
@@ -437,8 +472,9 @@ about 44 mW needs the top's analysis again (the design plan, section 8.4).
 
 The block has full scan with muxed-D scan flops. The top has nine chains, and each of
 chains 0 to 7 threads one lane's four chains. The chains are listed below, from the
-chain file that the placement of top-finish-9 wrote and from the scan shift
-simulation of both levels' final netlists (the test plan, section 7.1).
+chain file that the placement of top-finish-10 wrote and from the scan shift
+simulation of the final netlists of top-finish-10 and lane-route-4 (the test plan,
+section 7.1).
 
 ==================  ===========  ======  =================================================  =======
 Chain               Clock        Length  Contents                                           Inverts
@@ -472,9 +508,9 @@ shift    1            1              scan chains at 100 MHz on both clocks, rese
 =======  ===========  =============  ==============================================
 
 ``scan_en`` selects the scan input of every flop and opens every clock gate. Shift
-holds +60.1 ps of setup at SS and +9.1 ps of hold at FF in top sign-off run 4, and
-+27.4 ps and +9.7 ps in flat-3, where the worst setup is the reset bound of section 5.
-No mode with ``test_mode`` at 1 and ``scan_en`` at 0 is timed, so capture under test
+holds +69.1 ps of setup at SS and +9.8 ps of hold at FF in top sign-off run 5, and
++40.9 ps and +9.9 ps in flat-4. In both the worst setup is the reset bound of section
+5. No mode with ``test_mode`` at 1 and ``scan_en`` at 0 is timed, so capture under test
 mode has no timing figure.
 
 10 Source order and rate
@@ -494,7 +530,7 @@ confirm that their output keeps it.
   due.
 
 Under that order the testbench's sustained workload (eight lanes, four groups of
-7,950 rows each) gives 8,000 values per kilocycle, which top sign-off run 4 reports
+7,950 rows each) gives 8,000 values per kilocycle, which top sign-off run 5 reports
 as 8.4836 G values/s against the specification's 8.48. A source that breaks the order
 stalls the lanes without losing a row.
 
@@ -512,7 +548,7 @@ keep egress at one word per cycle (the interface specification, section 7).
 ``make handoff`` builds the hand-off of both levels from the final layouts into
 ``build/handoff/``, with a folder for each level, and starts no layout run. The caller
 names the layout runs, for example ``make handoff LANE_LAYOUT_RUN=lane-route-4
-TOP_LAYOUT_RUN=top-finish-9``, and the names go into the manifest and the cell-list
+TOP_LAYOUT_RUN=top-finish-10``, and the names go into the manifest and the cell-list
 report. Nothing that it builds is committed.
 
 The files of each level are listed below, where NAME is ``peu`` or ``peu_lane``.
@@ -548,8 +584,8 @@ views are the files that the top was laid out and signed off on, and fails on a
 withdrawn cell. ``make test-handoff`` runs these checks on broken copies, which must
 fail.
 
-The cell-list report of lane-route-4 and top-finish-9 finds no withdrawn cell at
-either level. SLVT cells are 1.2% of the lane's standard cells and 12.3% of the top's,
+The cell-list report of lane-route-4 and top-finish-10 finds no withdrawn cell at
+either level. SLVT cells are 1.2% of the lane's standard cells and 13.0% of the top's,
 against the limit of 28% (the cell-list document, section 4).
 
 12 Open items
@@ -560,24 +596,32 @@ What is open at the block is listed below, with the run behind each figure.
 ======================  =========================================================================
 Item                    State
 ======================  =========================================================================
-top setup margin        +12.5 ps flat (flat-3) and +12.2 ps by the flow on lane 1's word-select
-                        path into gearbox 1, against +26.7 ps by top sign-off run 4. In
-                        top-finish-9 the word select runs through a chain of five BUFx2 repair
-                        buffers.
-extraction              The flow's and sign-off's extractions of top-finish-9 differ by 8.5% in
-                        total capacitance, and which is nearer silicon is not known.
-top IR margin           VSS 1.91% against 2.0% (top sign-off run 4), on estimates of the lanes'
-                        power.
-top outline             2.2 to 1 against the specification's about 2.5 to 1. The best lower
-                        band, top-band-3 at 2.37 to 1, routed but missed the ``in_data`` budget
-                        by 4.5 ps and kept +4.7 ps of hold at FF (the design plan, section 7.5).
+top outline             2.22 to 1 against the specification's about 2.5 to 1. Three lower bands
+                        were laid out, and none met the top's timing targets. The best,
+                        top-band-3 at 2.37 to 1, routed but missed the ``in_data`` budget by
+                        4.5 ps and kept +4.7 ps of hold at FF (the run record "Top outline:
+                        top-band-1 to top-band-3", and the design plan, section 7.5).
+gearbox word selects    The select trees of top-finish-10 did not reach the gearboxes' word
+                        selects. Gearbox 1's still runs through five repair buffers and
+                        gearbox 0's through four, 8 to 13 ps behind the worst setup path in
+                        flat-4. Their ``word_data`` registers carry both the slowest path and,
+                        at FF, the fastest. A registered or replicated word select is an RTL
+                        change after the freeze and is not made (the run record "Top setup
+                        margin: top-finish-9", section 6).
+top IR margin           VSS 1.91% against 2.0% (top sign-off run 5), on estimates of the
+                        lanes' power.
 DRC                     The sign-off deck runs on a sample of windows, 314 of 1,566 at the top,
-                        with two draws on top-finish-8 and one on top-finish-9. No full-die deck
-                        run has been made.
-views at the ports      The port-by-port comparison of section 7.3 was made in scratch sessions,
-                        not in a committed check.
-test mode capture       No mode with ``test_mode`` at 1 and ``scan_en`` at 0 is timed.
+                        with two draws on top-finish-8, one on top-finish-9 and one on
+                        top-finish-10 (top sign-off run 5). No full-die deck run has been made.
+extraction              The flow's and sign-off's extractions of top-finish-10 differ by 8.5% in
+                        total capacitance, and setup by 6.9 ps on the worst path. The cause was
+                        traced on top-finish-9 only, and which extraction is nearer silicon is
+                        not known.
+views at the ports      The port-by-port comparison of section 7.3 was made on top-finish-9 in
+                        scratch sessions, not in a committed check, and was not repeated on
+                        top-finish-10.
 mutants and coverage    Top mutant 25 survives and is equivalent. The lane's former survivor is
                         caught since the testbench sends codes messages of the wrong length. Two
                         lines and two branches are unreached (the test plan, section 8).
+test mode capture       No mode with ``test_mode`` at 1 and ``scan_en`` at 0 is timed.
 ======================  =========================================================================
