@@ -9,17 +9,20 @@ Plan review findings
 1 Scope
 =======
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. A second review read the plan and the requirements
-again and reported cases R14 to R18. Each finding below gives the failing case,
-its severity, the fix or the reason for none, and the bench run or check that
-covers it. Bench runs are named by their plusargs, as ``test=NAME``, and read the
-generated case file of the same name.
+The plan was reviewed before design work by reviewers who had only the requirements
+and the plan. A second review read the plan and the requirements again and reported
+cases R14 to R18. A third review read the change plan of release 1.1 (Kington-PEU
+release 1.1: top outline at 2.5 to 1) and reported cases R19 to R23. Each finding
+below gives the failing case, its severity, the fix or the reason for none, and the
+bench run or check that covers it. Bench runs are named by their plusargs, as
+``test=NAME``, and read the generated case file of the same name.
 
 2 Findings
 ==========
 
-The findings of both reviews are listed below.
+The findings of the first two reviews are listed below. R24 came from sign-off's
+mutant run of release 1.0, not from a plan review, and is numbered after the
+release 1.1 findings.
 
 .. table:: Review findings
 
@@ -74,7 +77,7 @@ The findings of both reviews are listed below.
    R18    A program write does not reach a query whose pattern    medium    A query keeps the program its slot holds when      ``test=loads``
           is already active.                                                its first code is taken. The shadow is copied
                                                                             with that row, after earlier program writes.
-   R19    A codes message of the wrong length had no stated       low       The specification states the outcome (section      ``test=handshake_reset``
+   R24    A codes message of the wrong length had no stated       low       The specification states the outcome (section      ``test=handshake_reset``
           outcome, so sign-off's control mutant 92, which                   4.1): beats past the length are dropped, and a
           differs only on a short message, survived.                        short message stops its lane until a core
                                                                             reset.
@@ -84,3 +87,51 @@ The first review found no fault in the outline, the lane height, the fakeram pin
 access, the M7 crossing of the lower row, the IR split, the south edge pin count,
 long egress back-pressure, mode changes or the four-state reset check. Those cases
 were worked by reading and arithmetic only.
+
+3 Release 1.1 review
+====================
+
+The change plan of release 1.1 was reviewed once by one reviewer who had only the
+requirements, the change plan and the documents and records of release 1.0. Its
+findings are listed below, and the sections named under Fix are those of the change
+plan.
+
+.. table:: Release 1.1 review findings
+
+   =====  ======================================================  ========  =================================================  ==================================
+   No.    Failing case                                            Severity  Fix                                                Covered by
+   =====  ======================================================  ========  =================================================  ==================================
+   R19    Making the word select local does not restore hold at   high      The claim is withdrawn. Hold is taken at its       Hold at FF of at least +8 ps in
+          FF in the lower band, because the select still ends on            cause, the lane's ready launch against the         the top layout at the new outline,
+          the ``word_data`` D pins of the fastest path. On                  gearbox capture, by balancing the top's tree from  with no hold buffer on a gearbox
+          top-finish-11 a 118 ps select drew three hold buffers             the lane's clock insertion or by one hold buffer   ``word_data`` D pin, and the worst
+          (150 ps) onto ``u_gearbox5.word_data[45]/D``, and                 on the ready net ahead of its fanout (section 4).  ten flat setup and hold paths
+          setup fell from +5.0 to -14.3 ps.                                                                                    (``runs/top_column.rst``)
+   R20    Candidate words prepared a cycle ahead still choose     medium    The variant is dropped. Only the replicated        An RTL change is made only where
+          three ways over two ready bits, so the D of every                 three-way choice stays, with the registers of      the layout's worst paths call for
+          candidate register depends on this cycle's ready. The             1.0, so the lane sees the same words in the same   it. Its equivalence against the
+          variant either adds loads to the band-long beat nets              cycles (section 5).                                1.0 module and the top's locked
+          or delays a word by a cycle after an empty queue.                                                                    bench, run unchanged, cover it
+                                                                                                                               (``runs/top_column.rst``)
+   R21    With the reset pipeline stages moved into the column,   medium    Only the two synchronizers, the reset selects and  The lanes' ``rst_n`` budgets in
+          the stage for lane 3 would sit about 447 um from the              the reset register move into the column. Every     the top's sign-off, and flat
+          lane's ``rst_n`` pin. That wire takes about 358 ps                pipeline stage stays beside the unit it feeds      timing in both modes
+          against the lane's input budget of 236 ps, so the                 (section 3).                                       (``runs/flat_timing.rst``)
+          lane's constraints would have to change.
+   R22    The outline ranges missed the area limit or the grids.  medium    Band and column are given as pairs on the row and  The floorplan check of outline,
+          A 33.0 um band with a column of 31.6 to 35 um exceeds             track grids (30.24 um with 19.39 to 38.40 um, or   aspect, die-area goal, column and
+          150,601 um2, 33.0 um is not a whole number of rows,               32.94 um with 26.00 to 31.65 um). The column is a  band, and the lanes' pins on the
+          and a column of 26.2, 31.6 or 34.3 um puts every                  multiple of 0.048 um (section 2).                  top's tracks
+          lane's M5 pins off the top's tracks.                                                                                 (``make check-floorplan-top``)
+   R23    Shifting the lanes east by the column moves them        medium    The column is set against the bump pitch. At       The top's static IR drop in
+          against the 50 um bump grid. With a 26.2 um column the            35.712 um every lane centre is within 20.6 um of   sign-off on the new straps, at
+          worst lane centre is 24.7 um from a VDD bump, which               a bump of either rail (die 614.32 x 244.08 um,     most 2.0% per rail
+          projects the VDD drop to the whole 2.0% top share.                2.52 to 1, 149,944 um2), and the feed points are   (``runs/signoff_top.rst``)
+                                                                            regenerated (section 2).
+   =====  ======================================================  ========  =================================================  ==================================
+
+The reviewer found no fault in the channel limit (it does not bind the column), the
+107 west pins in the column, the south pin spans shifted by the column, the
+register-port crossing and chain 8 in the column, each reset alone, scan shift at
+10 ns, the skew group for the ``in_data`` budget, or the word order with replicated
+gates. Those cases were worked by reading and arithmetic only.

@@ -213,7 +213,7 @@ Each finding of the plan reviews is covered as listed below.
                                     on slot 5, which keeps the old program, and the next query
                                     on that slot, which takes the new one (lane 6); the idle
                                     lane with the descriptor before the program (lane 3)
-   R19    ``test=handshake_reset``  codes messages with extra beats, in time and late, and one
+   R24    ``test=handshake_reset``  codes messages with extra beats, in time and late, and one
                                     beat short, then a core reset (lanes 0 and 1)
    =====  ========================  ==========================================================
 
