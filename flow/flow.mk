@@ -279,6 +279,13 @@ check-floorplan-lane: $(LANE_DIR)/place/2_place.odb
 	@! $(CHECK_LANE) --def $(LANE_DIR)/place/bad_stack.def > $(LANE_DIR)/place/bad_stack.txt
 	@grep '^FAIL  macros flush south' $(LANE_DIR)/place/bad_stack.txt
 
+# The check must also be seen to fail on a copy with the 1.0 outline (578.61 x 260.28 um,
+# 2.22 to 1). The copy's corners are in nanometres, so the DEF's units are checked first.
 check-floorplan-top: $(TOP_DIR)/place/2_place.odb
 	@$(CHECK_TOP) --def $(TOP_DIR)/place/2_place.def > $(TOP_DIR)/place/check_floorplan.txt; \
 	    status=$$?; cat $(TOP_DIR)/place/check_floorplan.txt; exit $$status
+	@grep -q '^UNITS DISTANCE MICRONS 1000 ;' $(TOP_DIR)/place/2_place.def
+	@sed -E 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 578610 260280 ) ;/' $(TOP_DIR)/place/2_place.def \
+	    > $(TOP_DIR)/place/bad_outline.def
+	@! $(CHECK_TOP) --def $(TOP_DIR)/place/bad_outline.def > $(TOP_DIR)/place/bad_outline.txt
+	@grep '^FAIL  top aspect' $(TOP_DIR)/place/bad_outline.txt

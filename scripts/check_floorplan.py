@@ -15,6 +15,10 @@ ROTATED = {"E", "W", "FE", "FW"}
 MIRRORED_Y = {"FN", "S"}
 PHYSICAL_CLASSES = {"CORE WELLTAP", "CORE ENDCAP", "CORE SPACER", "CORE ANTENNACELL"}
 
+# Top outline window
+ASPECT_LOW = 2.45
+ASPECT_HIGH = 2.55
+
 
 class CheckError(Exception):
     pass
@@ -43,28 +47,50 @@ def read_settings(path):
 
 
 def read_lefs(paths):
-    """Size, class and pin names of every macro in the LEF files."""
+    """Size, class, pin names and signal pin shapes of every macro in the LEF files, and the
+    preferred direction of every routing layer."""
     macros = {}
+    directions = {}
     for path in paths:
         name = None
+        layer = None
+        pin = None
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"class": "", "size": None, "pins": set()}
+                macros[name] = {"class": "", "size": None, "pins": set(), "shapes": [], "uses": {}}
             elif name is None:
-                continue
+                if words[0] == "LAYER" and len(words) == 2:
+                    layer = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == layer:
+                    layer = None
+                elif words[0] == "DIRECTION" and layer is not None:
+                    directions.setdefault(layer, words[1].rstrip(";"))
             elif words[0] == "CLASS" and macros[name]["class"] == "":
                 macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
-                macros[name]["pins"].add(words[1])
+                pin = words[1]
+                macros[name]["pins"].add(pin)
+            elif words[0] == "OBS":
+                pin = None
+            elif pin is not None and words[0] == "USE":
+                macros[name]["uses"][pin] = words[1].rstrip(";")
+            elif pin is not None and words[0] == "LAYER":
+                layer = words[1]
+            elif pin is not None and words[0] == "RECT":
+                corners = [float(word) for word in words[-5:-1]]
+                macros[name]["shapes"].append((pin, layer, tuple(corners)))
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+                layer = None
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
-    return macros
+    return macros, directions
 
 
 def statements(text, section):
@@ -81,7 +107,20 @@ def read_def(path):
     if not units or not die:
         raise CheckError("DEF has no units or die area")
     scale = float(units.group(1))
-    design = {"die": tuple(int(value) / scale for value in die.groups()), "scale": scale}
+    design = {"die": tuple(int(value) / scale for value in die.groups()), "scale": scale,
+              "die_dbu": tuple(int(value) for value in die.groups())}
+
+    # Track grids in database units, by layer and axis
+    tracks = {}
+    for line in re.findall(r"^TRACKS\b.*$", text, re.M):
+        match = re.fullmatch(r"TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+)(?: MASK \d+(?: SAMEMASK)?)? "
+                             r"LAYER ([\w ]+?) ;", line.strip())
+        if not match:
+            raise CheckError(f"unparsed DEF line: {line.strip()}")
+        grid = tuple(int(value) for value in match.group(2, 3, 4))
+        for layer in match.group(5).split():
+            tracks.setdefault((layer, match.group(1)), []).append(grid)
+    design["tracks"] = tracks
 
     components = {}
     for entry in statements(text, "COMPONENTS"):
@@ -146,6 +185,36 @@ def overlaps(a, b):
 
 def grown(box, margin):
     return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def inside(box, area):
+    return (area[0] - 1e-6 <= box[0] and box[2] <= area[2] + 1e-6
+            and area[1] - 1e-6 <= box[1] and box[3] <= area[3] + 1e-6)
+
+
+def area_of(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def placed_shape(component, size, rect, scale):
+    """A macro pin rectangle in the design's database units, for the unrotated orientations."""
+    x0, y0 = round(component["x"] * scale), round(component["y"] * scale)
+    width, height = round(size[0] * scale), round(size[1] * scale)
+    low_x, low_y, high_x, high_y = (round(value * scale) for value in rect)
+    if component["orient"] in ("FN", "S"):
+        low_x, high_x = width - high_x, width - low_x
+    if component["orient"] in ("FS", "S"):
+        low_y, high_y = height - high_y, height - low_y
+    return (x0 + low_x, y0 + low_y, x0 + high_x, y0 + high_y)
+
+
+def on_track(doubled_centre, grids):
+    """Whether a centre line, given at twice its coordinate, lies on one of a layer's track grids."""
+    for start, count, step in grids:
+        offset = doubled_centre - 2 * start
+        if offset % (2 * step) == 0 and 0 <= offset // (2 * step) < count:
+            return True
+    return False
 
 
 def layer_number(name):
@@ -396,9 +465,66 @@ def check_lane(report, design, macros, settings, limits):
     check_layers(report, design, settings, limits)
 
 
-def check_top(report, design, macros, settings, limits):
+def check_lane_tracks(report, design, macros, directions, lanes, lane_master):
+    """Every signal pin of every lane on a track of the top's grid for its layer."""
+    scale = design["scale"]
+    die = design["die_dbu"]
+    master = macros[lane_master]
+    signal = [(pin, layer, rect) for pin, layer, rect in master["shapes"]
+              if master["uses"].get(pin, "SIGNAL") not in ("POWER", "GROUND")]
+    bare = sorted(master["pins"] - {pin for pin, _, _ in master["shapes"]})
+    faults = [f"pins without a rectangle: {bare[:3]}"] if bare else []
+    off_pitch = []
+    off_track = []
+    checked = {}
+    for name, lane in sorted(lanes.items()):
+        if lane["orient"] in ROTATED:
+            faults.append(f"{name} is rotated")
+            continue
+        for pin, layer, rect in signal:
+            axis = {"VERTICAL": "X", "HORIZONTAL": "Y"}.get(directions.get(layer))
+            grids = design["tracks"].get((layer, axis))
+            if not grids:
+                if f"no {axis} tracks on {layer}" not in faults:
+                    faults.append(f"no {axis} tracks on {layer}")
+                continue
+            shape = placed_shape(lane, master["size"], rect, scale)
+            doubled_centre = shape[0] + shape[2] if axis == "X" else shape[1] + shape[3]
+            checked[(layer, axis)] = checked.get((layer, axis), 0) + 1
+            if not on_track(doubled_centre, grids):
+                off_track.append(f"{name}/{pin}")
+
+    # A lane's own tracks start where the top's do, so its origin must sit whole pitches from the
+    # die's origin along every vertical pin layer
+    pitches = []
+    for layer, axis in sorted(key for key in checked if key[1] == "X"):
+        start, _, step = design["tracks"][(layer, axis)][0]
+        pitches.append(f"{layer} {start} + k * {step}")
+        off_pitch += [f"{name} x {round(lane['x'] * scale)}" for name, lane in sorted(lanes.items())
+                      if (round(lane["x"] * scale) - die[0]) % step]
+    counts = ", ".join(f"{count} {layer}" for (layer, _), count in sorted(checked.items()))
+    vertical_only = all(axis == "X" for _, axis in checked)
+    report.result("lane pins on tracks", bool(checked) and not faults and not off_track and not off_pitch,
+                  f"{len(lanes)} lanes, {counts or 'no'} signal pin centres against tracks "
+                  f"{', '.join(pitches) or 'none'} nm; off track: {off_track[:3] or 'none'}; origin x not whole "
+                  f"pitches from the die's origin: {off_pitch[:3] or 'none'}; other faults: {faults[:3] or 'none'}; "
+                  + ("y not checked, since the lane has no signal pin on a horizontal layer" if vertical_only
+                     else "y checked by pin centres alone"))
+
+
+def check_top(report, design, macros, directions, settings, limits):
     die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.result("top aspect", ASPECT_LOW <= width / height <= ASPECT_HIGH,
+                  f"{width / height:.3f} to 1 ({width:.3f} x {height:.3f} um), {ASPECT_LOW} to {ASPECT_HIGH}")
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or "max" not in goals[0]:
+        raise CheckError("the limits give no die_area_um2 goal with a max")
+    report.result("die area", width * height <= goals[0]["max"],
+                  f"{width:.3f} x {height:.3f} = {width * height:.0f} um2, at most {goals[0]['max']}")
+
     blocks, cells = cell_groups(design, macros)
+    placed = {name: component for name, component in design["components"].items() if name not in blocks}
     lanes = {name: block for name, block in blocks.items() if block["master"] == settings["lane_master"]}
     boxes = {name: box_of(lane, macros) for name, lane in lanes.items()}
     check_orientation(report, blocks)
@@ -420,15 +546,52 @@ def check_top(report, design, macros, settings, limits):
                   f"lower row R0, upper row MX: {faults or 'as planned'}; widest channel {widest:.2f} um, "
                   f"at most {limit}")
 
+    # Band and west column
+    # The band runs between the rows over the whole die, and its area is counted east of the
+    # column. The column runs from the core's west edge to the westmost lane, over the die's
+    # height less the margins. Cells inside the column's box count to the column. Heights and
+    # widths match the settings to within one database unit (1 nm).
+    scale = design["scale"]
     lower_top = max(boxes[name][3] for name in settings["lower_row"].split())
     upper_bottom = min(boxes[name][1] for name in settings["upper_row"].split())
-    outside = [name for name, cell in cells.items()
-               if box_of(cell, macros)[1] < lower_top or box_of(cell, macros)[3] > upper_bottom]
-    cell_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in cells.values())
-    band_area = (upper_bottom - lower_top) * (die[2] - die[0])
-    report.result("band", not outside,
-                  f"band {upper_bottom - lower_top:.2f} um high, {cell_area:.0f} um2 of cells "
-                  f"({cell_area / band_area:.3f} of it); outside it: {outside[:3] or 'none'}")
+    margin_x = float(settings["lane_margin_x"])
+    margin_y = float(settings["lane_margin_y"])
+    west = min(box[0] for box in boxes.values())
+    band = (die[0], lower_top, die[2], upper_bottom)
+    column = (die[0] + margin_x, die[1] + margin_y, west, die[3] - margin_y)
+    outside = [name for name, cell in placed.items()
+               if not inside(box_of(cell, macros), band) and not inside(box_of(cell, macros), column)]
+    band_cells = column_cells = 0.0
+    for cell in cells.values():
+        box = box_of(cell, macros)
+        if inside(box, column):
+            column_cells += area_of(box)
+        elif inside(box, band):
+            band_cells += area_of(box)
+    band_area = (upper_bottom - lower_top) * (die[2] - west)
+    column_area = area_of(column)
+
+    band_height = float(settings["band_height"])
+    report.result("band", abs(upper_bottom - lower_top - band_height) * scale <= 1 + 1e-6 and not outside,
+                  f"{upper_bottom - lower_top:.3f} um high, settings {band_height:.3f}; {band_cells:.0f} um2 "
+                  f"of cells ({band_cells / band_area:.3f} of it); outside the band and column: "
+                  f"{outside[:3] or 'none'}")
+
+    modules = settings.get("column_modules", "").split()
+    prefixes = tuple(f"{module}{mark}" for module in modules for mark in "./")
+    members = [name for name in placed if name.replace("\\", "").startswith(prefixes)]
+    strays = [name for name in members if not inside(box_of(placed[name], macros), column)]
+    column_width = west - die[0] - margin_x
+    expected = settings.get("column_width")
+    width_fault = (f"settings {float(expected):.3f}" if expected is not None
+                   else "settings give no column_width")
+    report.result("west column", expected is not None and abs(column_width - float(expected)) * scale <= 1 + 1e-6
+                  and bool(members) and not strays,
+                  f"{column_width:.3f} um wide, {width_fault}; {column_cells:.0f} um2 of cells "
+                  f"({column_cells / column_area if column_area > 0 else 0:.3f} of it); "
+                  f"{len(members)} cells of {' '.join(modules) or 'no column_modules'}, outside the column: "
+                  f"{strays[:3] or 'none'}")
+    check_lane_tracks(report, design, macros, directions, lanes, settings["lane_master"])
 
     halo = float(settings["lane_halo"])
     depth = float(settings["slice_depth"])
@@ -498,10 +661,13 @@ def main():
     try:
         settings = read_settings(args.settings)
         limits = tomllib.loads(Path(args.limits).read_text())
-        macros = read_lefs(args.lef)
+        macros, directions = read_lefs(args.lef)
         design = read_def(args.def_file)
         print(f"check_floorplan: {args.def_file}")
-        (check_lane if args.level == "lane" else check_top)(report, design, macros, settings, limits)
+        if args.level == "lane":
+            check_lane(report, design, macros, settings, limits)
+        else:
+            check_top(report, design, macros, directions, settings, limits)
     except (CheckError, KeyError, OSError, ValueError) as error:
         print(f"FAIL  check could not run: {error!r}")
         return 1
