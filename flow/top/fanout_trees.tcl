@@ -80,3 +80,56 @@ proc build_fanout_tree {block net master group_size prefix} {
     }
     return $nets
 }
+
+# Wide logic nets whose loads mostly lie in the last few gates before registers that match
+# a pattern, found from the registers' D pins backwards
+proc select_nets_of {block min_loads pattern depth} {
+    set cone [dict create]
+    set front {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            set net [[$inst findITerm D] getNet]
+            if {$net ne "NULL"} {
+                lappend front $net
+            }
+        }
+    }
+    for {set level 0} {$level < $depth} {incr level} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[dict exists $cone [$inst getName]] || [[$inst getMaster] isSequential]} {
+                    continue
+                }
+                dict set cone [$inst getName] 1
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    set found {}
+    foreach net [wide_logic_nets $block $min_loads] {
+        set loads 0
+        set inside 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+                if {[dict exists $cone [[$iterm getInst] getName]]} {
+                    incr inside
+                }
+            }
+        }
+        if {2 * $inside >= $loads} {
+            lappend found $net
+        }
+    }
+    return $found
+}

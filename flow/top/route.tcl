@@ -24,6 +24,23 @@ report_corner_timing 4_route.global $corners
 # ---------------------------------------------------------------
 # Repair on global routes
 # ---------------------------------------------------------------
+# The registers and the tree's cells stay where the tree was built for them, so that the
+# legalizer makes room for repair's buffers around them and the clock routes keep their shape.
+# Left free, they moved and the port registers' offset from the mean clock grew from 20 to
+# 49 ps during this repair (top-column-6).
+set held_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ([$master isSequential] || [string match clkbuf_* [$inst getName]]
+                                || [string match ICG* [$master getName]])} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            incr held_cells
+        }
+    }
+}
+puts "route: $held_cells registers, clock gates and clock buffers held in place"
+
 global_route -start_incremental
 repair_design_all
 repair_timing -setup -setup_margin $route_setup_margin
