@@ -209,12 +209,15 @@ TOP_CTS_IN    := $(CLOCKED) $(CORNER_VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TO
                  $(TOP_DIR)/place/2_place.odb flow/top/settings.tcl flow/top/cts.tcl
 TOP_ROUTE_IN  := $(CLOCKED) $(CORNER_VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_SDCS) \
                  $(TOP_DIR)/cts/3_cts.odb flow/top/settings.tcl flow/top/route.tcl
+TOP_ECO_IN    := $(CLOCKED) $(CORNER_VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_SDCS) \
+                 $(TOP_DIR)/route/4_route.odb flow/top/settings.tcl flow/top/eco.tcl
 TOP_FINISH_IN := $(CLOCKED) $(CORNER_VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_SDCS) \
-                 $(TOP_DIR)/route/4_route.odb flow/top/settings.tcl flow/top/finish.tcl
+                 $(TOP_DIR)/eco/4_eco.odb flow/top/settings.tcl flow/top/finish.tcl
 
-.PHONY: cts-top route-top finish-top gds-top
+.PHONY: cts-top route-top eco-top finish-top gds-top
 cts-top:    $(TOP_DIR)/cts/3_cts.odb
 route-top:  $(TOP_DIR)/route/4_route.odb
+eco-top:    $(TOP_DIR)/eco/4_eco.odb
 finish-top: $(TOP_DIR)/final/5_finish.odb
 gds-top:    $(TOP_DIR)/final/peu.gds
 
@@ -230,9 +233,15 @@ $(TOP_DIR)/route/4_route.odb: $(call sum,$(TOP_ROUTE_IN))
 	    $(call layout_run,flow/top/route.tcl,$(@D)/route.log)
 	$(call shift_report,$@,extract,$(TOP_SHIFT),$(TOP_BLOCKS))
 
-$(TOP_DIR)/final/5_finish.odb: $(call sum,$(TOP_FINISH_IN))
+$(TOP_DIR)/eco/4_eco.odb: $(call sum,$(TOP_ECO_IN))
 	@mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$(TOP_DIR)/route/4_route.odb SDC=$(TOP_SDC) $(TOP_BLOCKS) \
+	    $(call layout_run,flow/top/eco.tcl,$(@D)/eco.log)
+	$(call shift_report,$@,extract,$(TOP_SHIFT),$(TOP_BLOCKS))
+
+$(TOP_DIR)/final/5_finish.odb: $(call sum,$(TOP_FINISH_IN))
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) INPUT=$(TOP_DIR)/eco/4_eco.odb SDC=$(TOP_SDC) $(TOP_BLOCKS) \
 	    $(call layout_run,flow/top/finish.tcl,$(@D)/finish.log)
 	$(call shift_report,$@,extract,$(TOP_SHIFT),$(TOP_BLOCKS))
 	STAGE_DIR=$(@D) DEF=$(@D)/5_finish.def $(TOP_BLOCKS) PICTURE_RESOLUTION=0.2 \
