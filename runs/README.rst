@@ -46,10 +46,28 @@ A dash marks a figure that the run did not reach or did not record.
    top-finish-10   top    GDS           +31.1     0         +9.9   0         0        6471.5
    top-trees-2     top    placement     -278.1    \-        \-     \-        \-       \-
    top-finish-11   top    GDS           -14.6     \-        +8.8   0         0        6790.6
+   top-column-1    top    placement     \-        \-        \-     225       \-       \-
+   top-column-2    top    global route  \-        \-        \-     119818    \-       \-
+   top-column-3    top    route         -84.0     \-        +9.8   0         0        \-
+   top-column-4    top    \-            -321.3    \-        \-     \-        \-       \-
+   top-column-5    top    route         -22.2     \-        +2.8   0         0        6509.7
+   top-column-6    top    route         -6.4      \-        +4.1   0         0        6641.8
+   top-column-7    top    route         -36.4     \-        -9.6   0         0        6603.5
+   top-column-8    top    route         -40.9     \-        -14.8  0         0        \-
+   top-column-9    top    route         -5.1      \-        +9.3   0         0        \-
+   top-column-10   top    route         +19.9     0         +5.0   0         0        6661.1
+   top-column-11   top    route         -19.4     \-        +7.5   0         0        6788.8
+   top-column-12   top    route         +4.1      0         +7.9   0         0        6714.6
+   top-column-13   top    route         +21.2     0         +10.6  0         0        6642.9
+   top-column-14   top    GDS           +26.9     0         +12.3  0         0        6683.9
+   top-column-15   top    route         -133.7    \-        -1.5   0         \-       6852.1
    ==============  =====  ============  ========  ========  =====  ========  =======  =======
 
 The first lane run was stopped at the tree and timed before repair. The placement
-rows of the top give the hold at SS only, with ideal clocks, and are left out.
+rows of the top give the hold at SS only, with ideal clocks, and are left out. The
+overflow of top-column-1 is that of placement's global route, and that of top-column-2
+the failed global route after repair. The record of top-column-4 keeps only its
+``in_data`` slack.
 
 Records:
 
@@ -66,6 +84,8 @@ Records:
 * ``top_closure.rst``: top-finish-9 to top-finish-11, the aim of repair on global
   routes, the select trees and the top's setup margin.
 * ``top_outline.rst``: top-band-1 to top-band-3, lower bands for the outline aspect.
+* ``top_column.rst``: top-column-1 to top-column-15, the outline of release 1.1 with
+  the west column, and the ECO stage on the routed top.
 * ``timing_gap.rst``: why sign-off's top setup figure differs from the flow's.
 * ``layout_checks.rst``: the stages' own checks, each seen to fail once.
 * ``clean_build.rst``: the layouts and ``make signoff`` rebuilt from a clean clone.

@@ -304,3 +304,76 @@ The worst setup path runs from lane 1's ``query_ready`` register into
 the worst ten endpoints are listed in ``runs/top_closure.rst``, section 4. The top's
 own finish report gives +31.1 ps. The worst hold at FF is inside the top
 (``u_merge.out_group[9]`` to ``u_merge.spare_group[1]``, +9.9 ps).
+
+9 Run flat-5
+============
+
+Flat-5 times top-column-14, the top of release 1.1 with the west column and the ECO
+stage (``runs/top_column.rst``), with the lane of lane-route-4. It ran within ``make
+signoff`` at commit 55a4b51, in the main checkout's build. The top's netlist is
+5,393,907 bytes and its SPEF at SS 74,692,256 bytes; link gave 220,637 leaf cells.
+Every session passed, in 63 s.
+
+.. table:: Flat-5 slack
+
+   =====  =====  ======  =======  =====  ========  ======
+   Mode   Check  Corner  Worst    TNS    Crossing  Inside
+   =====  =====  ======  =======  =====  ========  ======
+   func   setup  SS      +30.9    0      +31.6     +92.9
+   func   hold   SS      +31.8    0      +116.3    +38.0
+   func   hold   TT      +20.7    0      +73.3     +25.6
+   func   hold   FF      +12.3    0      +49.1     +14.0
+   shift  setup  SS      +481.7   0      +4669.1   +9149.9
+   shift  hold   SS      +31.8    0      +116.3    +38.0
+   shift  hold   TT      +20.7    0      +73.3     +25.6
+   shift  hold   FF      +12.3    0      +49.1     +14.0
+   =====  =====  ======  =======  =====  ========  ======
+
+The aims of release 1.1, at least +30 ps of setup at SS and +8 ps of hold at FF in
+functional mode, are met by 0.9 ps and 4.3 ps. The worst ten endpoints of ``clk`` in
+functional mode are listed below, from the report's end-point summary, in ps.
+
+.. table:: Flat-5, worst ten setup endpoints of ``clk`` at SS
+
+   ==========================================  ======
+   Endpoint (D pin)                            Slack
+   ==========================================  ======
+   ``u_merge.credit[1]``                       +30.9
+   ``u_dispatch2.active``                      +31.6
+   ``u_ingress.beat_data[108]``                +31.6
+   ``u_ingress.in_ready``                      +33.5
+   ``u_dispatch2.outstanding[17]``             +34.5
+   ``u_dispatch2.outstanding[15]``             +35.3
+   ``u_gearbox7.u_prior.g_entry[0].data[54]``  +37.3
+   ``u_dispatch1.outstanding[17]``             +37.5
+   ``u_dispatch2.outstanding[16]``             +37.6
+   ``u_ingress.beat_data[106]``                +38.3
+   ==========================================  ======
+
+.. table:: Flat-5, worst ten hold endpoints of ``clk`` at FF
+
+   ===========================================================  ======
+   Endpoint (pin)                                               Slack
+   ===========================================================  ======
+   ``u_gearbox0.word_data[26]``, SI                             +12.3
+   ``u_gearbox0.word_data[16]``, SI                             +13.0
+   ``u_gearbox3.u_prior.g_entry[0].data[179]``, SI              +13.2
+   ``u_gearbox0.word_data[10]``, SI                             +13.3
+   ``u_gearbox3.u_stream.g_entry[1].data[208]``, SI             +13.9
+   ``u_lane0/u_compare.equal[310]``, SI                         +14.0
+   ``u_lane4/u_compare.equal[310]``, SI                         +14.0
+   ``u_lane7/u_compare.equal[310]``, SI                         +14.0
+   ``u_lane1/u_compare.equal[310]``, SI                         +14.0
+   ``u_lane5/u_compare.equal[310]``, SI                         +14.0
+   ===========================================================  ======
+
+The worst setup paths are the ports ``out_ready`` into the merger's credit register,
+``in_data[108]`` into its beat register and ``in_lane[0]`` into ``in_ready``, and lane
+2's ``query_ready`` into dispatch 2. No gearbox word select is among the ten. The
+worst hold paths at FF all end on scan inputs, the shift path from the chain's
+previous flop, and none ends on a ``word_data`` D pin; no buffer or delay cell drives
+one (``make check-hold-pins`` on the same netlist). Against flat-4 of release 1.0
+(+31.6 and +9.9 ps), setup is 0.7 ps lower and hold at FF 2.4 ps higher. The worst
+setup in shift mode is still the reset bound of 943 ps from ``rst_n``, now into lane
+2's reset stage ``u_reset_lane2`` with an arrival of 425.2 ps (+481.7 ps), where
+flat-4 gave +40.9 ps into lane 3's. The cause of the difference was not traced.

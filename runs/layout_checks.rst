@@ -35,3 +35,17 @@ read. Pointed at a missing report, it stopped the session:
 
 The guard on the views' constraints, run as the make rule runs it on a copy of the
 lane's constraints that still had its ``set_driving_cell`` line, returned status 1.
+
+The floorplan check of the top holds the outline to an aspect of 2.45 to 2.55 and to
+the die-area goal. ``make check-floorplan-top`` runs it on the placed top and then on a
+copy of that DEF whose die is given the outline of release 1.0 (578.61 x 260.28 um),
+and the target fails unless the copy fails on the aspect. On top-column-14 the placed
+top passed at 2.517 to 1 and the copy failed on two items, the aspect and the band,
+since three of the band's edge cells then stand east of the narrower die:
+
+::
+
+   FAIL  top aspect             2.223 to 1 (578.610 x 260.280 um), 2.45 to 2.55
+   FAIL  band                   30.240 um high, settings 30.240; 4508 um2 of cells (0.278 of it);
+         outside the band and column: ['PHY_EDGE_ROW_384_Right_5480', ...]
+   check_floorplan: FAIL, 2 failed

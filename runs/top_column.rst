@@ -1,0 +1,142 @@
+.. ---------------------------------------------------------------
+.. top_column.rst  Top outline of release 1.1 with a west column
+.. ---------------------------------------------------------------
+
+==========================================
+Top outline 2.52 to 1: top-column-1 to -15
+==========================================
+
+1 What changed
+==============
+
+Release 1.1 widens the die by a column of top logic along the west edge and lowers the
+band between the lane rows, so that the outline meets the specification's aspect of
+about 2.5 to 1. The band is 30.24 um (112 rows) and the column 35.712 um (744 M5
+pitches), which gives a die of 614.322 x 244.08 um, 2.517 to 1 and 149,944 um2. The
+lanes, their views and their pins are those of release 1.0, shifted east by the
+column. The column holds the register front end, the register file, the two reset
+synchronizers, the reset selects and the register file's reset stage. The runs below
+start from the netlist of release 1.0 and were judged at placement and global route
+first, and routed when global routing was clean.
+
+2 Runs and causes
+=================
+
+top-column-1 grouped only the cells that keep a column module's name. The register
+file's gates have lost theirs, and the placer keeps every cell outside a group out of
+the column, so about 1,500 gates that feed column registers piled up at the first free
+rows east of the fenced band end. Placement's global route left 225 tracks of overflow,
+all on one gcell column at x = 70.7 um, where the ingress control region ends.
+
+top-column-2 joins a gate to the column when at least half of the cells it meets on
+nets of at most 12 loads are column members, in up to eight passes (976 gates, 2,019
+cells in all). Placement's global route then ended with no overflow, at -50.3 ps of
+setup on the register file's read paths with ideal clocks. But repair on global routes buffered 17,419 nets with 19,431 buffers (release
+1.0: 9,748 nets) and marked 7,876 nets as too close to their slew limit for what
+routing may add. The incremental route failed with 119,818 tracks of overflow
+(GRT-0232), 11,000 of the new buffers between x = 50 and 150 um. At the band's west
+end the lower slice, the ingress control region (12.96 um high) and the upper slice
+fenced the whole band height, so the free logic there had no room. A trial in which
+the word selects were held from placement's buffering, made on this floorplan, was
+stopped for the same congestion.
+
+top-column-3 keeps the ingress control region 6.48 um high, which opens the middle of
+the band's west end. Repair inserted 11,033 buffers, global routing was clean and the
+router left no marker, but ``in_data`` missed its budget by 84.0 ps. The free beat
+registers had drifted east towards the gearboxes, up to 68 um from their pins, and
+the wire from the pin carried 24 repeaters. top-column-4 put the ingress control in
+the column instead, and ``in_data`` missed by 321.3 ps.
+
+top-column-5 places the 256 beat registers in a strip of six rows on the lower slices,
+over the span of their own pins. That took the ``in_data`` paths out of the worst list.
+The worst paths were then the register file's scan inputs and the gearboxes' word
+selects, and the port registers' clocks stood 42.0 ps from the mean, against the
+sign-off limit of 47 ps.
+
+top-column-6 keeps the D nets of the ``word_data`` registers from repair, so that hold
+is padded on the queues' data nets and not on the pins where the late select arrives
+(R19). Setup rose to -6.4 ps. The port offset grew from 20 to 49 ps during repair on
+global routes, where the legalizer moved registers and clock cells to make room for
+repair's buffers. An ECO trial on this routed database took setup to +0.2 ps and hold
+at FF from +4.0 to +10.2 ps.
+
+top-column-7 and top-column-8 evened out the clock tree with the router's
+``repair_clock_tree`` after repair on global routes, and top-column-7 also on the
+routed tree. The port offset fell to 15.0 ps, but setup fell to -36.4 and -40.9 ps and
+hold at FF to -9.6 and -14.8 ps. top-column-11 ran it between setup and hold repair
+(-19.4 ps, hold +7.5 ps). None was kept.
+
+top-column-9 raises the hold margin of repair on global routes from 17 to 25 ps, after
+top-column-6 lost up to 13 ps of hold from global routes to extracted wires on scan
+paths between column registers. Hold at FF came out at +9.3 ps, and the gearboxes'
+word selects of lanes 1 and 5 led setup at -5.1 ps.
+
+top-column-10 holds the gearboxes' word selects from placement's buffering. The nets
+are found from the ``word_data`` D pins backwards, four gates deep, and kept from
+repair until their trees are built, one BUFx4f for each 16 loads. This is the change
+that the run record "Top setup margin" left open for the RTL. Setup rose to +19.9 ps,
+with the dispatch counters of lane 2 worst. top-column-12 added the dispatch change of
+the change plan (counts formed ahead of ``query_ready``), but its routed clock tree
+spread to 94.6 ps and the port offset to 57.0 ps, so it was not kept, and the RTL of
+release 1.0 stands unchanged.
+
+top-column-13 holds every register, clock gate and clock buffer in place while repair
+on global routes inserts its buffers. The port offset stayed at 24.0 ps through that
+repair and came out at 18.3 ps on extracted wires, with setup +21.2 ps and hold at FF
++10.6 ps. The worst path, ``out_ready`` into ``u_merge.credit[1]``, carried a hold
+buffer on the credit register's D pin. top-column-14 keeps that D net from repair too,
+and is the final layout. top-column-15 asked repair on global routes for 40 ps of setup
+in place of 30 ps and ended at -133.7 ps, so that margin stays.
+
+3 The ECO stage
+===============
+
+The ECO stage repairs the routed top on extracted wires in rounds, each routed and
+extracted again, and takes back a round that loses. On top-column-14 it aims at 30 ps
+of setup and 10 ps of hold. Rounds 1 and 3 were kept and round 2 was undone, since it
+lost hold and total slack for what it won. By the router's own estimate the rounds
+took the routed top from +27.95 ps of setup and +10.47 ps of hold to +27.82 ps and
++12.29 ps, and on the stage's extracted wires the flow's report went from +28.0 to
++26.9 ps of setup and from +10.5 to +12.3 ps of hold at FF. The global routes that
+the rounds reroute incrementally carried 14 to 69 tracks of overflow from the routed
+database, which the router warned of; detailed routing after each round left no
+marker.
+
+4 Figures
+=========
+
+The table gives the figures of the runs that reached extraction, from the flow's
+reports (setup at SS, hold at FF, in ps), and the clock report's largest offset of a
+port register from the mean clock arrival at SS.
+
+.. table:: Figures of the routed runs
+
+   =============  =========  =========  ======  ============  =========  ==========
+   Run            Setup, GR  Setup,     Hold,   Port offset,  Router     Cell area,
+                  repaired   extracted  FF      ps            markers    um2
+   =============  =========  =========  ======  ============  =========  ==========
+   top-column-3   \-         -84.0      +9.8    \-            0          \-
+   top-column-5   +1.7       -22.2      +2.8    42.0          0          6,509.7
+   top-column-6   +2.0       -6.4       +4.1    39.8          0          6,641.8
+   top-column-7   -60.0      -36.4      -9.6    15.0          0          6,603.5
+   top-column-8   -60.0      -40.9      -14.8   22.9          0          \-
+   top-column-9   \-         -5.1       +9.3    43.7          0          \-
+   top-column-10  +32.3      +19.9      +5.0    33.9          0          6,661.1
+   top-column-11  +3.9       -19.4      +7.5    27.5          0          6,788.8
+   top-column-12  +12.9      +4.1       +7.9    57.0          0          6,714.6
+   top-column-13  +30.3      +21.2      +10.6   18.3          0          6,642.9
+   top-column-14  +30.3      +26.9      +12.3   17.7          0          6,683.9
+   top-column-15  -109.2     -133.7     -1.5    27.9          \-         6,852.1
+   =============  =========  =========  ======  ============  =========  ==========
+
+top-column-14's figures are those after the ECO stage. Flat timing of it (flat-5)
+gives setup +30.9 ps at SS and hold +12.3 ps at FF in functional mode.
+
+5 What was not done
+===================
+
+The gearbox's word select replicated once for each byte group, as the change plan
+allows, was written and proved equal to the 1.0 gearbox, but it added 5,635 cells
+(28%) to the top's synthesis, and a mutant of the copy's offer logic survived the
+locked bench. Once the word selects were held for their trees the layout's worst paths
+no longer called for it, so it was not kept.
