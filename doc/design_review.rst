@@ -103,10 +103,12 @@ plan.
    =====  ======================================================  ========  =================================================  ==================================
    R19    Making the word select local does not restore hold at   high      The claim is withdrawn. Hold is taken at its       Hold at FF of at least +8 ps in
           FF in the lower band, because the select still ends on            cause, the lane's ready launch against the         the top layout at the new outline,
-          the ``word_data`` D pins of the fastest path. On                  gearbox capture, by balancing the top's tree from  with no hold buffer on a gearbox
-          top-finish-11 a 118 ps select drew three hold buffers             the lane's clock insertion or by one hold buffer   ``word_data`` D pin, and the worst
-          (150 ps) onto ``u_gearbox5.word_data[45]/D``, and                 on the ready net ahead of its fanout (section 4).  ten flat setup and hold paths
-          setup fell from +5.0 to -14.3 ps.                                                                                    (``runs/top_column.rst``)
+          the ``word_data`` D pins of the fastest path. On                  gearbox capture, by balancing the top's tree from  no buffer on a gearbox
+          top-finish-11 a 118 ps select drew three hold buffers             the lane's clock insertion or by one hold buffer   ``word_data`` D pin
+          (150 ps) onto ``u_gearbox5.word_data[45]/D``, and                 on the ready net ahead of its fanout (section 4).  (``make check-hold-pins``), and
+          setup fell from +5.0 to -14.3 ps.                                                                                    the worst ten flat setup and hold
+                                                                                                                               paths (``runs/flat_timing.rst``,
+                                                                                                                               flat-5)
    R20    Candidate words prepared a cycle ahead still choose     medium    The variant is dropped. Only the replicated        An RTL change is made only where
           three ways over two ready bits, so the D of every                 three-way choice stays, with the registers of      the layout's worst paths call for
           candidate register depends on this cycle's ready. The             1.0, so the lane sees the same words in the same   it. Its equivalence against the
@@ -135,3 +137,12 @@ The reviewer found no fault in the channel limit (it does not bind the column), 
 register-port crossing and chain 8 in the column, each reset alone, scan shift at
 10 ns, the skew group for the ``in_data`` budget, or the word order with replicated
 gates. Those cases were worked by reading and arithmetic only.
+
+How the fixes were carried out at release 1.1 (design plan, sections 7.5 and 7.6, and
+the run record "Top outline 2.52 to 1"): for R19, the D nets of the 512 ``word_data``
+registers and of the merger's credit registers are kept from repair, so that hold
+repair pads the queues' data ahead of the gearboxes' select logic and not the D pins,
+and the word selects are held from the placer's buffering for their trees; the top's
+tree was not rebalanced, and no buffer was put on the lanes' ready nets. For R20, no
+RTL change was kept: the replicated select was written and proved equal to the 1.0
+gearbox, but the layout's worst paths no longer called for it.
