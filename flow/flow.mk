@@ -210,7 +210,7 @@ TOP_CTS_IN    := $(CLOCKED) $(CORNER_VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TO
 TOP_ROUTE_IN  := $(CLOCKED) $(CORNER_VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_SDCS) \
                  $(TOP_DIR)/cts/3_cts.odb flow/top/settings.tcl flow/top/route.tcl
 TOP_ECO_IN    := $(CLOCKED) $(CORNER_VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_SDCS) \
-                 $(TOP_DIR)/route/4_route.odb flow/top/settings.tcl flow/top/eco.tcl
+                 $(TOP_DIR)/route/4_route.odb flow/top/settings.tcl flow/top/eco.tcl $(ECO_REPAIR)
 TOP_FINISH_IN := $(CLOCKED) $(CORNER_VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_SDCS) \
                  $(TOP_DIR)/eco/4_eco.odb flow/top/settings.tcl flow/top/finish.tcl
 
@@ -235,7 +235,7 @@ $(TOP_DIR)/route/4_route.odb: $(call sum,$(TOP_ROUTE_IN))
 
 $(TOP_DIR)/eco/4_eco.odb: $(call sum,$(TOP_ECO_IN))
 	@mkdir -p $(@D)
-	STAGE_DIR=$(@D) INPUT=$(TOP_DIR)/route/4_route.odb SDC=$(TOP_SDC) $(TOP_BLOCKS) \
+	STAGE_DIR=$(@D) INPUT=$(TOP_DIR)/route/4_route.odb SDC=$(TOP_SDC) $(TOP_BLOCKS) ECO_REPAIR=$(ECO_REPAIR) \
 	    $(call layout_run,flow/top/eco.tcl,$(@D)/eco.log)
 	$(call shift_report,$@,extract,$(TOP_SHIFT),$(TOP_BLOCKS))
 

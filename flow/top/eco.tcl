@@ -6,6 +6,12 @@ source flow/common/stage.tcl
 source flow/common/clock.tcl
 source flow/top/settings.tcl
 
+# The repair rounds are the router's own command, kept with the tools (ECO_REPAIR)
+if {![info exists ::env(ECO_REPAIR)] || ![file readable $::env(ECO_REPAIR)]} {
+    error "eco: no repair rounds given (ECO_REPAIR)"
+}
+source $::env(ECO_REPAIR)
+
 read_corner_views $corners
 read_db $::env(INPUT)
 set_wire_parasitics
@@ -23,8 +29,7 @@ extract_stage 4_eco.before
 read_sdc $::env(SDC)
 report_corner_timing 4_eco.before $corners
 
-repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules]
+repair_extracted_timing $eco_rounds $eco_setup_margin $eco_hold_margin $::env(KIT_DIR)/rcx_patterns.rules
 
 save_stage 4_eco
 
