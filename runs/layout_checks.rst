@@ -49,3 +49,11 @@ since three of the band's edge cells then stand east of the narrower die:
    FAIL  band                   30.240 um high, settings 30.240; 4508 um2 of cells (0.278 of it);
          outside the band and column: ['PHY_EDGE_ROW_384_Right_5480', ...]
    check_floorplan: FAIL, 2 failed
+
+The top's ECO stage takes its repair rounds from the file that ``ECO_REPAIR`` names
+(``tools/README.rst``, section 5). Run on the routed top of top-column-14 without it,
+the stage stopped before reading the database and returned status 1:
+
+::
+
+   Error: eco.tcl, 12 eco: no repair rounds given (ECO_REPAIR)
