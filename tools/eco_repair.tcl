@@ -7,8 +7,9 @@
 # another router replaces this procedure with its own round of read_spef, repair_timing,
 # incremental global route and detailed route.
 
-# repair_extracted_timing ROUNDS SETUP_MARGIN HOLD_MARGIN RC_RULES
-proc repair_extracted_timing {rounds setup_margin hold_margin rc_rules} {
+# repair_extracted_timing ROUNDS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN RC_RULES
+# SLEW_MARGIN is the share of each slew limit, in percent, that repair_design keeps in hand.
+proc repair_extracted_timing {rounds setup_margin hold_margin slew_margin rc_rules} {
     repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rc_rules]
+        -design_args [list -slew_margin $slew_margin] -extract_args [list -ext_model_file $rc_rules]
 }
