@@ -29,7 +29,8 @@ extract_stage 4_eco.before
 read_sdc $::env(SDC)
 report_corner_timing 4_eco.before $corners
 
-repair_extracted_timing $eco_rounds $eco_setup_margin $eco_hold_margin $::env(KIT_DIR)/rcx_patterns.rules
+repair_extracted_timing $eco_rounds $eco_setup_margin $eco_hold_margin $eco_slew_margin \
+    $::env(KIT_DIR)/rcx_patterns.rules
 
 save_stage 4_eco
 

@@ -13,7 +13,11 @@ set lane_channel        12.0
 set lane_margin_x       6.048
 set lane_margin_y       4.32
 set band_height         30.24
-set column_width        35.712
+# The column is a whole number of M5 pitches (783), and shifts the lane centres against the
+# assumed 50 um bump grid: at 35.712 um the lanes farthest from a bump of either rail dropped
+# 13.3 mV on VDD and 12.6 mV on VSS (top sign-off run 6), and at 37.584 um the parallel
+# distance to the two nearest bumps of each rail is at most that of release 1.0
+set column_width        37.584
 set lane_halo           1.08
 set channel_limit       12.0
 
@@ -172,6 +176,17 @@ set route_hold_margin   25
 set eco_rounds          3
 set eco_setup_margin    30
 set eco_hold_margin     10
+
+# Sign-off's extraction read one in_data input 0.5 ps over its 320 ps slew limit where the
+# flow's read it within (top sign-off run 6), so the ECO's repair of limits keeps 5% in hand
+set eco_slew_margin     5
+
+# ---------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------
+# Every port that switches meets a buffer (an output also an inverter) of its own
+set port_buffer_cell    BUFx2_ASAP7_75t_R
+set port_clocks         {clk reg_clk}
 
 # ---------------------------------------------------------------
 # Fill
