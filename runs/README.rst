@@ -61,13 +61,19 @@ A dash marks a figure that the run did not reach or did not record.
    top-column-13   top    route         +21.2     0         +10.6  0         0        6642.9
    top-column-14   top    GDS           +26.9     0         +12.3  0         0        6683.9
    top-column-15   top    route         -133.7    \-        -1.5   0         \-       6852.1
+   top-column-16   top    GDS           +2.0      0         +10.3  \-        0        6698.8
+   top-column-17   top    global route  -135.4    \-        \-     \-        \-       \-
+   top-column-18   top    route, stop   -163.4    \-        +13.7  \-        \-       \-
+   top-column-19   top    ECO           +2.1      0         +10.3  \-        \-       \-
+   top-column-20   top    route, stop   -10.4     \-        +9.6   \-        \-       \-
    ==============  =====  ============  ========  ========  =====  ========  =======  =======
 
 The first lane run was stopped at the tree and timed before repair. The placement
 rows of the top give the hold at SS only, with ideal clocks, and are left out. The
 overflow of top-column-1 is that of placement's global route, and that of top-column-2
 the failed global route after repair. The record of top-column-4 keeps only its
-``in_data`` slack.
+``in_data`` slack. top-column-17 gives setup on repaired global routes, and
+top-column-19 the router's own estimate after its ECO rounds.
 
 Records:
 
@@ -84,8 +90,9 @@ Records:
 * ``top_closure.rst``: top-finish-9 to top-finish-11, the aim of repair on global
   routes, the select trees and the top's setup margin.
 * ``top_outline.rst``: top-band-1 to top-band-3, lower bands for the outline aspect.
-* ``top_column.rst``: top-column-1 to top-column-15, the outline of release 1.1 with
-  the west column, and the ECO stage on the routed top.
+* ``top_column.rst``: top-column-1 to top-column-20, the outline of release 1.1 with
+  the west column, the ECO stage on the routed top, the runs after top sign-off run 6,
+  and the decision to keep the layout of release 1.0.
 * ``timing_gap.rst``: why sign-off's top setup figure differs from the flow's.
 * ``layout_checks.rst``: the stages' own checks, each seen to fail once.
 * ``clean_build.rst``: the layouts and ``make signoff`` rebuilt from a clean clone.

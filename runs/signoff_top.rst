@@ -423,3 +423,60 @@ The verdict lines of run 5 are these.
    hold_slack_ns=0.00981 timed_endpoints=41258 exceptions=10 excepted_endpoints=366 
    max_delays_ns=0.943 throughput_gvalues_s=8.4836
    SIGNOFF PASS peu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=======================
+Run 6: FAIL, top-column-14
+=======================
+
+Run 6, ``signoff run signoff/peu.toml -j 4 --record`` within ``make signoff
+SIGNOFF_FLAGS=--record`` at commit 55a4b51, judged top-column-14, the first layout of
+release 1.1 (614.322 x 244.080 um, 2.52 to 1, ``runs/top_column.rst``), with lane run
+4 of the same session for the levels check. The feed points were regenerated from the
+top's routed straps. It was stopped after 2,304 s, with DRC, mutants and the levels,
+goals and record checks not yet run, because three checks had already failed and the
+layout was about to be rebuilt:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 13 items passed, 525 s
+           fail slew/func/SS: 1 pins over; worst rebuffer28097/A 0.3205 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst rebuffer28097/A 0.3205 ns (at most 0.32)
+           fail port_buffers: 41 ports meet logic with no buffer or pad between: reg_addr[10],
+                reg_addr[11], reg_addr[12], reg_addr[13], reg_addr[14] and 36 more
+   FAIL  ir           0 of 2 items passed, 2207 s
+           fail drop/VDD: 2.1033 % (at most 2), 13.3 mV at u_lane7 (541.944, 188.103)
+           fail drop/VSS: 2.0065 % (at most 2), 12.6 mV at u_lane0 (108.072, 55.593)
+
+Every other check that ran passed: size, structure, placement, design, equiv,
+parasitics, slack, corners, crossings, rtl, lvs, exceptions, constrained, clocks, sdc,
+grid, power, coverage, macros, routing, bench and gatesim. Its timing reports give
++31.2 ps of setup at SS and +12.7 ps of hold at FF in functional mode.
+
+Causes:
+
+* Port buffers. The 41 ports are ``rst_n``, ``reg_rst_n``, ``reg_write`` and bits of
+  ``reg_addr`` and ``reg_wdata``. In release 1.0 their pins stood 100 um and more from
+  the register front end, and repair buffered every one of them. In the column the
+  logic stands beside the pins, and nothing buffered them. The layout flow had no step
+  of its own that puts a buffer at each port of the top.
+* Slew. ``in_data[82]``, whose pin stands at x = 137 um, reached its first buffer at
+  (41.2, 115.3) um, west of the band at the column's edge, because the rows above its
+  pin are held by the lower slices and the beat strip, which no repair buffer joins.
+  The flow's extraction kept that input within its 320 ps limit, and sign-off's read it
+  0.5 ps over.
+* IR drop. The drop at each lane rose steadily with the lane's distance from the
+  nearest bumps of the rail: on VDD from 9.1 mV at lane 0 to 13.3 mV at lane 7, on VSS
+  from 8.7 mV at lane 3 to 12.6 mV at lane 0. The top's cells dropped at most 4.9 mV.
+  With the lanes shifted east by the column, lanes 3 and 7 stand 22.6 and 31.6 um from
+  the VDD feed points on either side, and lanes 0 and 4 as far from the VSS points.
+  A fit of the eight lanes' drops to the parallel distance d = 1 / (1/left + 1/right)
+  to those two points gives 7.04 mV + 0.442 mV/um x d (residual 0.21 mV rms), which
+  also gives release 1.0's 12.0 mV on VSS within 0.4 mV. The change plan's measure,
+  the distance to the nearest bump alone, did not tell the two apart (section 2 of the
+  change plan put every lane within 20.6 um at this column). By the fit, a column of
+  37.344 to 38.208 um (with the band unchanged) keeps every lane at d of 12.0 um or
+  less, 12.35 mV, within the 12.6 mV that 2.0% allows.
+
+The next layout buffers each port that still meets logic before global routing, keeps
+5% of the slew limits in hand in the ECO stage's repair, and widens the column to
+37.776 um.

@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------
 
 ==========================================
-Top outline 2.52 to 1: top-column-1 to -15
+Top outline 2.52 to 1: top-column-1 to -20
 ==========================================
 
 1 What changed
@@ -140,3 +140,61 @@ allows, was written and proved equal to the 1.0 gearbox, but it added 5,635 cell
 (28%) to the top's synthesis, and a mutant of the copy's offer logic survived the
 locked bench. Once the word selects were held for their trees the layout's worst paths
 no longer called for it, so it was not kept.
+
+6 After sign-off: top-column-16 to -20
+======================================
+
+Top sign-off run 6 on top-column-14 failed on three checks (``runs/signoff_top.rst``):
+41 west ports met logic with no buffer, one ``in_data`` input was 0.5 ps over its slew
+limit, and the static drop was 2.10% on VDD and 2.01% on VSS against the top's 2.0%.
+The drop at each lane followed its distance from the feed points of the rail, and a
+fit over the eight lanes put every lane within the 2.0% only with a column of about
+37.0 to 38.4 um, or 20.6 to 23.4 um, or 26.2 to 28.8 um, or 31.4 to 34.6 um (run 6's
+record). The runs below took the column to 37.584 um (783 M5 pitches, the core then
+ends on a whole site east of lane 3), put a buffer beside each west port that met
+logic before global routing, and kept 5% of each slew limit in hand in the ECO's
+repair.
+
+.. table:: Runs after sign-off run 6 (setup at SS and hold at FF in ps)
+
+   =============  ==========  =========  =========  ======  =========  =========
+   Run            Column, um  Setup, GR  Setup,     Hold,   Setup,     Hold, FF,
+                              repaired   extracted  FF      after ECO  after ECO
+   =============  ==========  =========  =========  ======  =========  =========
+   top-column-16  37.584      -15.8      -27.0      +3.7    +2.0       +10.3
+   top-column-17  37.152      -135.4     \-         \-      \-         \-
+   top-column-18  38.016      -190.4     -163.4     +13.7   \-         \-
+   top-column-19  37.584      as -16     as -16     as -16  +2.1       +10.3
+   top-column-20  37.584      +10.2      -10.4      +9.6    \-         \-
+   =============  ==========  =========  =========  ======  =========  =========
+
+top-column-16 reached GDS with flow figures of +2.0 ps of setup and +10.3 ps of hold
+at FF, a port offset of 15.3 ps and 6,698.8 um2 of cells. Its worst paths were
+``in_valid`` into the ingress clock gate's enable (+2.0 ps), whose clock pin is reached
+about 120 ps before the port registers' mean, and the register file's ``push_rows``
+into dispatch 7, 540 um east. top-column-17 and -18 ran the same flow with columns of
+37.152 and 38.016 um and were stopped at global route and at extraction. top-column-19
+ran the ECO stage on top-column-16's routed database with eight rounds in place of
+three; rounds 4 and 5 were undone, the fifth for too little gain, and it ended at the
+same +2.1 ps by the router's estimate. top-column-20 ran top-column-14's route stage,
+without the port buffers, on top-column-16's tree, and reached -10.4 ps on extracted
+wires before its ECO.
+
+The layout of top-column-14 was one good draw among these: the same flow, moved by a
+column 1.9 um wider or by 50 buffers at the west edge, lost 30 to 190 ps of setup
+before its ECO, and no run after sign-off came near the aim of +30 ps. The limits are
+the ingress clock gate's enable, reached through the band's west end, and the register
+file's paths into the far dispatch slices, which the column puts up to 540 um from
+their registers.
+
+7 Decision
+==========
+
+Release 1.1 is not made. No routed top at 2.45 to 2.55 met the static drop, the port
+buffers and the aims of +30 ps of setup and +8 ps of hold together in this attempt:
+top-column-14 met the aims (flat-5: +30.9 and +12.3 ps) but failed sign-off on the
+drop, the port buffers and one slew, and the runs that mended those lost the setup
+margin. As the change plan directs for this case, main builds the signed-off layout of
+release 1.0 again (top-finish-10, 2.22 to 1), the aspect stays an open item in
+``tb/pending``, and the scripts of the attempt stay in the history: commit 76b3a2e
+holds those of top-column-16, and commit 6dd1c52 those of top-column-14.
