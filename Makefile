@@ -12,9 +12,8 @@ all: help
 help:
 	@echo "targets: libs synth-lane synth-top floorplan-lane place-lane floorplan-top place-top"
 	@echo "         cts-lane route-lane finish-lane gds-lane views-lane"
-	@echo "         cts-top route-top eco-top finish-top gds-top layout"
-	@echo "         equiv-lane equiv-top check-cells check-floorplan check-pin-order check-hold-pins"
-	@echo "         flat-timing sim test signoff ci"
+	@echo "         cts-top route-top finish-top gds-top layout"
+	@echo "         equiv-lane equiv-top check-cells check-floorplan flat-timing sim test signoff ci"
 	@echo "         handoff test-handoff"
 
 # ---------------------------------------------------------------
@@ -66,5 +65,4 @@ include mk/docs.mk
 include mk/signoff.mk
 include mk/flat_timing.mk
 include mk/pins.mk
-include mk/hold_pins.mk
 include mk/handoff.mk

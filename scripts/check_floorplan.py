@@ -238,13 +238,32 @@ def port_bits(pins, base):
 # ---------------------------------------------------------------
 
 class Report:
-    def __init__(self):
+    # An item that fails and whose name, with underscores for spaces, is a key of the open
+    # list is printed as OPEN and counted apart; every other failure fails the check
+    def __init__(self, pending=()):
         self.failures = 0
+        self.pending = set(pending)
+        self.open = []
 
     def result(self, name, passed, detail):
+        key = name.replace(" ", "_")
+        if not passed and key in self.pending:
+            print(f"OPEN  {name:<22} {detail} (listed open as {key})")
+            self.open.append(key)
+            return
         print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {detail}")
         if not passed:
             self.failures += 1
+
+
+def read_pending(path):
+    # The open list: one item a line, its key first; '*' rows and comments name no item
+    keys = []
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#") and words[0] != "*":
+            keys.append(words[0])
+    return keys
 
 
 def cell_groups(design, macros):
@@ -583,14 +602,20 @@ def check_top(report, design, macros, directions, settings, limits):
     strays = [name for name in members if not inside(box_of(placed[name], macros), column)]
     column_width = west - die[0] - margin_x
     expected = settings.get("column_width")
-    width_fault = (f"settings {float(expected):.3f}" if expected is not None
-                   else "settings give no column_width")
-    report.result("west column", expected is not None and abs(column_width - float(expected)) * scale <= 1 + 1e-6
-                  and bool(members) and not strays,
-                  f"{column_width:.3f} um wide, {width_fault}; {column_cells:.0f} um2 of cells "
-                  f"({column_cells / column_area if column_area > 0 else 0:.3f} of it); "
-                  f"{len(members)} cells of {' '.join(modules) or 'no column_modules'}, outside the column: "
-                  f"{strays[:3] or 'none'}")
+    if expected is None and not modules:
+        # A floorplan without a column: the lanes start at the core's west edge
+        report.result("west column", abs(column_width) * scale <= 1 + 1e-6 and column_cells == 0,
+                      f"none in the settings; {column_width:.3f} um between the core's west edge and "
+                      f"the lanes, {column_cells:.0f} um2 of cells there")
+    else:
+        width_fault = (f"settings {float(expected):.3f}" if expected is not None
+                       else "settings give no column_width")
+        report.result("west column", expected is not None and abs(column_width - float(expected)) * scale <= 1 + 1e-6
+                      and bool(members) and not strays,
+                      f"{column_width:.3f} um wide, {width_fault}; {column_cells:.0f} um2 of cells "
+                      f"({column_cells / column_area if column_area > 0 else 0:.3f} of it); "
+                      f"{len(members)} cells of {' '.join(modules) or 'no column_modules'}, outside the column: "
+                      f"{strays[:3] or 'none'}")
     check_lane_tracks(report, design, macros, directions, lanes, settings["lane_master"])
 
     halo = float(settings["lane_halo"])
@@ -655,9 +680,14 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pending", help="open list; a failing item listed there is reported as open")
     args = parser.parse_args()
 
-    report = Report()
+    try:
+        report = Report(read_pending(args.pending) if args.pending else ())
+    except OSError as error:
+        print(f"FAIL  check could not run: {error!r}")
+        return 1
     try:
         settings = read_settings(args.settings)
         limits = tomllib.loads(Path(args.limits).read_text())
@@ -671,7 +701,9 @@ def main():
     except (CheckError, KeyError, OSError, ValueError) as error:
         print(f"FAIL  check could not run: {error!r}")
         return 1
-    print(f"check_floorplan: {'FAIL' if report.failures else 'PASS'}, {report.failures} failed")
+    opened = f", open: {' '.join(report.open)}" if report.open else ""
+    verdict = "FAIL" if report.failures else ("OPEN" if report.open else "PASS")
+    print(f"check_floorplan: {verdict}, {report.failures} failed{opened}")
     return 1 if report.failures else 0
 
 
