@@ -104,11 +104,11 @@ plan.
    R19    Making the word select local does not restore hold at   high      The claim is withdrawn. Hold is taken at its       Hold at FF of at least +8 ps in
           FF in the lower band, because the select still ends on            cause, the lane's ready launch against the         the top layout at the new outline,
           the ``word_data`` D pins of the fastest path. On                  gearbox capture, by balancing the top's tree from  no buffer on a gearbox
-          top-finish-11 a 118 ps select drew three hold buffers             the lane's clock insertion or by one hold buffer   ``word_data`` D pin
-          (150 ps) onto ``u_gearbox5.word_data[45]/D``, and                 on the ready net ahead of its fanout (section 4).  (``make check-hold-pins``), and
-          setup fell from +5.0 to -14.3 ps.                                                                                    the worst ten flat setup and hold
-                                                                                                                               paths (``runs/flat_timing.rst``,
+          top-finish-11 a 118 ps select drew three hold buffers             the lane's clock insertion or by one hold buffer   ``word_data`` D pin, and the worst
+          (150 ps) onto ``u_gearbox5.word_data[45]/D``, and                 on the ready net ahead of its fanout (section 4).  ten flat setup and hold paths
+          setup fell from +5.0 to -14.3 ps.                                                                                    (``runs/flat_timing.rst``,
                                                                                                                                flat-5)
+
    R20    Candidate words prepared a cycle ahead still choose     medium    The variant is dropped. Only the replicated        An RTL change is made only where
           three ways over two ready bits, so the D of every                 three-way choice stays, with the registers of      the layout's worst paths call for
           candidate register depends on this cycle's ready. The             1.0, so the lane sees the same words in the same   it. Its equivalence against the
@@ -138,11 +138,24 @@ register-port crossing and chain 8 in the column, each reset alone, scan shift a
 10 ns, the skew group for the ``in_data`` budget, or the word order with replicated
 gates. Those cases were worked by reading and arithmetic only.
 
-How the fixes were carried out at release 1.1 (design plan, sections 7.5 and 7.6, and
-the run record "Top outline 2.52 to 1"): for R19, the D nets of the 512 ``word_data``
-registers and of the merger's credit registers are kept from repair, so that hold
-repair pads the queues' data ahead of the gearboxes' select logic and not the D pins,
-and the word selects are held from the placer's buffering for their trees; the top's
-tree was not rebalanced, and no buffer was put on the lanes' ready nets. For R20, no
-RTL change was kept: the replicated select was written and proved equal to the 1.0
-gearbox, but the layout's worst paths no longer called for it.
+How the fixes were carried out, and what came of them (design plan, section 7.8, and
+the run record "Top outline 2.52 to 1"). Release 1.1 was not made, so none of these
+fixes is in the layout that main builds, which is that of release 1.0.
+
+* R19: the D nets of the 512 ``word_data`` registers and of the merger's credit
+  registers were kept from repair, and the word selects were held from the placer's
+  buffering for their trees; the top's tree was not rebalanced, and no buffer was put
+  on the lanes' ready nets. On top-column-14 flat-5 gave +12.3 ps of hold at FF with no
+  buffer or delay cell on any ``word_data`` D pin (read from the final netlist by the
+  check of commit 76b3a2e), and its worst ten paths are listed.
+* R20: no RTL change was kept. The replicated select was written and proved equal to
+  the 1.0 gearbox, but the layout's worst paths no longer called for it.
+* R21: the reset pipeline stages stayed beside their units; flat-5 met the reset bound
+  in both modes (+481.7 ps in shift mode).
+* R22: the pairs were taken on the grids, and the floorplan check holds the aspect, the
+  die-area goal, the column, the band and the lanes' pins on the top's tracks. It is
+  seen to fail on the 1.0 outline (``runs/layout_checks.rst``).
+* R23: the fix did not hold. At the 35.712 um column, top sign-off run 6 read 2.10% on
+  VDD and 2.01% on VSS, because the drop follows the distance to the bumps on both sides
+  of a lane, not to the nearest one. The layouts with a column chosen by that measure
+  lost the setup margin (``runs/top_column.rst``, section 6).

@@ -281,6 +281,8 @@ by a margin of 4.7 ps, below the 8 ps kept at the top. The band therefore stays 
 46.44 um, the die is 578.61 x 260.28 um, 2.2 to 1, and the aspect remains an open
 item of the specification. A lower band needs the beat's distribution and the port
 budgets reworked with the clock tree, which is more than the outline goal asks for.
+Release 1.1 tried a column of top logic along the west edge with the lower band
+(section 7.8); it did not meet its bars, and this outline stands.
 
 Rows exist only in the band. Each lane's gearbox, dispatch and merge slice is held
 to a strip 11.34 um deep along the band edge that faces the lane, across the lane's
@@ -376,6 +378,75 @@ layers and order, the lane rows and channels, the band slices, the scan chains t
 through the netlist, and the routing layers. It is seen to fail on two altered copies
 of the lane, one with a dictionary macro turned by 90 degrees and one with its first
 chain cut.
+
+For the top the check also holds the outline to the specification's aspect of 2.45 to
+2.55 and to the die-area goal, the band's height against the settings, the lanes' M5
+pins to the top's tracks, and a west column where the settings give one (with none,
+the lanes must start at the core's west edge). A failing item whose name stands as a
+key in ``tb/pending`` is reported as OPEN and does not fail the check. The layout of
+release 1.0 is 2.22 to 1, so its aspect is reported open as ``top_aspect``. The check
+is seen to fail on a copy of the placed top with the outline of 578.61 x 260.28 um and
+no open list.
+
+7.8 Release 1.1 attempt
+-----------------------
+
+The change plan of release 1.1 (Kington-PEU release 1.1: top outline at 2.5 to 1)
+widens the die by a column of top logic along the west edge and lowers the band, so
+that the outline meets the aspect. The attempt was laid out and judged at sign-off; it
+did not meet its bars, and main builds the layout of release 1.0 (section 7.5). This
+section keeps its derivation and its outcome. The runs are in the run record "Top
+outline 2.52 to 1", and the scripts in the history (commit 6dd1c52 for top-column-14,
+76b3a2e for top-column-16).
+
+Outline. With a column C wide and a band B high the die is W = 2 x 6.048 + C + 566.514
+= 578.61 + C um wide and H = 2 x 4.32 + 2 x 102.6 + B = 213.84 + B um high, where
+566.514 um is the span of four lanes and three channels rounded up to whole sites. C is
+a whole number of 0.048 um M5 pitches, which keeps the lanes' M5 pins on the top's
+tracks, and B a whole number of 0.27 um rows. With B = 30.24 um (112 rows, the band of
+top-band-3, which routed clean), columns of 19.39 to 38.40 um meet an aspect of 2.45 to
+2.55 and the die-area goal. The first pair, C = 35.712 um, gave a die of
+614.322 x 244.08 um, 2.52 to 1 and 149,944 um2.
+
+Column. The column held the register front end and its synchronizers, the register
+file, counters and status, the two reset synchronizers, the reset selects and the
+register file's reset stage. The reset pipeline stages of the lanes, ingress and merger
+stayed beside their units in the band (Plan review findings, R21). Only registers and
+clock gates keep their module names in the netlist, so a gate joined the column when at
+least half of the cells it met on nets of at most 12 loads were members, in up to eight
+passes: 2,019 cells in all. With the named cells alone the placer walled the other
+gates up at the band's west end and global routing overflowed (top-column-1).
+
+Band. The band's height is set by its east-west tracks, not its cells (section 7.5). In
+the 30.24 um band the ingress control region had to be 6.48 um high, since at 12.96 um
+it and the two slices fenced the whole band height at its west end and repair then
+buffered 17,419 nets (top-column-2); the 256 beat registers stood in a strip of six rows
+over their pins, since left free they drifted up to 68 um east and ``in_data`` missed
+its budget by 84 ps (top-column-3).
+
+Timing. The gearboxes' word selects were held from the placer's buffering until their
+select trees were built, and the D nets of the ``word_data`` and credit registers were
+kept from repair, so that no hold buffer stood on the pins where a late select arrives
+(Plan review findings, R19). Registers and clock cells were held in place during repair
+on global routes, which kept the port registers' clock offset, and an ECO stage repaired
+the routed top on extracted wires. top-column-14 met the aims of the change plan in
+flat timing (flat-5: +30.9 ps of setup at SS, +12.3 ps of hold at FF).
+
+Outcome. Top sign-off run 6 on top-column-14 failed on the static drop (VDD 2.10%,
+VSS 2.01% against the top's 2.0%), on 41 west ports that met the column's logic with no
+buffer, and on one input's slew 0.5 ps over its limit. The change plan had set the
+column so that every lane centre lay within 20.6 um of a bump of either rail, but the
+drop followed the distance to the bumps on both sides of a lane: over the eight lanes
+it fitted 7.04 mV + 0.442 mV/um x d, with d = 1 / (1/left + 1/right), and at 35.712 um
+lanes 3 and 7 (VDD) and 0 and 4 (VSS) had d = 13.2 um. Columns of 37.0 to 38.4 um keep d
+at 12.0 um or less, 12.35 mV by the fit, within the 12.6 mV of the top's share. The
+runs that mended the three checks, with a column of 37.584 um and a buffer at each west
+port, reached at best +2.0 ps of setup after the ECO (top-column-16), against the aim
+of +30 ps, and columns of 37.152 and 38.016 um did worse. The replicated word select of
+the change plan's section 5 was written and proved equal to the 1.0 gearbox, but not
+kept: it added 5,635 cells (28%) to the top's synthesis, a mutant of its offer logic
+survived the locked bench, and with the selects held for their trees the worst paths no
+longer called for it. No RTL change was made.
 
 8 Power
 =======
@@ -729,6 +800,8 @@ Level             Outline                     Area
 ``peu``           578.610 x 260.280 um        150,601 um2
 ``peu_lane``      132.624 x 102.600 um        13,607 um2
 ================  ==========================  ===============
+
+The release 1.1 attempt (section 7.8) changed no RTL.
 
 What the freeze leaves open in the RTL's checks: two lines and two branches that no
 run reaches (the default arm of the combiner's bank-state case and the clamp of a

@@ -39,8 +39,9 @@ lane's constraints that still had its ``set_driving_cell`` line, returned status
 The floorplan check of the top holds the outline to an aspect of 2.45 to 2.55 and to
 the die-area goal. ``make check-floorplan-top`` runs it on the placed top and then on a
 copy of that DEF whose die is given the outline of release 1.0 (578.61 x 260.28 um),
-and the target fails unless the copy fails on the aspect. On top-column-14 the placed
-top passed at 2.517 to 1 and the copy failed on two items, the aspect and the band,
+with no open list, and the target fails unless the copy fails on the aspect. On
+top-column-14 of the release 1.1 attempt the placed top passed at 2.517 to 1 and the
+copy failed on two items, the aspect and the band,
 since three of the band's edge cells then stand east of the narrower die:
 
 ::
@@ -50,8 +51,9 @@ since three of the band's edge cells then stand east of the narrower die:
          outside the band and column: ['PHY_EDGE_ROW_384_Right_5480', ...]
    check_floorplan: FAIL, 2 failed
 
-The top's ECO stage takes its repair rounds from the file that ``ECO_REPAIR`` names
-(``tools/README.rst``, section 5). Run on the routed top of top-column-14 without it,
+The top's ECO stage of the release 1.1 attempt, which main's flow no longer has, took
+its repair rounds from the file that ``ECO_REPAIR`` named. Run on the routed top of
+top-column-14 without it,
 the stage stopped before reading the database and returned status 1:
 
 ::
