@@ -2,9 +2,9 @@
 .. lane_clock_tree.rst  Where the lane's SRAMs are clocked
 .. ---------------------------------------------------------------
 
-=====================================
+======================================
 Lane clock tree: clocking of the SRAMs
-=====================================
+======================================
 
 Runs lane-cts-1, lane-cts-2 and lane-cts-3 built the lane's tree on the same placed
 database, from the first synthesis of 16,087 cells. The first two ran from variants

@@ -424,9 +424,9 @@ The verdict lines of run 5 are these.
    max_delays_ns=0.943 throughput_gvalues_s=8.4836
    SIGNOFF PASS peu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-=======================
+==========================
 Run 6: FAIL, top-column-14
-=======================
+==========================
 
 Run 6, ``signoff run signoff/peu.toml -j 4 --record`` within ``make signoff
 SIGNOFF_FLAGS=--record`` at commit 55a4b51, judged top-column-14, the first layout of
@@ -477,6 +477,8 @@ Causes:
   37.344 to 38.208 um (with the band unchanged) keeps every lane at d of 12.0 um or
   less, 12.35 mV, within the 12.6 mV that 2.0% allows.
 
-The next layout buffers each port that still meets logic before global routing, keeps
-5% of the slew limits in hand in the ECO stage's repair, and widens the column to
-37.776 um.
+The layouts after it (top-column-16 to -20, ``runs/top_column.rst``, section 6)
+buffered each west port that still met logic before global routing, kept 5% of the slew
+limits in hand in the ECO stage's repair, and widened the column to 37.584 um. None of
+them kept the setup margin, so no further whole run was made on them, and main builds
+the layout of release 1.0 again.

@@ -2,9 +2,9 @@
 .. top_placement.rst  Scan order and ingress control at the top
 .. ---------------------------------------------------------------
 
-==================================================
+===================================================
 Top placement on the lane's views: scan and ingress
-==================================================
+===================================================
 
 top-place-1 was the first placement of the top with the routed lane's abstract and
 timing views, so that paths into and out of the lanes were timed. It missed setup by
