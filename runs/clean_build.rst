@@ -98,3 +98,29 @@ failing case, flat timing). The top's figures equal run 4's, and its record chec
 compared them with the committed rows. With section 4 this is the whole of
 ``make signoff`` from an empty build folder: 13.6 minutes of layout and 81 minutes
 of checks and sign-off.
+
+6 ``make signoff`` at commit 6c2741c
+====================================
+
+After the release 1.1 attempt (``runs/top_column.rst``) main was brought back to the
+layout of release 1.0. A fresh clone of commit 6c2741c, with an empty build folder of
+its own, ran ``make signoff SIGNOFF_CORES=8`` in 67 minutes and ended with status 0,
+with CI's run of the same commit beside it for its first 16 minutes. The rebuilt top
+gave the flow figures of top-finish-10 (setup +31.1 ps, hold at FF +9.9 ps,
+6,471.5 um2), and flat timing those of flat-4 (+31.6 and +9.9 ps, 58 s). Between the
+two runs every own check passed, the floorplan check of the top reporting its aspect
+as open from ``tb/pending`` (``check_floorplan: OPEN, 0 failed, open: top_aspect``),
+with its failing cases.
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS peu_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS peu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both record checks compared the figures with the committed rows of lane run 3 and top
+run 5, and found them equal. The lock check had nothing to compare in a clone outside
+the project's working folder; ``signoff lock`` passes in the working copy.
