@@ -202,7 +202,7 @@ Release 1.1 is not made. No routed top at 2.45 to 2.55 met the static drop, the 
 buffers and the aims of +30 ps of setup and +8 ps of hold together in this attempt:
 top-column-14 met the aims (flat-5: +30.9 and +12.3 ps) but failed sign-off on the
 drop, the port buffers and one slew, and the runs that mended those lost the setup
-margin. As the change plan directs for this case, main builds the signed-off layout of
+margin. Main therefore builds the signed-off layout of
 release 1.0 again (top-finish-10, 2.22 to 1), the aspect stays an open item in
 ``tb/pending``, and the scripts of the attempt stay in the history: commit 76b3a2e
 holds those of top-column-16, and commit 6dd1c52 those of top-column-14.
