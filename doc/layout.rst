@@ -197,7 +197,7 @@ top-finish-9, with the top timed on the lanes' views.
    clocks                  port skew 6.5 ps, slew 30.6 ps at    port skew 9.0 ps, slew 32.1 ps at TT
                            TT
    routing                 0 violations                         0 violations, 0 opens, 0 shorts
-   static drop             within the lane's 1.0%               VDD 1.64%, VSS 1.91% of 2.0%
+   static drop             within the lane's 0.75%              VDD 1.64%, VSS 1.91% of 2.25%
    drc                     PASS                                 PASS, on 314 of 1,566 windows
    ======================  ===================================  ========================================
 

@@ -460,9 +460,12 @@ the outline, each feeding a 16 um pad on the M9 straps. That is an integration
 assumption stated in the integration notes.
 
 Static IR drop is at most 3% per rail in all. Drops of the two levels add, so the
-limit is shared as 1.0% inside a lane and 2.0% in the top's grid, at SS with the
+limit is shared as 0.75% inside a lane and 2.25% in the top's grid, at SS with the
 workload's activity and 3.0 mW per 256x128 and 1.8 mW per 256x64 macro. The top's
-share is 12.6 mV at 0.63 V.
+share is 14.2 mV at 0.63 V and the lane's 4.7 mV. Release 1.0 shared it as 1.0% and
+2.0% (12.6 mV at the top); release 1.1 sets it again from the released lane, whose
+drop is 0.65% on VSS and 0.58% on VDD (lane sign-off run 3), as the change plan's
+section 7.1 gives, and the lane is unchanged.
 
 8.1 Load
 --------
@@ -561,8 +564,9 @@ layer per net. With the same M9 and stacks, the narrow straps of top-ir-2 took t
 worst VSS drop from 16.5 mV to 12.0 mV. The worst lane on each rail stands in the
 upper row, at the west end for VDD and the third from west for VSS, where the rail's
 nearest bumps lie farthest from the centre line. The band's cells drop at most
-2.3 mV on VDD and 3.2 mV on VSS. VSS keeps 0.6 mV of margin, so a lane whose own run
-gives more than about 44 mW needs this analysis again.
+2.3 mV on VDD and 3.2 mV on VSS. Under release 1.0's share of 2.0% VSS kept 0.6 mV of
+margin; under the share of 2.25% it keeps 2.2 mV, so a lane whose own run gives more
+than about 50 mW needs this analysis again.
 
 9 Constraints
 =============

@@ -72,7 +72,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [limits]
-ir_drop_pct = 2.0                 # the top's share of 3% per rail; each peu_lane holds 1.0
+ir_drop_pct = 2.25                # the top's share of 3% per rail; each peu_lane holds 0.75
 
 [routing]
 top_layer = "M7"                  # M8 and M9 carry power only

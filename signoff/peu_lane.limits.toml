@@ -28,7 +28,7 @@ period_ns = 10.0                  # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
 
 [limits]
-ir_drop_pct = 1.0                 # the lane's share of the 3% per rail; peu holds 2.0
+ir_drop_pct = 0.75                # the lane's share of the 3% per rail, set from its 0.65%; peu holds 2.25
 
 [routing]
 top_layer = "M6"
