@@ -12,6 +12,9 @@ layout_run  = laypnr -threads $(LAYOUT_THREADS) -no_splash -log $(2) -exit $(1) 
 picture_run = QT_QPA_PLATFORM=offscreen openroad -threads $(LAYOUT_THREADS) -no_splash -log $(2) -exit $(1) \
               > /dev/null || { tail -n 20 $(2); exit 1; }
 
+# The top's ECO stage takes its repair rounds from this file (tools/README.rst, section 5)
+ECO_REPAIR := tools/eco_repair.tcl
+
 include flow/flow.mk
 
 # Flat timing of the top with its lanes. The router's timer takes the same script as the

@@ -95,9 +95,9 @@ SCAN_KIT       := $(addprefix $(SIM_CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v IN
                   OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 SCAN_MACROS    := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
 SCAN_LANE_NET  := $(BUILD)/peu_lane/final/peu_lane.v
-SCAN_TOP_NET   := $(BUILD)/peu/final/peu.v
+SCAN_TOP_NET   := $(TOP_DIR)/final/peu.v
 SCAN_LANE_LIST := $(BUILD)/peu_lane/place/scan_chains.txt
-SCAN_TOP_LIST  := $(BUILD)/peu/place/scan_chains.txt
+SCAN_TOP_LIST  := $(TOP_DIR)/place/scan_chains.txt
 SCAN_SOURCES   := tb/scan_shift_tb.sv scripts/scan_trace.py $(SCAN_CELLS) $(SCAN_MACROS)
 
 # $(call scan_trace,NETLIST,TOP,CHAIN FILE,DIR,BLOCK OPTION)

@@ -27,7 +27,7 @@ yaml_list       = [$(subst $(space),$(comma)$(space),$(strip $(1)))]
 # ---------------------------------------------------------------
 
 LANE_SYNTH      := $(BUILD)/peu_lane/synth
-TOP_SYNTH       := $(BUILD)/peu/synth
+TOP_SYNTH       := $(TOP_DIR)/synth
 LANE_LIBERTY    ?=
 
 .PHONY: synth-lane synth-top
@@ -67,7 +67,7 @@ EQUIV_NETLIST   ?= place
 EQUIV_WALL_S    ?= 480
 EQUIV_HELD      := {scan_en: 0, test_mode: 0}
 LANE_LEVEL      := $(BUILD)/peu_lane
-TOP_LEVEL       := $(BUILD)/peu
+TOP_LEVEL       := $(TOP_DIR)
 LANE_PLACED     := $(LANE_LEVEL)/place/2_place.v
 TOP_PLACED      := $(TOP_LEVEL)/place/2_place.v
 EQUIV_TEST      := $(BUILD)/equiv_test
