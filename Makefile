@@ -6,14 +6,26 @@ SHELL       := /bin/bash
 BUILD       := build
 PYTHON      ?= python3
 
+# Top flows, side by side until release 1.1: TOP_FLOW=top is release 1.0's outline (build/peu),
+# TOP_FLOW=top_column the outline of 2.5 to 1 with a west column (build/peu_column)
+TOP_FLOW    ?= top
+ifeq ($(filter top top_column,$(TOP_FLOW)),)
+$(error TOP_FLOW is top or top_column, not $(TOP_FLOW))
+endif
+TOP_FLOW_DIR := flow/$(TOP_FLOW)
+TOP_NAME     := $(if $(filter top,$(TOP_FLOW)),peu,peu_column)
+TOP_DIR      := $(BUILD)/$(TOP_NAME)
+
 .PHONY: all help
 all: help
 
 help:
 	@echo "targets: libs synth-lane synth-top floorplan-lane place-lane floorplan-top place-top"
 	@echo "         cts-lane route-lane finish-lane gds-lane views-lane"
-	@echo "         cts-top route-top finish-top gds-top layout"
-	@echo "         equiv-lane equiv-top check-cells check-floorplan flat-timing sim test signoff ci"
+	@echo "         cts-top route-top eco-top finish-top gds-top layout"
+	@echo "         equiv-lane equiv-top check-cells check-floorplan check-pin-order check-hold-pins"
+	@echo "         flat-timing sim test signoff ci"
+	@echo "         (TOP_FLOW=top_column for the top of 2.5 to 1; eco-top is that flow's)"
 	@echo "         handoff test-handoff"
 
 # ---------------------------------------------------------------
@@ -23,7 +35,7 @@ LIBS_JOBS       ?= 8
 LANE_SDC        ?= $(if $(wildcard constraints/peu_lane_func.sdc),constraints/peu_lane_func.sdc,$(BUILD)/peu_lane/synth/clock.sdc)
 TOP_SDC         ?= constraints/peu_func.sdc
 CELL_CHECK_LANE ?= $(BUILD)/peu_lane/synth/peu_lane.v
-CELL_CHECK_TOP  ?= $(BUILD)/peu/synth/peu.v
+CELL_CHECK_TOP  ?= $(TOP_DIR)/synth/peu.v
 CELL_CASES      := tests/cases/cell_list
 
 .PHONY: libs check-cells test-cell-check
@@ -65,4 +77,5 @@ include mk/docs.mk
 include mk/signoff.mk
 include mk/flat_timing.mk
 include mk/pins.mk
+include mk/hold_pins.mk
 include mk/handoff.mk

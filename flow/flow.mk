@@ -42,7 +42,6 @@ export LIBS_FF = $(RESTRICTED_LIBS_FF)
 # Netlists and constraints
 # ---------------------------------------------------------------
 LANE_DIR     := $(BUILD)/peu_lane
-TOP_DIR      := $(BUILD)/peu
 LANE_NETLIST ?= $(LANE_DIR)/synth/peu_lane.v
 TOP_NETLIST  ?= $(TOP_DIR)/synth/peu.v
 LANE_SDC     ?= constraints/peu_lane_func.sdc
@@ -179,10 +178,10 @@ $(LANE_VIEW_DIR)/peu_lane_%.lib: $(call sum,$(LANE_DIR)/final/5_finish.odb $(COR
 # Top
 # ---------------------------------------------------------------
 TOP_FLOORPLAN_IN := $(COMMON) $(VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_NETLIST) $(TOP_SDCS) \
-                    flow/top/settings.tcl flow/top/floorplan.tcl flow/top/pins.tcl \
+                    $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/floorplan.tcl $(TOP_FLOW_DIR)/pins.tcl \
                     scripts/pin_order.py rtl/peu.sv scripts/scan_swap.tcl
 TOP_PLACE_IN     := $(COMMON) $(VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_SDCS) $(TOP_DIR)/floorplan/1_floorplan.odb \
-                    flow/top/settings.tcl flow/top/place.tcl flow/top/fanout_trees.tcl scripts/scan_procs.tcl \
+                    $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/place.tcl $(TOP_FLOW_DIR)/fanout_trees.tcl scripts/scan_procs.tcl \
                     scripts/scan_stitch_top.tcl flow/common/report_mode.tcl flow/common/picture.tcl
 
 floorplan-top: $(TOP_DIR)/floorplan/1_floorplan.odb
@@ -191,12 +190,12 @@ place-top:     $(TOP_DIR)/place/2_place.odb
 $(TOP_DIR)/floorplan/1_floorplan.odb: $(call sum,$(TOP_FLOORPLAN_IN))
 	@mkdir -p $(@D)
 	STAGE_DIR=$(@D) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) $(TOP_BLOCKS) \
-	    $(call layout_run,flow/top/floorplan.tcl,$(@D)/floorplan.log)
+	    $(call layout_run,$(TOP_FLOW_DIR)/floorplan.tcl,$(@D)/floorplan.log)
 
 $(TOP_DIR)/place/2_place.odb: $(call sum,$(TOP_PLACE_IN))
 	@mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$(TOP_DIR)/floorplan/1_floorplan.odb SDC=$(TOP_SDC) $(TOP_BLOCKS) \
-	    $(call layout_run,flow/top/place.tcl,$(@D)/place.log)
+	    $(call layout_run,$(TOP_FLOW_DIR)/place.tcl,$(@D)/place.log)
 	STAGE_DIR=$(@D) INPUT=$@ SDC=$(TOP_SHIFT) MODE=shift $(TOP_BLOCKS) \
 	    $(call layout_run,flow/common/report_mode.tcl,$(@D)/shift.log)
 	STAGE_DIR=$(@D) DEF=$(@D)/2_place.def $(TOP_BLOCKS) PICTURE_RESOLUTION=0.25 \
@@ -206,34 +205,46 @@ $(TOP_DIR)/place/2_place.odb: $(call sum,$(TOP_PLACE_IN))
 # Top clock tree, routing and finish
 # ---------------------------------------------------------------
 TOP_CTS_IN    := $(CLOCKED) $(CORNER_VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_SDCS) \
-                 $(TOP_DIR)/place/2_place.odb flow/top/settings.tcl flow/top/cts.tcl
+                 $(TOP_DIR)/place/2_place.odb $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/cts.tcl
 TOP_ROUTE_IN  := $(CLOCKED) $(CORNER_VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_SDCS) \
-                 $(TOP_DIR)/cts/3_cts.odb flow/top/settings.tcl flow/top/route.tcl
+                 $(TOP_DIR)/cts/3_cts.odb $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/route.tcl
+# A flow with an ECO stage repairs the routed database on extracted wires before the finish
+TOP_ECO       := $(wildcard $(TOP_FLOW_DIR)/eco.tcl)
+TOP_ROUTED    := $(if $(TOP_ECO),$(TOP_DIR)/eco/4_eco.odb,$(TOP_DIR)/route/4_route.odb)
+TOP_ECO_IN    := $(CLOCKED) $(CORNER_VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_SDCS) \
+                 $(TOP_DIR)/route/4_route.odb $(TOP_FLOW_DIR)/settings.tcl $(TOP_ECO) $(ECO_REPAIR)
 TOP_FINISH_IN := $(CLOCKED) $(CORNER_VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_SDCS) \
-                 $(TOP_DIR)/route/4_route.odb flow/top/settings.tcl flow/top/finish.tcl
+                 $(TOP_ROUTED) $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/finish.tcl
 
-.PHONY: cts-top route-top finish-top gds-top
+.PHONY: cts-top route-top eco-top finish-top gds-top
 cts-top:    $(TOP_DIR)/cts/3_cts.odb
 route-top:  $(TOP_DIR)/route/4_route.odb
+eco-top:    $(TOP_ROUTED)
 finish-top: $(TOP_DIR)/final/5_finish.odb
 gds-top:    $(TOP_DIR)/final/peu.gds
 
 $(TOP_DIR)/cts/3_cts.odb: $(call sum,$(TOP_CTS_IN))
 	@mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$(TOP_DIR)/place/2_place.odb SDC=$(TOP_SDC) $(TOP_BLOCKS) \
-	    $(call layout_run,flow/top/cts.tcl,$(@D)/cts.log)
+	    $(call layout_run,$(TOP_FLOW_DIR)/cts.tcl,$(@D)/cts.log)
 	$(call shift_report,$@,placement,$(TOP_SHIFT),$(TOP_BLOCKS))
 
 $(TOP_DIR)/route/4_route.odb: $(call sum,$(TOP_ROUTE_IN))
 	@mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$(TOP_DIR)/cts/3_cts.odb SDC=$(TOP_SDC) $(TOP_BLOCKS) \
-	    $(call layout_run,flow/top/route.tcl,$(@D)/route.log)
+	    $(call layout_run,$(TOP_FLOW_DIR)/route.tcl,$(@D)/route.log)
+	$(call shift_report,$@,extract,$(TOP_SHIFT),$(TOP_BLOCKS))
+
+$(TOP_DIR)/eco/4_eco.odb: $(call sum,$(TOP_ECO_IN))
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) INPUT=$(TOP_DIR)/route/4_route.odb SDC=$(TOP_SDC) $(TOP_BLOCKS) ECO_REPAIR=$(ECO_REPAIR) \
+	    $(call layout_run,$(TOP_ECO),$(@D)/eco.log)
 	$(call shift_report,$@,extract,$(TOP_SHIFT),$(TOP_BLOCKS))
 
 $(TOP_DIR)/final/5_finish.odb: $(call sum,$(TOP_FINISH_IN))
 	@mkdir -p $(@D)
-	STAGE_DIR=$(@D) INPUT=$(TOP_DIR)/route/4_route.odb SDC=$(TOP_SDC) $(TOP_BLOCKS) \
-	    $(call layout_run,flow/top/finish.tcl,$(@D)/finish.log)
+	STAGE_DIR=$(@D) INPUT=$(TOP_ROUTED) SDC=$(TOP_SDC) $(TOP_BLOCKS) \
+	    $(call layout_run,$(TOP_FLOW_DIR)/finish.tcl,$(@D)/finish.log)
 	$(call shift_report,$@,extract,$(TOP_SHIFT),$(TOP_BLOCKS))
 	STAGE_DIR=$(@D) DEF=$(@D)/5_finish.def $(TOP_BLOCKS) PICTURE_RESOLUTION=0.2 \
 	    $(call picture_run,flow/common/picture.tcl,$(@D)/picture.log)
@@ -254,7 +265,7 @@ layout: gds-lane views-lane gds-top
 CHECK_LEFS = $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 CHECK_LANE = $(PYTHON) scripts/check_floorplan.py --level lane --settings flow/lane/settings.tcl \
              --limits signoff/peu_lane.limits.toml $(CHECK_LEFS)
-CHECK_TOP  = $(PYTHON) scripts/check_floorplan.py --level top --settings flow/top/settings.tcl \
+CHECK_TOP  = $(PYTHON) scripts/check_floorplan.py --level top --settings $(TOP_FLOW_DIR)/settings.tcl \
              --limits signoff/peu.limits.toml $(CHECK_LEFS) --lef $(LANE_ABSTRACT)
 
 check-floorplan: check-floorplan-lane check-floorplan-top

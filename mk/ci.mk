@@ -9,7 +9,7 @@ CI_CPUS         ?= 0-$(shell expr $(CI_THREADS) - 1)
 CI_SETTINGS      = SYNTH_THREADS=$(CI_THREADS) SYNTH_CPUS=$(CI_CPUS) LAYOUT_THREADS=$(CI_THREADS) LIBS_JOBS=$(CI_THREADS)
 CI_MAKE          = $(MAKE) --no-print-directory -f $(CI_MAKEFILE) -S $(CI_SETTINGS)
 CI_LANE_PLACED  := $(BUILD)/peu_lane/place/2_place.def
-CI_TOP_NETLIST  := $(BUILD)/peu/synth/peu.v
+CI_TOP_NETLIST  := $(TOP_DIR)/synth/peu.v
 ci_comma        := ,
 
 CI_STEPS        := designs lane-function top-function libs synth-lane synth-top place-lane \

@@ -23,9 +23,9 @@ FLAT_LANE_NETLIST ?= $(BUILD)/signoff/peu_lane/layout/final.v
 flat_top_spef      = $(BUILD)/signoff/peu/parasitics/$(1).spef
 flat_lane_spef     = $(BUILD)/signoff/peu_lane/parasitics/$(1).spef
 else
-FLAT_TOP_NETLIST  ?= $(BUILD)/peu/final/peu.v
+FLAT_TOP_NETLIST  ?= $(TOP_DIR)/final/peu.v
 FLAT_LANE_NETLIST ?= $(BUILD)/peu_lane/final/peu_lane.v
-flat_top_spef      = $(BUILD)/peu/final/5_finish.spef
+flat_top_spef      = $(TOP_DIR)/final/5_finish.spef
 flat_lane_spef     = $(BUILD)/peu_lane/final/5_finish.spef
 endif
 

@@ -2,8 +2,8 @@
 # pins.mk  Top pin order file and its check
 # ---------------------------------------------------------------
 
-PIN_ORDER        := flow/top/pin_order.csv
-PIN_ORDER_SOURCE := --rtl rtl/peu.sv --settings flow/top/settings.tcl
+PIN_ORDER        := $(TOP_FLOW_DIR)/pin_order.csv
+PIN_ORDER_SOURCE := --rtl rtl/peu.sv --settings $(TOP_FLOW_DIR)/settings.tcl
 PIN_ORDER_DEF    ?= $(TOP_DIR)/final/peu.def
 PIN_ORDER_WORK   ?= $(TOP_DIR)/pin_order
 CHECK_PIN_ORDER   = $(PYTHON) scripts/check_pin_order.py --order $(PIN_ORDER)
