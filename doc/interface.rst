@@ -333,7 +333,9 @@ in registers and pushed to a lane through the register port.
 Each lane holds an active descriptor and a pending one, and dispatch holds one more
 that waits for the lane's pending slot. A push is acknowledged on the register port
 once dispatch has taken it, so a push to a lane with all three places full waits
-for the active descriptor to end. The groups of a descriptor are numbered first,
+for the active descriptor to end. A waiting push is performed at the third ``clk``
+edge after the lane's dispatch register empties (the second in release 1.0, whose
+register file read the dispatch's state through one register in place of two). The groups of a descriptor are numbered first,
 first+1, and so on, modulo 65,536. A lane starts a group only when a descriptor
 covers it. Until then it takes no codes of that group. A descriptor ends when the
 lane takes its last group's last code.

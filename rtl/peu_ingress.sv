@@ -44,6 +44,7 @@ module peu_ingress #(
   localparam logic [1:0] TYPE_PRIOR = 2'd1;
 
   logic                   take;
+  logic                   head_open;
   logic                   pop;
   logic                   held;
   logic                   head_clk;
@@ -68,13 +69,19 @@ module peu_ingress #(
   // Head register
   // ---------------------------------------------------------------
   // in_ready promises that the head is empty or leaves at this edge,
-  // so a beat taken here always has a place
+  // so a beat taken here always has a place. The head's registers load
+  // at every edge where in_ready is high, through a gate enabled by
+  // head_open, a register copy of in_ready beside the gate, so that
+  // in_valid reaches only head_valid, in_ready and the steering decode.
+  // A load without in_valid loses nothing, since the head is empty or
+  // leaving then, and head_valid still follows take: no beat field is
+  // used without head_valid (checks below).
   assign take = in_valid && in_ready;
   assign pop  = |{write_stream, write_prior};
 
   peu_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (head_open),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -130,6 +137,7 @@ module peu_ingress #(
     if (!rst_n) begin
       head_valid      <= 1'b0;
       in_ready        <= 1'b0;
+      head_open       <= 1'b0;
       write_stream    <= '0;
       write_prior     <= '0;
       returned_stream <= '0;
@@ -141,6 +149,7 @@ module peu_ingress #(
     end else begin
       head_valid      <= take || held;
       in_ready        <= take ? |{take_stream, take_prior} : !held || |{hold_stream, hold_prior};
+      head_open       <= take ? |{take_stream, take_prior} : !held || |{hold_stream, hold_prior};
       write_stream    <= take ? take_stream : hold_stream;
       write_prior     <= take ? take_prior : hold_prior;
       returned_stream <= free_stream;
@@ -158,5 +167,15 @@ module peu_ingress #(
   assert property (@(posedge clk) disable iff (!checks_armed) $onehot0({write_stream, write_prior}));
   assert property (@(posedge clk) disable iff (!checks_armed) pop |-> head_valid);
   assert property (@(posedge clk) disable iff (!checks_armed) take |-> !head_valid || pop);
+  // The head loads whenever head_open is high: it equals in_ready, so a load never
+  // overwrites a beat that stays
+  assert property (@(posedge clk) disable iff (!checks_armed) head_open == in_ready);
+  assert property (@(posedge clk) disable iff (!checks_armed) head_open |-> !head_valid || pop);
+  // No beat field is used without head_valid: the gearboxes read the beat only under a
+  // write strobe, which needs head_valid (above), the hold decision reads head_lane and
+  // head_prior only while held, which needs head_valid, and a beat in use is known
+  assert property (@(posedge clk) disable iff (!checks_armed) held |-> head_valid);
+  assert property (@(posedge clk) disable iff (!checks_armed)
+                   pop |-> !$isunknown({beat_data, beat_type, beat_last, head_lane, head_prior}));
 
 endmodule

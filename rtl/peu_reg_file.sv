@@ -44,6 +44,7 @@ module peu_reg_file (
   localparam logic [1:0] FIELD_PUSH    = 2'd3;
 
   logic [7:0]  holding_seen;
+  logic [7:0]  holding_late;
   logic [7:0]  active_seen;
   logic [7:0]  done_seen;
   logic        request_seen;
@@ -98,15 +99,26 @@ module peu_reg_file (
   // Lane status
   // ---------------------------------------------------------------
   // The dispatch registers and the merger stand across the die, so their
-  // status is registered here before use. A push waits one cycle longer,
-  // and only this register file can set holding.
+  // status is registered before use. holding_seen and active_seen sample
+  // all eight dispatch slices and stand at the middle of the band, with
+  // the push bus. The request sequence reads holding through a second
+  // register, holding_late, in the column: a push that waits sees the
+  // lane free one cycle later than through holding_seen. Seeing the rise
+  // a cycle late is safe, because only this register file sets holding
+  // and a second push to the same lane takes a whole request handshake
+  // through both synchronizers; each dispatch asserts that a push finds
+  // its register empty. The STATUS read takes holding_seen and
+  // active_seen as they are, so STATUS still follows an egress word
+  // within three edges.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       holding_seen <= '0;
+      holding_late <= '0;
       active_seen  <= '0;
       done_seen    <= '0;
     end else begin
       holding_seen <= holding;
+      holding_late <= holding_seen;
       active_seen  <= active;
       done_seen    <= group_done;
     end
@@ -180,7 +192,7 @@ module peu_reg_file (
   assign done_access  = address >= ADDRESS_DONE && address < ADDRESS_DONE + 14'd8;
   assign done_lane    = 3'(address - ADDRESS_DONE);
   assign push_access  = write && query_access && query_field == FIELD_PUSH;
-  assign push_wait    = push_access && holding_seen[query_lane];
+  assign push_wait    = push_access && holding_late[query_lane];
 
   always_comb begin
     read_value = 32'd0;

@@ -38,14 +38,16 @@ module reset_check_tb;
   end
 
   // ---------------------------------------------------------------
-  // Design, every input but the resets at 0
+  // Design, every input but the resets and in_data at 0; in_data is unknown
+  // throughout, as a source may leave it while in_valid is low, so that a
+  // beat field used without a valid beat shows as unknown
   // ---------------------------------------------------------------
   peu dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .in_valid   (1'b0),
     .in_ready   (in_ready),
-    .in_data    (256'b0),
+    .in_data    ({256{1'bx}}),
     .in_lane    (3'b0),
     .in_type    (2'b0),
     .in_last    (1'b0),
