@@ -78,4 +78,5 @@ include mk/signoff.mk
 include mk/flat_timing.mk
 include mk/pins.mk
 include mk/hold_pins.mk
+include mk/floorplan.mk
 include mk/handoff.mk

@@ -256,6 +256,32 @@ class Report:
             self.failures += 1
 
 
+def tcl_pattern(pattern):
+    """A regular expression for a Tcl 'string match' pattern: * ? [...] and backslash escapes."""
+    out, at = [], 0
+    while at < len(pattern):
+        char = pattern[at]
+        if char == "\\" and at + 1 < len(pattern):
+            out.append(re.escape(pattern[at + 1]))
+            at += 2
+            continue
+        if char == "*":
+            out.append(".*")
+        elif char == "?":
+            out.append(".")
+        elif char == "[":
+            end = pattern.find("]", at + 1)
+            if end < 0:
+                raise CheckError(f"pattern {pattern!r}: no closing bracket")
+            out.append("[" + pattern[at + 1:end].replace("\\", "\\\\") + "]")
+            at = end + 1
+            continue
+        else:
+            out.append(re.escape(char))
+        at += 1
+    return re.compile("".join(out) + r"\Z")
+
+
 def read_pending(path):
     # The open list: one item a line, its key first; '*' rows and comments name no item
     keys = []
@@ -596,9 +622,27 @@ def check_top(report, design, macros, directions, settings, limits):
                   f"of cells ({band_cells / band_area:.3f} of it); outside the band and column: "
                   f"{outside[:3] or 'none'}")
 
+    # Registers that drive or sample every dispatch slice stand in a box at the middle of the
+    # band, centred between the lanes' outer edges and the rows, and leave the column
+    middle_patterns = [tcl_pattern(pattern) for pattern in settings.get("middle_registers", "").split()]
+    middle = {name for name in placed
+              if any(pattern.match(name.replace("\\", "")) for pattern in middle_patterns)}
+    if middle_patterns:
+        east = max(box[2] for box in boxes.values())
+        centre_x, centre_y = (west + east) / 2, (lower_top + upper_bottom) / 2
+        half_w, half_h = float(settings["middle_width"]) / 2, float(settings["middle_height"]) / 2
+        middle_box = (centre_x - half_w, centre_y - half_h, centre_x + half_w, centre_y + half_h)
+        unmatched = [pattern for pattern in settings["middle_registers"].split()
+                     if not any(tcl_pattern(pattern).match(name.replace("\\", "")) for name in placed)]
+        away = sorted(name for name in middle if not inside(box_of(placed[name], macros), middle_box))
+        report.result("band middle", bool(middle) and not unmatched and not away,
+                      f"{len(middle)} registers and gates in the box of {2 * half_w:.2f} x {2 * half_h:.2f} um "
+                      f"at ({centre_x:.3f}, {centre_y:.3f}); patterns matching nothing: {unmatched or 'none'}; "
+                      f"outside the box: {away[:3] or 'none'}")
+
     modules = settings.get("column_modules", "").split()
     prefixes = tuple(f"{module}{mark}" for module in modules for mark in "./")
-    members = [name for name in placed if name.replace("\\", "").startswith(prefixes)]
+    members = [name for name in placed if name.replace("\\", "").startswith(prefixes) and name not in middle]
     strays = [name for name in members if not inside(box_of(placed[name], macros), column)]
     column_width = west - die[0] - margin_x
     expected = settings.get("column_width")

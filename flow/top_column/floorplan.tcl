@@ -261,6 +261,53 @@ foreach lane [concat $lower_row $upper_row] {
 }
 
 # ---------------------------------------------------------------
+# Band middle
+# ---------------------------------------------------------------
+# Registers that drive or sample all eight dispatch slices stand at the middle of the band,
+# where the longest wire to a slice is about 283 um, and not with the rest of their modules
+# in the west column: the push bus and its clock gate, the status samplers and the merger's
+# group_done. One cycle carries the selected descriptor from the column to the middle, and
+# the next carries it to the dispatch slice.
+proc is_middle_register {name} {
+    foreach pattern $::middle_registers {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+set lanes_ux  [expr {$lanes_lx + $span_x}]
+set middle_x  [expr {($lanes_lx + $lanes_ux) / 2.0}]
+set middle_y  [expr {($band_ly + $band_uy) / 2.0}]
+set region [odb::dbRegion_create $block band_middle]
+odb::dbBox_create $region [expr {round(($middle_x - $middle_width / 2.0) * $dbu)}] \
+    [expr {round(($middle_y - $middle_height / 2.0) * $dbu)}] \
+    [expr {round(($middle_x + $middle_width / 2.0) * $dbu)}] \
+    [expr {round(($middle_y + $middle_height / 2.0) * $dbu)}]
+set group   [odb::dbGroup_create $region band_middle_group]
+set members 0
+foreach inst [$block getInsts] {
+    if {[is_middle_register [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+set middle_found [dict create]
+foreach inst [$group getInsts] {
+    foreach pattern $middle_registers {
+        if {[string match $pattern [$inst getName]]} {
+            dict set middle_found $pattern 1
+        }
+    }
+}
+foreach pattern $middle_registers {
+    if {![dict exists $middle_found $pattern]} {
+        error "floorplan: no cell matches $pattern for the band's middle"
+    }
+}
+puts [format "floorplan: %d registers and gates at the band's middle, x %.3f um" $members $middle_x]
+
+# ---------------------------------------------------------------
 # West column
 # ---------------------------------------------------------------
 set region [odb::dbRegion_create $block west_column]
@@ -269,6 +316,9 @@ odb::dbBox_create $region [expr {round($core_lx * $dbu)}] [expr {round($core_ly 
 set group   [odb::dbGroup_create $region west_column_group]
 set members 0
 foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} {
+        continue
+    }
     foreach module $column_modules {
         if {[string match "$module\[./\]*" [$inst getName]]} {
             $group addInst $inst

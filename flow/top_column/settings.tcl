@@ -40,6 +40,17 @@ set column_modules {
 set column_passes       8
 set column_net_loads    12
 
+# Registers that drive or sample all eight dispatch slices stand at the band's middle, found
+# by name and taken out of the column: the register file's push bus and its clock gate, its
+# status samplers, and the merger's group_done (top-column-16's worst paths ran from the push
+# bus in the column to dispatch 7, 540 um east)
+set middle_registers {
+    u_reg_file.push\[* u_reg_file.push_control* u_reg_file.push_rows* u_reg_file.push_groups*
+    u_reg_file.u_push_gate.* u_reg_file.holding_seen* u_reg_file.active_seen* u_merge.group_done*
+}
+set middle_width        24.0
+set middle_height       4.32
+
 # Ingress control registers, all of the ingress but the beat data, in the middle of the band
 # at its west end, straight above the ingress pins
 set ingress_control         u_ingress
