@@ -273,7 +273,9 @@ def tcl_pattern(pattern):
             end = pattern.find("]", at + 1)
             if end < 0:
                 raise CheckError(f"pattern {pattern!r}: no closing bracket")
-            out.append("[" + pattern[at + 1:end].replace("\\", "\\\\") + "]")
+            # Tcl's sets have no negation: only ranges, so every other special is literal
+            out.append("[" + "".join("\\" + char if char in "[]\\^" else char
+                                     for char in pattern[at + 1:end]) + "]")
             at = end + 1
             continue
         else:

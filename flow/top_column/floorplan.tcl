@@ -269,6 +269,8 @@ foreach lane [concat $lower_row $upper_row] {
 # group_done. One cycle carries the selected descriptor from the column to the middle, and
 # the next carries it to the dispatch slice.
 proc is_middle_register {name} {
+    # The database keeps the netlist's escapes in the names
+    set name [string map {\\ {}} $name]
     foreach pattern $::middle_registers {
         if {[string match $pattern $name]} {
             return 1
@@ -295,7 +297,7 @@ foreach inst [$block getInsts] {
 set middle_found [dict create]
 foreach inst [$group getInsts] {
     foreach pattern $middle_registers {
-        if {[string match $pattern [$inst getName]]} {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
             dict set middle_found $pattern 1
         }
     }

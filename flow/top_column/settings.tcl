@@ -45,7 +45,7 @@ set column_net_loads    12
 # status samplers, and the merger's group_done (top-column-16's worst paths ran from the push
 # bus in the column to dispatch 7, 540 um east)
 set middle_registers {
-    u_reg_file.push\[* u_reg_file.push_control* u_reg_file.push_rows* u_reg_file.push_groups*
+    u_reg_file.push[[]* u_reg_file.push_control* u_reg_file.push_rows* u_reg_file.push_groups*
     u_reg_file.u_push_gate.* u_reg_file.holding_seen* u_reg_file.active_seen* u_merge.group_done*
 }
 set middle_width        24.0
