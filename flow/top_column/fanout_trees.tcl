@@ -76,6 +76,20 @@ proc build_fanout_tree {block net master group_size prefix} {
         }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
+        # A leaf whose loads all stand in one of the listed groups joins it, so that the
+        # legalizer does not move it out of their region (top-column-21: a tree of the
+        # register file's staging data stood 17 to 43 um east of the column, and its root
+        # net broke the slew limit)
+        set owners [dict create]
+        foreach sink $members {
+            dict set owners [[[lindex $sink 2] getInst] getGroup] 1
+        }
+        if {[dict size $owners] == 1} {
+            set owner [lindex [dict keys $owners] 0]
+            if {$owner ne "NULL" && [$owner getName] in $::select_tree_join_groups} {
+                $owner addInst $buffer
+            }
+        }
         lappend nets $leaf
     }
     return $nets

@@ -418,6 +418,29 @@ if {$members == 0} {
 }
 puts "floorplan: $members beat registers over their pins"
 
+# Each ingress data pin gets its buffer in the strip, straight above the pin. Left to repair,
+# the first buffer of in_data[80] stood at the column's edge, 95 um west of its pin, since the
+# slices and the strip hold the rows above the pins, and its input broke the slew limit
+# (top-column-21, as in_data[82] in top sign-off run 6).
+set strip_y  [expr {$low + $row_height / 2.0}]
+set buffered 0
+foreach bterm [$block getBTerms] {
+    if {![string match $ingress_pins [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] -location [list $x $strip_y] \
+        -buffer_name ingress_buffer -net_name ingress_net
+    incr buffered
+}
+foreach inst [$block getInsts] {
+    if {[string match ingress_buffer* [$inst getName]]} {
+        $group addInst $inst
+    }
+}
+puts "floorplan: $buffered ingress data pins buffered in the strip"
+
 # ---------------------------------------------------------------
 # Ingress control
 # ---------------------------------------------------------------

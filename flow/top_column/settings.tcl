@@ -140,6 +140,8 @@ set place_density       0.50
 set select_tree_min_loads   24
 set select_tree_group       16
 set select_tree_buffer      BUFx4f_ASAP7_75t_L
+# A leaf buffer whose loads all stand in one of these groups joins that group
+set select_tree_join_groups {west_column_group}
 
 # Wide selects within this many gates of the word registers' D pins are held from placement's
 # buffering
