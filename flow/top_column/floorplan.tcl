@@ -439,6 +439,14 @@ foreach inst [$block getInsts] {
         $group addInst $inst
     }
 }
+# The wire from each pin to its buffer is kept from repair, which otherwise buffered some of
+# them again at the column's edge (in_data[75] in top-column-23, over the slew limit in
+# sign-off)
+foreach bterm [$block getBTerms] {
+    if {[string match $ingress_pins [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
 puts "floorplan: $buffered ingress data pins buffered in the strip"
 
 # ---------------------------------------------------------------
