@@ -6,15 +6,9 @@ SHELL       := /bin/bash
 BUILD       := build
 PYTHON      ?= python3
 
-# Top flows, side by side until release 1.1: TOP_FLOW=top is release 1.0's outline (build/peu),
-# TOP_FLOW=top_column the outline of 2.5 to 1 with a west column (build/peu_column)
-TOP_FLOW    ?= top
-ifeq ($(filter top top_column,$(TOP_FLOW)),)
-$(error TOP_FLOW is top or top_column, not $(TOP_FLOW))
-endif
-TOP_FLOW_DIR := flow/$(TOP_FLOW)
-TOP_NAME     := $(if $(filter top,$(TOP_FLOW)),peu,peu_column)
-TOP_DIR      := $(BUILD)/$(TOP_NAME)
+# The top's layout scripts and build folder (release 1.0's flow is built from its tag, v1.0)
+TOP_FLOW_DIR := flow/top
+TOP_DIR      := $(BUILD)/peu
 
 .PHONY: all help
 all: help
@@ -25,7 +19,6 @@ help:
 	@echo "         cts-top route-top eco-top finish-top gds-top layout"
 	@echo "         equiv-lane equiv-top check-cells check-floorplan check-pin-order check-hold-pins"
 	@echo "         flat-timing sim test signoff ci"
-	@echo "         (TOP_FLOW=top_column for the top of 2.5 to 1; eco-top is that flow's)"
 	@echo "         handoff test-handoff"
 
 # ---------------------------------------------------------------

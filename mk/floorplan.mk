@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------
 # floorplan.mk  Failing case of the band middle in the top's floorplan check
 # ---------------------------------------------------------------
-# The column flow places the registers that drive or sample every dispatch slice at the
+# The top's flow places the registers that drive or sample every dispatch slice at the
 # band's middle (middle_registers in its settings). The floorplan check must be seen to fail
 # on a copy of the placed DEF with one register of the push bus moved into the west column.
 
@@ -10,7 +10,6 @@ MIDDLE_BAD_REGISTER := u_reg_file.push_rows\[0\]
 
 .PHONY: check-floorplan-middle
 
-ifeq ($(TOP_FLOW),top_column)
 check-floorplan-top: check-floorplan-middle
 
 check-floorplan-middle: $(TOP_DIR)/place/2_place.odb
@@ -19,4 +18,3 @@ check-floorplan-middle: $(TOP_DIR)/place/2_place.odb
 	    $(TOP_DIR)/place/2_place.def > $(TOP_DIR)/place/bad_middle.def
 	@! $(CHECK_TOP) --pending tb/pending --def $(TOP_DIR)/place/bad_middle.def > $(TOP_DIR)/place/bad_middle.txt
 	@grep '^FAIL  band middle' $(TOP_DIR)/place/bad_middle.txt
-endif

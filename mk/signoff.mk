@@ -6,8 +6,6 @@ SIGNOFF_CORES   ?= 4
 SIGNOFF_FLAGS   ?=
 SIGNOFF_LOG     := $(BUILD)/signoff_all
 
-# The column flow keeps the word_data and credit D nets from hold repair, and checks it
-HOLD_PIN_CHECKS := $(if $(filter top_column,$(TOP_FLOW)),check-hold-pins test-hold-pins)
 
 .PHONY: signoff signoff-lane signoff-top signoff-checks
 
@@ -26,14 +24,15 @@ signoff-checks: signoff-lane
 	    CELL_CHECK_LANE="$(LANE_DIR)/final/peu_lane.v $(LANE_DIR)/final/peu_lane.def" \
 	    CELL_CHECK_TOP="$(TOP_DIR)/final/peu.v $(TOP_DIR)/final/peu.def"
 	$(MAKE) --no-print-directory check-floorplan test-cell-check
-	$(MAKE) --no-print-directory check-pin-order test-pin-order $(HOLD_PIN_CHECKS)
+	$(MAKE) --no-print-directory check-pin-order test-pin-order
+	$(MAKE) --no-print-directory check-hold-pins test-hold-pins
 	$(MAKE) --no-print-directory equiv-lane equiv-top
 	$(MAKE) --no-print-directory scan-sim reset-sim scan-sim-test reset-sim-test
 	$(MAKE) --no-print-directory flat-timing
 
 # Feed points follow the routed top's straps
 signoff-top: signoff-lane
-	$(PYTHON) scripts/bump_sources.py $(TOP_DIR)/final/peu.def signoff/$(TOP_NAME)_bumps.toml
+	$(PYTHON) scripts/bump_sources.py $(TOP_DIR)/final/peu.def signoff/peu_bumps.toml
 	@mkdir -p $(SIGNOFF_LOG)
-	signoff run signoff/$(TOP_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_LOG)/peu.log
+	signoff run signoff/peu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_LOG)/peu.log
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)/peu.log

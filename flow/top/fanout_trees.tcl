@@ -76,7 +76,74 @@ proc build_fanout_tree {block net master group_size prefix} {
         }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
+        # A leaf whose loads all stand in one of the listed groups joins it, so that the
+        # legalizer does not move it out of their region (top-column-21: a tree of the
+        # register file's staging data stood 17 to 43 um east of the column, and its root
+        # net broke the slew limit)
+        set owners [dict create]
+        foreach sink $members {
+            dict set owners [[[lindex $sink 2] getInst] getGroup] 1
+        }
+        if {[dict size $owners] == 1} {
+            set owner [lindex [dict keys $owners] 0]
+            if {$owner ne "NULL" && [$owner getName] in $::select_tree_join_groups} {
+                $owner addInst $buffer
+            }
+        }
         lappend nets $leaf
     }
     return $nets
+}
+
+# Wide logic nets whose loads mostly lie in the last few gates before registers that match
+# a pattern, found from the registers' D pins backwards
+proc select_nets_of {block min_loads pattern depth} {
+    set cone [dict create]
+    set front {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            set net [[$inst findITerm D] getNet]
+            if {$net ne "NULL"} {
+                lappend front $net
+            }
+        }
+    }
+    for {set level 0} {$level < $depth} {incr level} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[dict exists $cone [$inst getName]] || [[$inst getMaster] isSequential]} {
+                    continue
+                }
+                dict set cone [$inst getName] 1
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    set found {}
+    foreach net [wide_logic_nets $block $min_loads] {
+        set loads 0
+        set inside 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+                if {[dict exists $cone [[$iterm getInst] getName]]} {
+                    incr inside
+                }
+            }
+        }
+        if {2 * $inside >= $loads} {
+            lappend found $net
+        }
+    }
+    return $found
 }

@@ -29,10 +29,11 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width  [expr {[$row_site getWidth] / double($dbu)}]
 set row_height  [expr {[$row_site getHeight] / double($dbu)}]
 
-# The core spans the lane rows, rounded up to whole sites and rows
+# The core spans the west column and the lane rows, the rows rounded up to whole sites and rows.
+# The column is a whole number of M5 pitches, so the lanes' pins stay on the top's tracks.
 set span_x      [expr {$lanes_per_row * $lane_width + ($lanes_per_row - 1) * $lane_channel}]
 set span_y      [expr {2 * $lane_height + $band_height}]
-set die_width   [expr {2 * $lane_margin_x + ceil($span_x / $site_width - 1e-6) * $site_width}]
+set die_width   [expr {2 * $lane_margin_x + $column_width + ceil($span_x / $site_width - 1e-6) * $site_width}]
 set die_height  [expr {2 * $lane_margin_y + ceil($span_y / $row_height - 1e-6) * $row_height}]
 set core_lx     $lane_margin_x
 set core_ly     $lane_margin_y
@@ -47,11 +48,12 @@ source $::env(KIT_DIR)/openRoad/make_tracks.tcl
 # ---------------------------------------------------------------
 # Lanes
 # ---------------------------------------------------------------
-set band_ly [expr {$lane_margin_y + $lane_height}]
-set band_uy [expr {$band_ly + $band_height}]
-set column  0
+set band_ly  [expr {$lane_margin_y + $lane_height}]
+set band_uy  [expr {$band_ly + $band_height}]
+set lanes_lx [expr {$lane_margin_x + $column_width}]
+set column   0
 foreach lower $lower_row upper $upper_row {
-    set x [expr {$lane_margin_x + $column * ($lane_width + $lane_channel)}]
+    set x [expr {$lanes_lx + $column * ($lane_width + $lane_channel)}]
     foreach {name y orientation} [list $lower $lane_margin_y R0 $upper $band_uy MX] {
         set inst [$block findInst $name]
         if {$inst eq "NULL" || [$inst getMaster] ne $lane} {
@@ -62,7 +64,8 @@ foreach lower $lower_row upper $upper_row {
     }
     incr column
 }
-puts [format "floorplan: die %.3f x %.3f um, band %.3f um high" $die_width $die_height $band_height]
+puts [format "floorplan: die %.3f x %.3f um, %.3f to 1, band %.3f um high, column %.3f um wide" \
+    $die_width $die_height [expr {$die_width / $die_height}] $band_height $column_width]
 
 # ---------------------------------------------------------------
 # Rows, keep-outs and taps
@@ -70,25 +73,29 @@ puts [format "floorplan: die %.3f x %.3f um, band %.3f um high" $die_width $die_
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
     -halo_width_x $lane_halo -halo_width_y $lane_halo
 
-# Top logic stands in the band alone, so ingress and egress are registered at its edges;
-# the channels carry the grid and routes only
-set band_low  [expr {round(($band_ly + $lane_halo) * $dbu)}]
-set band_high [expr {round(($band_uy - $lane_halo) * $dbu)}]
+# Top logic stands in the band and the west column alone, so ingress and egress are registered
+# at the band's edges; the channels carry the grid and routes only
+set band_low    [expr {round(($band_ly + $lane_halo) * $dbu)}]
+set band_high   [expr {round(($band_uy - $lane_halo) * $dbu)}]
+set column_east [expr {round(($lanes_lx - $lane_halo) * $dbu)}]
+proc outside_band_and_column {box} {
+    expr {([$box yMin] < $::band_low || [$box yMax] > $::band_high) && [$box xMax] > $::column_east}
+}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-        set box [$inst getBBox]
-        if {[$box yMin] < $band_low || [$box yMax] > $band_high} {
-            odb::dbInst_destroy $inst
-        }
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [outside_band_and_column [$inst getBBox]]} {
+        odb::dbInst_destroy $inst
     }
 }
+set column_rows 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $band_low || [$box yMax] > $band_high} {
+    if {[outside_band_and_column $box]} {
         odb::dbRow_destroy $row
+    } elseif {[$box xMax] <= $column_east} {
+        incr column_rows
     }
 }
-puts "floorplan: [llength [$block getRows]] rows in the band"
+puts "floorplan: [llength [$block getRows]] rows, $column_rows of them in the west column alone"
 
 # ---------------------------------------------------------------
 # Power grid
@@ -100,7 +107,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M9 pitch and offset from the lane pitch
 set lane_pitch  [expr {$lane_width + $lane_channel}]
-set lane_centre [expr {$lane_margin_x + $lane_width / 2}]
+set lane_centre [expr {$lanes_lx + $lane_width / 2}]
 set m9_pitch    [expr {$lane_pitch / $m9_pairs_per_lane}]
 set m9_offset   [expr {fmod($lane_centre - $m9_pitch / 4 - $core_lx, $m9_pitch)}]
 
@@ -254,15 +261,206 @@ foreach lane [concat $lower_row $upper_row] {
 }
 
 # ---------------------------------------------------------------
+# Band middle
+# ---------------------------------------------------------------
+# Registers that drive or sample all eight dispatch slices stand at the middle of the band,
+# where the longest wire to a slice is about 283 um, and not with the rest of their modules
+# in the west column: the push bus and its clock gate, the status samplers and the merger's
+# group_done. One cycle carries the selected descriptor from the column to the middle, and
+# the next carries it to the dispatch slice.
+proc is_middle_register {name} {
+    # The database keeps the netlist's escapes in the names
+    set name [string map {\\ {}} $name]
+    foreach pattern $::middle_registers {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+set lanes_ux  [expr {$lanes_lx + $span_x}]
+set middle_x  [expr {($lanes_lx + $lanes_ux) / 2.0}]
+set middle_y  [expr {($band_ly + $band_uy) / 2.0}]
+set region [odb::dbRegion_create $block band_middle]
+odb::dbBox_create $region [expr {round(($middle_x - $middle_width / 2.0) * $dbu)}] \
+    [expr {round(($middle_y - $middle_height / 2.0) * $dbu)}] \
+    [expr {round(($middle_x + $middle_width / 2.0) * $dbu)}] \
+    [expr {round(($middle_y + $middle_height / 2.0) * $dbu)}]
+set group   [odb::dbGroup_create $region band_middle_group]
+set members 0
+foreach inst [$block getInsts] {
+    if {[is_middle_register [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+set middle_found [dict create]
+foreach inst [$group getInsts] {
+    foreach pattern $middle_registers {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+            dict set middle_found $pattern 1
+        }
+    }
+}
+foreach pattern $middle_registers {
+    if {![dict exists $middle_found $pattern]} {
+        error "floorplan: no cell matches $pattern for the band's middle"
+    }
+}
+puts [format "floorplan: %d registers and gates at the band's middle, x %.3f um" $members $middle_x]
+
+# ---------------------------------------------------------------
+# West column
+# ---------------------------------------------------------------
+set region [odb::dbRegion_create $block west_column]
+odb::dbBox_create $region [expr {round($core_lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
+    $column_east [expr {round($core_uy * $dbu)}]
+set group   [odb::dbGroup_create $region west_column_group]
+set members 0
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} {
+        continue
+    }
+    foreach module $column_modules {
+        if {[string match "$module\[./\]*" [$inst getName]]} {
+            $group addInst $inst
+            incr members
+            break
+        }
+    }
+}
+if {$members == 0} {
+    error "floorplan: no cell of $column_modules for the west column"
+}
+
+# The column's own logic has lost its module names, and the placer keeps every cell outside a
+# group out of the column, so that logic piled up at the first free rows east of the fenced
+# band end (225 tracks of overflow there). A cell joins the column when at least half of the
+# cells it meets on nets of few loads are column members already.
+set named $members
+set in_column [dict create]
+foreach inst [$group getInsts] {
+    dict set in_column [$inst getName] 1
+}
+for {set pass 0} {$pass < $column_passes} {incr pass} {
+    set joined {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set neighbours [dict create]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $column_net_loads} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell ne $inst && ![$cell isBlock]} {
+                    dict set neighbours [$cell getName] 1
+                }
+            }
+        }
+        set inside 0
+        foreach name [dict keys $neighbours] {
+            if {[dict exists $in_column $name]} {
+                incr inside
+            }
+        }
+        if {[dict size $neighbours] > 0 && 2 * $inside >= [dict size $neighbours]} {
+            lappend joined $inst
+        }
+    }
+    foreach inst $joined {
+        $group addInst $inst
+        dict set in_column [$inst getName] 1
+    }
+    incr members [llength $joined]
+    if {$joined eq {}} {
+        break
+    }
+}
+puts "floorplan: $members cells in the west column, $named of them by module name"
+
+# ---------------------------------------------------------------
+# Beat registers
+# ---------------------------------------------------------------
+# Left free, the beat registers drifted towards the gearboxes they feed, up to 68 um east of
+# their pins, and their input paths missed the ingress budget by up to 84 ps. They stand in
+# a thin strip on the lower slices, over the span of their own pins.
+set pin_low  {}
+set pin_high {}
+foreach bterm [$block getBTerms] {
+    if {[string match $ingress_pins [$bterm getName]]} {
+        set box [$bterm getBBox]
+        lappend pin_low  [$box xMin]
+        lappend pin_high [$box xMax]
+    }
+}
+if {$pin_low eq {}} {
+    error "floorplan: no pin matches $ingress_pins"
+}
+set low    [expr {$band_ly + $lane_halo + $slice_depth}]
+set high   [expr {$low + $beat_rows * $row_height}]
+set region [odb::dbRegion_create $block ingress_beat]
+odb::dbBox_create $region [tcl::mathfunc::min {*}$pin_low] [expr {round($low * $dbu)}] \
+    [tcl::mathfunc::max {*}$pin_high] [expr {round($high * $dbu)}]
+set group   [odb::dbGroup_create $region ingress_beat_group]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match "$ingress_data*" [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+if {$members == 0} {
+    error "floorplan: no beat register of $ingress_data"
+}
+puts "floorplan: $members beat registers over their pins"
+
+# Each ingress data pin gets its buffer in the strip, straight above the pin. Left to repair,
+# the first buffer of in_data[80] stood at the column's edge, 95 um west of its pin, since the
+# slices and the strip hold the rows above the pins, and its input broke the slew limit
+# (top-column-21, as in_data[82] in top sign-off run 6).
+set strip_y  [expr {$low + $row_height / 2.0}]
+set buffered 0
+foreach bterm [$block getBTerms] {
+    if {![string match $ingress_pins [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] -location [list $x $strip_y] \
+        -buffer_name ingress_buffer -net_name ingress_net
+    incr buffered
+}
+foreach inst [$block getInsts] {
+    if {[string match ingress_buffer* [$inst getName]]} {
+        $group addInst $inst
+    }
+}
+# The wire from each pin to its buffer is kept from repair, which otherwise buffered some of
+# them again at the column's edge (in_data[75] in top-column-23, over the slew limit in
+# sign-off)
+foreach bterm [$block getBTerms] {
+    if {[string match $ingress_pins [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
+puts "floorplan: $buffered ingress data pins buffered in the strip"
+
+# ---------------------------------------------------------------
 # Ingress control
 # ---------------------------------------------------------------
 # in_valid, in_ready and the beat's tags are at the west end of the ingress pins, and
 # in_valid reaches every lane's write enable and in_ready through logic, so those registers
-# stand in the band straight above the pins. The beat data registers stay free.
-set low    [expr {$band_ly + $lane_halo + $slice_depth}]
+# stand in the band straight above the pins, on the beat strip. A fence of the band's whole
+# middle there left no room for free logic at the band's west end, and repair on global
+# routes then buffered some 19,000 nets and overflowed.
+set low    $high
 set region [odb::dbRegion_create $block ingress_control]
-odb::dbBox_create $region [expr {round($core_lx * $dbu)}] [expr {round($low * $dbu)}] \
-    [expr {round(($core_lx + $ingress_control_width) * $dbu)}] \
+odb::dbBox_create $region [expr {round($lanes_lx * $dbu)}] [expr {round($low * $dbu)}] \
+    [expr {round(($lanes_lx + $ingress_control_width) * $dbu)}] \
     [expr {round(($low + $ingress_control_height) * $dbu)}]
 set group   [odb::dbGroup_create $region ingress_control_group]
 set members 0

@@ -14,6 +14,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ---------------------------------------------------------------
 # First placement, for the scan order
 # ---------------------------------------------------------------
+# Timing-driven placement chains small buffers onto every wide select before its tree can be
+# built, and the gearboxes' word selects then reach their 64 registers in about 250 ps. Those
+# selects are held from placement's buffering until the trees below are built.
+source flow/top/fanout_trees.tcl
+set block        [ord::get_db_block]
+set word_selects [select_nets_of $block $select_tree_min_loads $select_registers $select_cone_depth]
+if {$word_selects eq {}} {
+    error "place: no wide select into $select_registers"
+}
+foreach net $word_selects {
+    $net setDoNotTouch 1
+}
+puts "place: [llength $word_selects] word selects held for their trees"
+
 global_placement -timing_driven -density $place_density
 
 # ---------------------------------------------------------------
@@ -31,12 +45,11 @@ global_placement -timing_driven -incremental -density $place_density
 # ---------------------------------------------------------------
 # Repair would drive a wide select through a chain of small buffers, which cost the
 # gearboxes' word select about 250 ps; the tree's nets are kept from repair
-source flow/top/fanout_trees.tcl
-set block       [ord::get_db_block]
 set tree_master [[ord::get_db] findMaster $select_tree_buffer]
 set tree_nets   {}
 set tree_index  0
 foreach net [wide_logic_nets $block $select_tree_min_loads] {
+    $net setDoNotTouch 0
     lappend tree_nets {*}[build_fanout_tree $block $net $tree_master $select_tree_group select_tree_$tree_index]
     incr tree_index
 }
@@ -45,6 +58,27 @@ foreach net $tree_nets {
 }
 global_connect
 puts "place: $tree_index select trees, [expr {[llength $tree_nets] - $tree_index}] leaf buffers"
+
+# The word registers' D pins are where the select's late path and the queues' early data
+# meet, so a hold buffer there costs setup. Their nets are kept from repair, and hold is
+# padded on the early data's own nets. The merger's credit counter is alike (top-column-13).
+set held 0
+foreach inst [$block getInsts] {
+    foreach pattern $hold_clean_registers {
+        if {[string match $pattern [$inst getName]]} {
+            set net [[$inst findITerm D] getNet]
+            if {$net ne "NULL"} {
+                $net setDoNotTouch 1
+                incr held
+            }
+            break
+        }
+    }
+}
+if {$held == 0} {
+    error "place: no register matches $hold_clean_registers"
+}
+puts "place: D nets of $held registers kept from repair"
 
 # Slew, load and fanout limits, the scan enable tree among them
 estimate_parasitics -placement

@@ -14,6 +14,57 @@ set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------
+# Repair buffers the ports whose wires are long, but the register port's and the resets' pins
+# stand beside the column's logic, and 41 of them met it with no buffer between (top sign-off
+# run 6). Each west port that still meets logic gets a buffer beside its pin, in the column's
+# group, which holds the rows there. The south ports cross a lane row to the band, where repair
+# buffers every one of them.
+set block     [ord::get_db_block]
+set dbu       [[ord::get_db_tech] getDbUnitsPerMicron]
+set core      [$block getCoreArea]
+set column    [$block findGroup west_column_group]
+set buffered  0
+proc is_buffer_master {master inverters} {
+    set name [$master getName]
+    expr {[string match BUF* $name] || [string match HB* $name] || ($inverters && [string match INV* $name])}
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $port_clocks
+            || [$box xMax] > [$core xMin]} {
+        continue
+    }
+    set input  [expr {[$bterm getIoType] eq "INPUT"}]
+    set logic  0
+    foreach iterm [$net getITerms] {
+        if {$input || [$iterm isOutputSignal]} {
+            if {![is_buffer_master [[$iterm getInst] getMaster] [expr {!$input}]]} {
+                set logic 1
+            }
+        }
+    }
+    if {!$logic} {
+        continue
+    }
+    set x   [expr {max(([$box xMin] + [$box xMax]) / 2.0, [$core xMin] + $dbu) / $dbu}]
+    set y   [expr {max(([$box yMin] + [$box yMax]) / 2.0, [$core yMin] + $dbu) / $dbu}]
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] -location [list $x $y] \
+        -buffer_name port_buffer -net_name port_net
+    incr buffered
+}
+foreach inst [$block getInsts] {
+    if {[string match port_buffer* [$inst getName]] && [$inst getGroup] eq "NULL"} {
+        $column addInst $inst
+    }
+}
+detailed_placement
+check_placement
+puts "route: $buffered ports buffered"
+
+# ---------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------
 global_route -congestion_report_file $::env(STAGE_DIR)/4_route.congestion.rpt -verbose
@@ -24,6 +75,23 @@ report_corner_timing 4_route.global $corners
 # ---------------------------------------------------------------
 # Repair on global routes
 # ---------------------------------------------------------------
+# The registers and the tree's cells stay where the tree was built for them, so that the
+# legalizer makes room for repair's buffers around them and the clock routes keep their shape.
+# Left free, they moved and the port registers' offset from the mean clock grew from 20 to
+# 49 ps during this repair (top-column-6).
+set held_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ([$master isSequential] || [string match clkbuf_* [$inst getName]]
+                                || [string match ICG* [$master getName]])} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            incr held_cells
+        }
+    }
+}
+puts "route: $held_cells registers, clock gates and clock buffers held in place"
+
 global_route -start_incremental
 repair_design_all
 repair_timing -setup -setup_margin $route_setup_margin

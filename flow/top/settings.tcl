@@ -12,7 +12,12 @@ set lanes_per_row       4
 set lane_channel        12.0
 set lane_margin_x       6.048
 set lane_margin_y       4.32
-set band_height         46.44
+set band_height         30.24
+# The column is a whole number of M5 pitches (783), and shifts the lane centres against the
+# assumed 50 um bump grid: at 35.712 um the lanes farthest from a bump of either rail dropped
+# 13.3 mV on VDD and 12.6 mV on VSS (top sign-off run 6), and at 37.584 um the parallel
+# distance to the two nearest bumps of each rail is at most that of release 1.0
+set column_width        37.584
 set lane_halo           1.08
 set channel_limit       12.0
 
@@ -23,14 +28,37 @@ set upper_row           {u_lane4 u_lane5 u_lane6 u_lane7}
 # Each lane's slice of the band, named with the lane's number, stands beside its pin span in
 # a strip along the band's edge; the middle of the band is left to the common top logic
 set slice_modules       {u_gearbox u_dispatch u_merge_slice}
-set slice_depth         11.34
+set slice_depth         7.56
+
+# The west column holds the top logic that moves no beat or bitmap word: the register port
+# on reg_clk and its crossing, the register file, the reset synchronizers and selects, and
+# the reset stage of the register file. The other reset stages stay beside the units they feed.
+set column_modules {
+    u_reg_front u_reg_file u_core_reset_sync u_front_reset_sync
+    u_core_reset_select u_front_reset_select u_reset_register
+}
+set column_passes       8
+set column_net_loads    12
+
+# Registers that drive or sample all eight dispatch slices stand at the band's middle, found
+# by name and taken out of the column: the register file's push bus and its clock gate, its
+# status samplers, and the merger's group_done (top-column-16's worst paths ran from the push
+# bus in the column to dispatch 7, 540 um east)
+set middle_registers {
+    u_reg_file.push[[]* u_reg_file.push_control* u_reg_file.push_rows* u_reg_file.push_groups*
+    u_reg_file.u_push_gate.* u_reg_file.holding_seen* u_reg_file.active_seen* u_merge.group_done*
+}
+set middle_width        24.0
+set middle_height       4.32
 
 # Ingress control registers, all of the ingress but the beat data, in the middle of the band
-# at its west end
+# at its west end, straight above the ingress pins
 set ingress_control         u_ingress
 set ingress_data            u_ingress.beat_data
 set ingress_control_width   30.0
-set ingress_control_height  21.6
+set ingress_control_height  6.48
+set ingress_pins            in_data*
+set beat_rows               6
 
 # Taps
 set tap_cell            TAPCELL_ASAP7_75t_R
@@ -112,6 +140,16 @@ set place_density       0.50
 set select_tree_min_loads   24
 set select_tree_group       16
 set select_tree_buffer      BUFx4f_ASAP7_75t_L
+# A leaf buffer whose loads all stand in one of these groups joins that group
+set select_tree_join_groups {west_column_group}
+
+# Wide selects within this many gates of the word registers' D pins are held from placement's
+# buffering
+set select_registers        u_gearbox*.word_data*
+set select_cone_depth       4
+
+# Registers whose D pins meet a late select and early data: no hold buffer on those pins
+set hold_clean_registers    {u_gearbox*.word_data* u_merge.credit*}
 
 # ---------------------------------------------------------------
 # Timing corners
@@ -141,9 +179,27 @@ set hold_margin         14
 # so repair on global routes aims that much higher
 set route_setup_margin  30
 
-# With the select trees (top-finish-10), hold at FF lost 6.1 ps from global routes (+14.0)
-# to extracted wires (+7.9), so repair on global routes aims that much higher for hold too
-set route_hold_margin   17
+# At the lower band hold at FF lost up to 13 ps from global routes to extracted wires, on
+# scan paths between registers in the column (top-column-6), so repair aims 25 ps higher
+set route_hold_margin   25
+
+# ---------------------------------------------------------------
+# ECO on the routed database
+# ---------------------------------------------------------------
+set eco_rounds          3
+set eco_setup_margin    30
+set eco_hold_margin     10
+
+# Sign-off's extraction read one in_data input 0.5 ps over its 320 ps slew limit where the
+# flow's read it within (top sign-off run 6), so the ECO's repair of limits keeps 5% in hand
+set eco_slew_margin     5
+
+# ---------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------
+# Every port that switches meets a buffer (an output also an inverter) of its own
+set port_buffer_cell    BUFx2_ASAP7_75t_R
+set port_clocks         {clk reg_clk}
 
 # ---------------------------------------------------------------
 # Fill

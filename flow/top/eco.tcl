@@ -4,7 +4,7 @@
 
 source flow/common/stage.tcl
 source flow/common/clock.tcl
-source flow/top_column/settings.tcl
+source flow/top/settings.tcl
 
 # The repair rounds are the router's own command, kept with the tools (ECO_REPAIR)
 if {![info exists ::env(ECO_REPAIR)] || ![file readable $::env(ECO_REPAIR)]} {
