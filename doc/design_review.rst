@@ -12,7 +12,8 @@ Plan review findings
 The plan was reviewed before design work by reviewers who had only the requirements
 and the plan. A second review read the plan and the requirements again and reported
 cases R14 to R18. A third review read the change plan of release 1.1 (Kington-PEU
-release 1.1: top outline at 2.5 to 1) and reported cases R19 to R23. Each finding
+release 1.1: top outline at 2.5 to 1) and reported cases R19 to R23, and its second
+approach came with R25 to R28. Each finding
 below gives the failing case, its severity, the fix or the reason for none, and the
 bench run or check that covers it. Bench runs are named by their plusargs, as
 ``test=NAME``, and read the generated case file of the same name.
@@ -159,3 +160,71 @@ fixes is in the layout that main builds, which is that of release 1.0.
   VDD and 2.01% on VSS, because the drop follows the distance to the bumps on both sides
   of a lane, not to the nearest one. The layouts with a column chosen by that measure
   lost the setup margin (``runs/top_column.rst``, section 6).
+
+4 Release 1.1, second approach
+==============================
+
+The second approach of release 1.1 (change plan, section 7) came with four findings,
+R25 to R28, each with its failing case and fix as the change plan's review gives them.
+They are listed below with the run or check that covers each.
+
+.. table:: Release 1.1 findings of the second approach
+
+   =====  ======================================================  ========  =================================================  ==================================
+   No.    Failing case                                            Severity  Fix                                                Covered by
+   =====  ======================================================  ========  =================================================  ==================================
+   R25    Splitting the head gate by its register groups moves    high      The head gate is enabled by ``head_open``, a       The worst paths of top-column-25
+          the delay instead of removing it. On top-column-16                register copy of ``in_ready`` beside it, which     (``head_open`` to the gate's
+          (``in_valid`` into the enable of ``u_head_gate``, +2.0            keeps the ``in_ready`` budget; a high              enable with over 300 ps to spare;
+          ps) the gate already stands above ``in_valid``, and               ``in_ready`` means the head is empty or leaves at  ``runs/top_column.rst``, section
+          its lead of about 120 ps is the clock's cost of                   this edge, so a load without ``in_valid`` loses    8); the locked bench in both
+          reaching the far beat registers; a gate for                       nothing. In place of an equivalence proof, RTL     simulators and in sign-off; the
+          ``in_data[255:224]`` 210 to 240 um further east gains             assertions that ``head_open`` equals               four-state reset check, now with
+          at most about 80 ps of insertion and loses 105 to 190             ``in_ready``, that it loads only an empty or       ``in_data`` unknown; workload
+          ps on ``take``.                                                   leaving head, and that no beat field is used       power in top sign-off run 8.
+                                                                            without ``head_valid`` (change plan, section
+                                                                            7.3).
+
+   R26    The drop has no fallback. The fit of top sign-off run   medium    The drop is measured first on top-column-16's      Sign-off's power checks on
+          6 gives 12.35 mV at lanes 0 and 4 (VSS, d = 12.0 um)              routed database, and the IR split is set again     top-column-16 (VDD 1.93%, VSS
+          against the top's 12.6 mV, a margin smaller than the              from the released lane's 0.65%: 0.75% in the       1.91%; ``runs/top_column.rst``,
+          fit's scatter, and the grid is at the kit's limits.               lane, 2.25% at the top, 3% per rail in all         section 8.1), and the whole runs
+                                                                            (change plan, section 7.1).                        of the final layouts at both
+                                                                                                                               levels against the new shares
+                                                                                                                               (lane sign-off run 5, top sign-off
+                                                                                                                               run 8).
+
+   R27    The status samplers were left out of the move.          medium    The push bus and its gate, ``holding_seen``,       The floorplan check's band-middle
+          ``holding_seen`` and ``active_seen`` sample all eight             ``active_seen`` and the merger's ``group_done``    item and its failing case
+          dispatch slices, so in the column they take dispatch              stand in a box at the band's middle, found by      (``runs/layout_checks.rst``); the
+          7's ``query_valid`` and ``active`` over 440 to 572 um;            name; the column reads holding through             worst paths of top-column-25 (push
+          moved to the middle as they are, ``holding_seen``                 ``holding_late``, a second register; ``active``    bus to the dispatch registers and
+          feeds ``push_wait`` and ``perform`` in the column,                gains no stage (change plan, section 7.2). The     the column to the push bus, each
+          which enable the push gate at the middle: about 580 um            specification states that a waiting push is        with over 60 ps to spare); the
+          and the lane select in one cycle.                                 performed one ``clk`` edge later.                  locked bench, whose STATUS cases
+                                                                                                                               pass unchanged; each dispatch's
+                                                                                                                               assertion that a push finds its
+                                                                                                                               register empty.
+
+   R28    The release bar dropped R19's covering check: a layout  low       The bar keeps the check that no hold buffer or     ``make check-hold-pins`` and its
+          with hold at FF of +5 ps and a hold buffer on a                   delay cell drives a ``word_data`` or credit D      failing case ``test-hold-pins``
+          ``word_data`` D pin would have been released.                     pin; +8 ps of hold stays an aim beside release     among the own checks of ``make
+                                                                            1.0's +9.9 ps (change plan, section 7.4).          signoff``
+                                                                                                                               (``runs/layout_checks.rst``).
+   =====  ======================================================  ========  =================================================  ==================================
+
+How the fixes were carried out (design plan, section 7.9, and the run record "Top
+outline 2.52 to 1", section 8):
+
+* R25: ``head_open`` enables the head gate; ``in_valid`` now reaches only
+  ``head_valid``, ``in_ready``, ``head_open`` and the steering decode. The locked bench
+  passes unchanged in both simulators, the four-state reset check passes with
+  ``in_data`` unknown, and the new assertions hold in every bench run. No equivalence
+  proof against the 1.0 module was made; the assertions stand in for it.
+* R26: the drop on top-column-16 was 1.932% on VDD and 1.910% on VSS, within the
+  top's 2.25%, and the fit of run 6 held within 0.42 mV on every lane; the measured
+  worst lane is lane 7 on VDD.
+* R27: 92 registers and gates stand at the band's middle. The push bus no longer
+  leads the worst paths, and no pipeline register on it was needed.
+* R28: the check returned with the column flow and passes on the final layout; it is
+  seen to fail on a copy with a buffer ahead of one ``word_data`` register.

@@ -243,8 +243,11 @@ half, so both ends lie near the scan ports. The 3,395 flops give chains of 849, 
 7.5 Top outline
 ---------------
 
-The lanes stand in two rows of four around the band. The lower row is R0 and the upper
-row MX, so every lane's pin edge faces the band. Channels between neighbours are
+This section derives release 1.0's outline, 578.61 x 260.28 um (2.22 to 1), which its
+tag builds. Release 1.1 adds a west column and lowers the band to meet the aspect;
+sections 7.8 and 7.9 give that outline and its layout. The lanes stand in two rows of
+four around the band. The lower row is R0 and the upper row MX, so every lane's pin
+edge faces the band. Channels between neighbours are
 12.0 um, and the lanes sit 6.048 um and 4.32 um inside the die edges, on the tracks of
 their M5 pins. With the lanes fixed, the die is 578.61 um wide, and its height is
 213.84 um plus the band. The specification's outline of about 2.5 to 1 would need a
@@ -383,10 +386,12 @@ For the top the check also holds the outline to the specification's aspect of 2.
 2.55 and to the die-area goal, the band's height against the settings, the lanes' M5
 pins to the top's tracks, and a west column where the settings give one (with none,
 the lanes must start at the core's west edge). A failing item whose name stands as a
-key in ``tb/pending`` is reported as OPEN and does not fail the check. The layout of
-release 1.0 is 2.22 to 1, so its aspect is reported open as ``top_aspect``. The check
-is seen to fail on a copy of the placed top with the outline of 578.61 x 260.28 um and
-no open list.
+key in ``tb/pending`` is reported as OPEN and does not fail the check; release 1.0's
+layout, at 2.22 to 1, carried its aspect there as ``top_aspect``, and release 1.1's
+passes with no open item. The check holds the registers named by ``middle_registers``
+in their box at the band's middle (section 7.9). It is seen to fail on a copy of the
+placed top with the outline of 578.61 x 260.28 um and no open list, and on a copy with
+one register of the push bus moved into the west column.
 
 7.8 Release 1.1 attempt
 -----------------------
@@ -394,8 +399,8 @@ no open list.
 The change plan of release 1.1 (Kington-PEU release 1.1: top outline at 2.5 to 1)
 widens the die by a column of top logic along the west edge and lowers the band, so
 that the outline meets the aspect. The attempt was laid out and judged at sign-off; it
-did not meet its bars, and main builds the layout of release 1.0 (section 7.5). This
-section keeps its derivation and its outcome. The runs are in the run record "Top
+did not meet its bars, and the second approach (section 7.9) made release 1.1. This
+section keeps the first approach's derivation and its outcome. The runs are in the run record "Top
 outline 2.52 to 1", and the scripts in the history (commit 6dd1c52 for top-column-14,
 76b3a2e for top-column-16).
 
@@ -447,6 +452,69 @@ the change plan's section 5 was written and proved equal to the 1.0 gearbox, but
 kept: it added 5,635 cells (28%) to the top's synthesis, a mutant of its offer logic
 survived the locked bench, and with the selects held for their trees the worst paths no
 longer called for it. No RTL change was made.
+
+7.9 Release 1.1
+---------------
+
+The second approach (change plan, section 7) starts from top-column-16 and removes
+the two causes its worst paths named. Its runs are in section 8 of the run record "Top
+outline 2.52 to 1", and the final layout is top-column-25.
+
+Outline. The column is 37.584 um (783 M5 pitches) and the band 30.24 um: die
+616.194 x 244.08 um, 2.525 to 1, 150,400.6 um2, under the die-area goal. The lanes
+stand 37.584 um east of their places in release 1.0, the pins of both wide buses keep
+their west-to-east order shifted by the column, and the west pins stand on the die's
+west edge at the band's height.
+
+Drop. The IR split is set again from the released lane (section 8): 0.75% in the
+lane, whose own drop is 0.65%, and 2.25% at the top. Measured first on top-column-16,
+the top's drop was 1.93% on VDD and 1.91% on VSS, and the fit of top sign-off run 6
+held within 0.42 mV on every lane.
+
+Head gate. The ingress head gate is enabled by ``head_open``, a register copy of
+``in_ready`` beside it, in place of ``in_valid`` and ``in_ready`` together. A high
+``in_ready`` already promises that the head is empty or leaves at this edge, so
+loading the head in a cycle without ``in_valid`` loses nothing; ``head_valid`` still
+follows the transfer, and assertions in the RTL hold that ``head_open`` equals
+``in_ready``, that it loads only an empty or leaving head, and that no beat field is
+used without ``head_valid``. The head's registers now take a clock edge in idle cycles
+with ``in_ready`` high.
+
+Band middle. The registers that drive or sample all eight dispatch slices stand in a
+box of 24.0 x 4.32 um at the band's middle, (326.88, 122.04) um, where the longest wire
+to a slice is about 283 um: the push bus and its clock gate, ``holding_seen``,
+``active_seen`` and the merger's ``group_done``, 92 cells found by name and taken out
+of the column. The register file's storage, read select and front end stay in the
+column, so one cycle carries the selected descriptor to the middle and the next to the
+dispatch slice. The column reads ``holding`` through a second register,
+``holding_late``, so that a waiting push is performed at the third ``clk`` edge after
+the lane's dispatch register empties, one edge later than in release 1.0, as the
+specification now states; ``active`` gains no stage, so STATUS follows an egress word
+within the specification's three cycles. No pipeline register on the push bus was
+needed.
+
+Ingress pins. Each ``in_data`` pin has a buffer of its own in the beat strip straight
+above it, placed at the floorplan, and the wire from the pin to it is kept from repair.
+Left to repair, some first buffers stood at the column's edge, 95 um west of their
+pins, and broke the slew limit (top-column-21, and top sign-off runs 6 and 7). A
+fanout tree's leaf joins the west column's group when all its loads stand there.
+
+Kept from the first approach: the buffer at each west port that meets logic, 5% of each
+slew limit kept in hand in the ECO stage, the word selects held from the placer's
+buffering for their trees, the ``word_data`` and credit D nets kept from hold repair
+(checked by ``make check-hold-pins``), registers and clock cells held during repair on
+global routes, the ECO stage and the beat registers over their pins.
+
+RTL after the freeze. The two RTL changes of ``peu_ingress`` and ``peu_reg_file`` were
+made after the freeze with top-column-16's worst paths as their reason. The locked
+bench passes unchanged, and the four-state reset check now runs with ``in_data``
+unknown throughout.
+
+Outcome. Flat timing of top-column-25 and the sign-off runs are in the run records
+(``runs/flat_timing.rst``, ``runs/signoff_top.rst``). The worst setup paths are the
+``in_data`` inputs into the beat registers and the beat registers into gearbox 7's
+queues, which share the ingress cycle now that the beat registers stand over their
+pins (run record "Top outline 2.52 to 1", section 8.4).
 
 8 Power
 =======

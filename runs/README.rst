@@ -66,6 +66,12 @@ A dash marks a figure that the run did not reach or did not record.
    top-column-18   top    route, stop   -163.4    \-        +13.7  \-        \-       \-
    top-column-19   top    ECO           +2.1      0         +10.3  \-        \-       \-
    top-column-20   top    route, stop   -10.4     \-        +9.6   \-        \-       \-
+   top-column-16r  top    GDS           +2.0      0         +10.3  0         0        6698.8
+   top-column-21   top    GDS           +11.3     0         +10.8  0         0        6981.0
+   top-column-22   top    global route  -24.6     \-        \-     \-        \-       \-
+   top-column-23   top    GDS           +24.9     0         +11.1  0         0        6881.6
+   top-column-24   top    global route  -166.8    \-        \-     \-        \-       \-
+   top-column-25   top    GDS           +25.8     0         +10.8  0         0        6769.9
    ==============  =====  ============  ========  ========  =====  ========  =======  =======
 
 The first lane run was stopped at the tree and timed before repair. The placement
@@ -73,7 +79,9 @@ rows of the top give the hold at SS only, with ideal clocks, and are left out. T
 overflow of top-column-1 is that of placement's global route, and that of top-column-2
 the failed global route after repair. The record of top-column-4 keeps only its
 ``in_data`` slack. top-column-17 gives setup on repaired global routes, and
-top-column-19 the router's own estimate after its ECO rounds.
+top-column-19 the router's own estimate after its ECO rounds. top-column-16r is
+top-column-16 rebuilt from its scripts, and top-column-22 and -24 give setup on
+repaired global routes.
 
 Records:
 
@@ -90,14 +98,15 @@ Records:
 * ``top_closure.rst``: top-finish-9 to top-finish-11, the aim of repair on global
   routes, the select trees and the top's setup margin.
 * ``top_outline.rst``: top-band-1 to top-band-3, lower bands for the outline aspect.
-* ``top_column.rst``: top-column-1 to top-column-20, the outline of release 1.1 with
+* ``top_column.rst``: top-column-1 to top-column-25, the outline of release 1.1 with
   the west column, the ECO stage on the routed top, the runs after top sign-off run 6,
-  and the decision to keep the layout of release 1.0.
+  the first approach's outcome, and the second approach (the drop measured first, the
+  band middle, the head gate and the ingress pins' buffers) that made release 1.1.
 * ``timing_gap.rst``: why sign-off's top setup figure differs from the flow's.
 * ``layout_checks.rst``: the stages' own checks, each seen to fail once.
 * ``clean_build.rst``: the layouts and ``make signoff`` rebuilt from a clean clone.
-* ``release.rst``: release 1.0, ``make signoff`` and the release bars from a clean
-  clone.
+* ``release.rst``: releases 1.0 and 1.1, ``make signoff`` and the release bars from
+  a clean clone.
 
 Sign-off runs are recorded in ``signoff_lane.rst`` and ``signoff_top.rst``, flat
 timing in ``flat_timing.rst``, and the figures of the last whole run of each level

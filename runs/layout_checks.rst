@@ -51,11 +51,35 @@ since three of the band's edge cells then stand east of the narrower die:
          outside the band and column: ['PHY_EDGE_ROW_384_Right_5480', ...]
    check_floorplan: FAIL, 2 failed
 
-The top's ECO stage of the release 1.1 attempt, which main's flow no longer has, took
-its repair rounds from the file that ``ECO_REPAIR`` named. Run on the routed top of
-top-column-14 without it,
-the stage stopped before reading the database and returned status 1:
+The top's ECO stage takes its repair rounds from the file that ``ECO_REPAIR`` names.
+Run on the routed top of top-column-14 without it, the stage stopped before reading
+the database and returned status 1:
 
 ::
 
    Error: eco.tcl, 12 eco: no repair rounds given (ECO_REPAIR)
+
+Release 1.1 adds two cases. The floorplan check holds the registers named by
+``middle_registers`` in their box at the band's middle, and ``make check-floorplan-top``
+also runs it on a copy of the placed DEF with ``u_reg_file.push_rows[0]`` moved to
+x = 10 um, in the west column; the target fails unless the copy fails on that item.
+On top-column-21 the placed top passed with all 92 cells in the box, and the copy
+failed:
+
+::
+
+   FAIL  band middle            92 registers and gates in the box of 24.00 x 4.32 um at (326.880, 122.040);
+         patterns matching nothing: none; outside the box: ['u_reg_file.push_rows\\[0\\]$_DFF_P_']
+
+The hold-pin check (``make check-hold-pins``) fails when a buffer or delay cell drives
+the D pin of a ``word_data`` or credit register, which the flow keeps from hold
+repair. ``make test-hold-pins`` runs it on a copy of the final netlist with a BUFx2
+put ahead of ``u_gearbox1.word_data[45]``, and fails unless the copy fails. On
+top-column-21 the check passed on the final netlist (512 ``word_data`` and 2 credit
+registers, none driven by a buffer) and failed on the copy:
+
+::
+
+   FAIL  u_gearbox*.word_data*    512 registers; D driven by a buffer or delay cell: 1
+         (u_gearbox1.word_data[45]$_DFF_P_ by hold_pins_test_buffer (BUFx2_ASAP7_75t_R))
+   check_hold_pins: FAIL, 1 failed

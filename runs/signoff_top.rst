@@ -482,3 +482,44 @@ buffered each west port that still met logic before global routing, kept 5% of t
 limits in hand in the ECO stage's repair, and widened the column to 37.584 um. None of
 them kept the setup margin, so no further whole run was made on them, and main builds
 the layout of release 1.0 again.
+
+==========================
+Run 7: FAIL, top-column-16
+==========================
+
+Run 7, ``signoff run signoff/peu_column.toml -j 6 --out build/signoff_col16`` at
+commit f6bb351, judged top-column-16 rebuilt from the scripts of commit 76b3a2e
+(616.194 x 244.080 um, 2.525 to 1), the first step of the second approach, with the
+RTL of release 1.0, the top's new IR share of 2.25% and lane run 4 of the previous
+session for the levels check. The feed points were written from its routed straps.
+It ran whole, in 3,507 s, DRC last, beside layout runs of the next step:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 396 s
+           fail slew/func/SS: 1 pins over; worst load_slew22997/A 0.328 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst load_slew22997/A 0.328 ns (at most 0.32)
+   FAIL  record       15 of 18 items passed, 0 s
+           fail cell_area_um2: 6599.6, recorded as 6408.7 (within 128)
+           fail core_area_um2: 1.4223e+05, recorded as 25085 (within 502)
+           fail setup_slack_ns: 0.00368, recorded as 0.03802 (within 0.0189)
+   SIGNOFF FAIL peu (not signed off): 28 passed; failed: electrical, record; not applicable:
+   frozen, antenna, rebuilt, faults
+
+Every other check passed, the port buffers among them (the 41 west ports of run 6 now
+meet a buffer), the drop (VDD 1.932%, 12.2 mV at ``u_lane7``; VSS 1.910%, 12.0 mV at
+``u_lane0``), DRC on 310 of the die's 1,550 windows, mutants (29 of 30 and 20 of 20),
+coverage (99.71% of lines) and the levels check. Its figures: setup +3.7 ps and hold
++11.9 ps, 343.8 mW in the workload, 8.4836 G values/s, 6,599.6 um2 of cells.
+
+Causes:
+
+* Slew. ``load_slew22997`` is the first buffer of ``in_data[85]``, which stood at
+  (42.8, 111.5) um on the column's edge, 95 um west of its pin, as ``in_data[82]`` in
+  run 6: the slices and the beat strip hold the rows above the ingress pins, and no
+  repair buffer joins them. The 5% of slew margin in the ECO did not reach it. The
+  final layout gives each ``in_data`` pin a buffer of its own in the beat strip and
+  keeps the pin's wire from repair (``runs/top_column.rst``, section 8.3).
+* Record. The record check compares with release 1.0's rows of ``runs/signoff.csv``;
+  the new outline's areas and slack differ from them by design. The final layout's run
+  writes its own rows.

@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------
 
 ==========================================
-Top outline 2.52 to 1: top-column-1 to -20
+Top outline 2.52 to 1: top-column-1 to -25
 ==========================================
 
 1 What changed
@@ -206,3 +206,140 @@ margin. Main therefore builds the signed-off layout of
 release 1.0 again (top-finish-10, 2.22 to 1), the aspect stays an open item in
 ``tb/pending``, and the scripts of the attempt stay in the history: commit 76b3a2e
 holds those of top-column-16, and commit 6dd1c52 those of top-column-14.
+
+8 Second approach: top-column-16 again, top-column-21 to -25
+===========================================================
+
+The second approach is section 7 of the change plan. It starts from top-column-16
+and removes the two causes that its worst paths named.
+
+8.1 Top-column-16 rebuilt and its drop
+--------------------------------------
+
+Commit f6bb351 carries top-column-16's scripts (commit 76b3a2e) as a flow beside
+release 1.0's (``make TOP_FLOW=top_column``, since replaced by the top's only flow).
+Rebuilt at eight threads from the netlist of release 1.0, it gave the figures of its
+first build to the last digit: die 616.194 x 244.080 um (2.525 to 1, 150,400.6 um2),
+flow setup +2.0 ps at SS, hold +10.3 ps at FF, port offset 15.3 ps, 6,698.8 um2 of
+cells.
+
+Before any other work, ``signoff run signoff/peu_column.toml --only power,ir -j 8
+--out build/signoff_col16_ir`` judged its routed database with feed points written
+from its straps: 343.8 mW in the workload at SS, static drop VDD 1.932% (12.2 mV at
+``u_lane7``) and VSS 1.910% (12.0 mV at ``u_lane0``), both within the top's new
+share of 2.25%. The drop of each lane against the fit of top sign-off run 6
+(7.04 mV + 0.442 mV/um x d, d the parallel distance to the rail's nearest feed
+points on both sides of the lane's centre line):
+
+.. table:: Drop of each lane on top-column-16, measured and by the fit of run 6 (mV)
+
+   ======  ========  =======  ========  ========  =======  ========
+   Lane    VDD d,    VDD      VDD       VSS d,    VSS      VSS
+           um        fit      measured  um        fit      measured
+   ======  ========  =======  ========  ========  =======  ========
+   0, 4    4.14      8.87     9.12      12.00     12.35    12.03
+                              9.19                         11.93
+   1, 5    8.50      10.79    11.03     10.87     11.85    11.58
+                              11.15                        11.48
+   2, 6    8.24      10.68    10.86     8.24      10.68    10.47
+                              10.98                        10.37
+   3, 7    10.88     11.85    12.04     4.10      8.85     8.66
+                              12.17                        8.57
+   ======  ========  =======  ========  ========  =======  ========
+
+The fit holds within 0.42 mV on every lane. It reads VSS 0.3 to 0.4 mV high and VDD
+0.2 to 0.3 mV low, so of the two reviews' readings of the worst lane, the measured
+worst is lane 7 on VDD (d = 10.9 um), not lanes 0 and 4 on VSS. The top's cells
+dropped at most 4.2 mV on VDD and 4.65 mV on VSS. The drop does not stop the
+approach at this outline.
+
+The whole top run on top-column-16 as it stood is top sign-off run 7
+(``runs/signoff_top.rst``): it failed on one ``in_data`` slew and on the record of
+release 1.0's figures, and passed the port buffers, the drop, DRC and the rest.
+
+8.2 The two paths of top-column-16
+----------------------------------
+
+Read from top-column-16's final timing report at SS and its DEF:
+
+* ``in_valid`` into ``u_ingress.u_head_gate.u_cell/ENA``, +2.0 ps. The pin stands at
+  x = 49.3 um on the south edge and the gate at (69.2, 122.9) um. The port's net runs
+  116 um on M7 across the lower lane row; then six repeaters (BUFx6f and BUFx12f,
+  SLVT) and the decode, a NAND2 and an inverter, with 109 um more wire, mostly on M6,
+  reach the enable 162 ps after the port. The gate's clock pin is reached at 319.3 ps,
+  against 536.2 ps at the register that the port budget counts from, and the gate's
+  setup is 85.3 ps.
+* ``u_reg_file.push_rows[5]`` into ``u_dispatch7.query_rows[5]``, +11.1 ps. The push
+  register stands in the column at (41.2, 120.7) um, the dispatch register at
+  (535.6, 135.5) um, 494 um east. The path is 15 buffers and one inverter, with no
+  logic, over 725 um of wire: 122 um on M2, 54 on M3, 167 on M4, 81 on M5, 212 on M6
+  and 90 on M7. The launch clock reaches the push register at 545.7 ps through the
+  push gate, the capture clock the dispatch register at 458.1 ps.
+
+8.3 Runs
+--------
+
+The RTL changes of plan section 7.9 (the head gate enabled by ``head_open``, and
+``holding_late``) come with the layout changes below. The figures are the flow's:
+setup at SS and hold at FF in ps, on global routes after repair, on extracted wires
+before the ECO stage, and after it; all routed runs ended global routing with no
+overflow and detailed routing with no marker.
+
+.. table:: Runs of the second approach
+
+   =============  =========  =========  ======  =========  =========  ======  ==========
+   Run            Setup, GR  Setup,     Hold,   Setup,     Hold, FF,  Slew    Cell area,
+                  repaired   extracted  FF      after ECO  after ECO  misses  um2
+   =============  =========  =========  ======  =========  =========  ======  ==========
+   top-column-21  +22.9      +11.4      +10.0   +11.3      +10.8      5       6,981.0
+   top-column-22  -24.6      \-         \-      \-         \-         \-      \-
+   top-column-23  +10.5      -39.4      +3.4    +24.9      +11.1      0       6,881.6
+   top-column-24  -166.8     \-         \-      \-         \-         \-      \-
+   top-column-25  +33.2      +8.4       +6.1    +25.8      +10.8      0       6,769.9
+   =============  =========  =========  ======  =========  =========  ======  ==========
+
+top-column-21 (four threads) adds the RTL changes and places the push bus, its clock
+gate, ``holding_seen``, ``active_seen`` and the merger's ``group_done`` (92 registers
+and gates) in a box of 24.0 x 4.32 um at the band's middle, (326.880, 122.040) um.
+Both causes left the worst list: the head gate's enable, now driven by ``head_open``
+beside it, has 334 ps to spare, and the push bus reaches the dispatch registers with
+149 ps. The worst paths were then ``in_data`` into the beat registers, and five
+pins broke the slew limit: three ``in_data`` inputs whose first repair buffers stood
+at the column's edge, 95 um west of their pins, because the slices and the beat strip
+hold the rows above the pins (as ``in_data[82]`` in top sign-off run 6), and the root
+of a fanout tree of the register file's staging data, whose leaf buffers the
+legalizer had moved 17 to 43 um east of the column that holds their loads.
+Sign-off's ``--only slack,electrical,clocks`` read the slews at up to 356 ps against
+320 ps and passed the slack.
+
+top-column-22 and -24 kept design and setup repair from the HB delay cells, which
+repair had used for 2,600 slew and setup buffers in top-column-21, among them one of
+88 ps at the foot of ``in_data[80]``. Both were stopped at global route: top-column-22
+at -24.6 ps on ``in_lane[0]`` into ``head_open``, top-column-24 at -166.8 ps on
+``in_data`` into the beat registers. The change is not kept.
+
+top-column-23 gives each ``in_data`` pin a buffer of its own in the beat strip above
+the pin, placed at the floorplan and held in the strip's group, and lets a fanout
+tree's leaf join the west column's group when all its loads stand there. From here
+every run is at eight threads, as ``make`` runs it. The slew misses were gone in the
+flow, but repair buffered ``in_data[75]`` again at the column's edge ahead of its
+strip buffer, and sign-off read that input 11.6 ps over the limit.
+
+top-column-25 keeps the wire from each ``in_data`` pin to its strip buffer from
+repair. It is the final layout: flow setup +25.8 ps at SS, hold +10.8 ps at FF, port
+offset 12.2 ps, 6,769.9 um2 of cells, and sign-off's ``--only slack,electrical,
+clocks`` passed on it.
+
+8.4 Where the margin went
+-------------------------
+
+With the two causes gone, the worst setup paths of top-column-25 are the
+``in_data`` inputs into the beat registers (+25 ps), the beat registers into the
+queue entries of gearbox 7 (+29 ps), the lanes' ready into the gearboxes'
+``word_data`` registers (+32 ps) and ``in_type`` into ``head_open``. Release 1.0's
+layout, timed by the same script, has +62.1 ps on the first family and +122.4 ps on
+the second. The column puts the 256 beat registers in a strip over their own pins
+(top-column-5), since free they drifted towards the gearboxes and missed the
+``in_data`` budget by 84 ps (top-column-3); held there, their outputs cross the band to
+gearbox 7, over 500 um east, and the two paths share what is left of the ingress
+cycle. That is the loss against release 1.0's +31.6 ps.
