@@ -377,3 +377,76 @@ one (``make check-hold-pins`` on the same netlist). Against flat-4 of release 1.
 setup in shift mode is still the reset bound of 943 ps from ``rst_n``, now into lane
 2's reset stage ``u_reset_lane2`` with an arrival of 425.2 ps (+481.7 ps), where
 flat-4 gave +40.9 ps into lane 3's. The cause of the difference was not traced.
+
+10 Run flat-6
+=============
+
+Flat-6 times top-column-25, the final top of release 1.1 (``runs/top_column.rst``,
+section 8), with the lane of lane-route-4. It ran as ``make flat-timing FLAT_JOBS=1
+FLAT_THREADS=2`` at commit 87fa88b, in the main checkout's build, beside top sign-off
+run 8. The top's netlist is 5,476,350 bytes and its SPEF at SS 77,252,406 bytes; link
+gave 221,430 leaf cells. Every session passed, in 137 s.
+
+.. table:: Flat-6 slack
+
+   =====  =====  ======  =======  =====  ========  ======
+   Mode   Check  Corner  Worst    TNS    Crossing  Inside
+   =====  =====  ======  =======  =====  ========  ======
+   func   setup  SS      +22.3    0      +31.4     +92.9
+   func   hold   SS      +38.0    0      +122.2    +38.0
+   func   hold   TT      +23.4    0      +75.5     +25.6
+   func   hold   FF      +10.8    0      +47.5     +14.0
+   shift  setup  SS      +279.5   0      +4652.6   +9149.9
+   shift  hold   SS      +38.0    0      +122.2    +38.0
+   shift  hold   TT      +23.4    0      +75.5     +25.6
+   shift  hold   FF      +10.8    0      +47.5     +14.0
+   =====  =====  ======  =======  =====  ========  ======
+
+Against flat-4 of release 1.0 (+31.6 and +9.9 ps), setup at SS is 9.3 ps lower and
+hold at FF 0.9 ps higher. The aim of release 1.1, release 1.0's margin, is missed on
+setup and met on hold. The worst ten endpoints of ``clk`` in functional mode are listed
+below, from the report's end-point summary, in ps.
+
+.. table:: Flat-6, worst ten setup endpoints of ``clk`` at SS
+
+   ============================================  ======
+   Endpoint (D pin)                              Slack
+   ============================================  ======
+   ``u_ingress.head_open``                       +22.3
+   ``u_gearbox3.u_stream.g_entry[0].data[118]``  +26.5
+   ``u_gearbox7.u_prior.g_entry[0].data[118]``   +27.2
+   ``u_gearbox7.u_stream.g_entry[0].data[118]``  +27.6
+   ``u_ingress.write_stream[0]``                 +27.7
+   ``u_merge.u_out_gate`` (enable)               +28.0
+   ``u_ingress.in_ready``                        +28.2
+   ``u_ingress.write_stream[6]``                 +28.6
+   ``u_ingress.write_prior[1]``                  +28.9
+   ``u_gearbox3.u_stream.g_entry[1].data[118]``  +29.6
+   ============================================  ======
+
+.. table:: Flat-6, worst ten hold endpoints of ``clk`` at FF
+
+   ===========================================================  ======
+   Endpoint (pin)                                               Slack
+   ===========================================================  ======
+   ``u_gearbox1.u_stream.g_entry[1].data[133]``, SI             +10.8
+   ``u_gearbox1.u_stream.g_entry[0].data[166]``, SI             +11.7
+   ``u_gearbox6.word_data[6]``, SI                              +12.1
+   ``u_gearbox1.u_stream.g_entry[1].data[164]``, SI             +12.2
+   ``u_gearbox1.u_stream.g_entry[1].data[137]``, SI             +12.3
+   ``u_gearbox1.u_stream.g_entry[1].data[232]``, SI             +12.3
+   ``u_gearbox1.u_stream.g_entry[0].data[36]``, SI              +12.5
+   ``u_reset_merge.reset_n_out``, SI                            +12.6
+   ``u_gearbox1.u_stream.g_entry[0].data[228]``, SI             +12.8
+   ``u_gearbox1.u_stream.g_entry[1].data[215]``, SI             +13.2
+   ===========================================================  ======
+
+The worst setup paths run from the ingress ports ``in_type`` and ``in_lane`` through
+the steering decode into ``head_open`` and ``in_ready`` and the write strobes, and from
+beat register 118 across the band into the queues of gearboxes 3 and 7. ``head_open``
+takes the same decode as ``in_ready`` and stands beside the head gate, 5.9 ps behind
+``in_ready``. Neither cause of top-column-16 is among the ten: the head gate's enable
+and the push bus have over 60 ps to spare. The worst hold paths at FF all end on scan
+inputs, and none ends on a ``word_data`` D pin; no buffer or delay cell drives one
+(``make check-hold-pins`` on the same netlist). The worst setup in shift mode is the
+reset bound of 943 ps from ``rst_n``.

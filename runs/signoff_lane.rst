@@ -113,3 +113,25 @@ The verdict lines of run 3 are these.
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    figures: bench_values_per_kcycle=8000 bench_cycles=35556 synth_cells=16389 die_area_um2=13607 core_area_um2=12864 cell_area_um2=2783.2 wire_length_um=2.1094e+05 power_mw=42.297 period_ns=0.943 setup_slack_ns=0.097163 hold_slack_ns=0.013588 timed_endpoints=15990 exceptions=4 excepted_endpoints=0
    SIGNOFF PASS peu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run 5
+=====
+
+Run 5, ``signoff run signoff/peu_lane.toml -j 6`` at commit 0664d33, judged the lane
+of lane-route-4, unchanged, against the lane's IR share of release 1.1 (0.75% of the
+3% per rail) and with the RTL of release 1.1, whose changes stand in the top's
+``peu_ingress`` and ``peu_reg_file`` alone. The lane's bench is the top's, so its bench,
+mutant and coverage runs went through the new RTL. The lane's synthesized netlist came
+out the same as before, so its layout was not rebuilt.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 659 s
+   PASS  mutants      2 of 2 items passed, 750 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS peu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run 3's: setup +97.2 ps, hold +13.6 ps, drop 0.58% on VDD (3.63 mV)
+and 0.65% on VSS (4.07 mV) against 0.75%, 42.3 mW, 30 of 30 and 20 of 20 mutants
+caught, 99.54% of lines covered, and DRC on 36 of the die's 154 windows. The record
+check compared 16 figures with ``runs/signoff.csv``.
