@@ -17,8 +17,26 @@ sends its results to the result writer.
 The block is handed over as the hardened top ``peu``. It holds eight copies of the
 hardened partition ``peu_lane`` (``u_lane0`` to ``u_lane7``) with their 56 SRAM
 macros, already placed and routed inside it, so the chip places ``peu`` alone. The
-final layouts are lane-route-4 for the lane and top-finish-10 for the top, and each
-figure below names the run that made it.
+final layouts of release 1.1 are lane-route-4 for the lane and top-column-25 for the
+top, and each figure below names the run that made it. Top sign-off run 8 judges
+top-column-25, and its figures stand in the top's sign-off run record. Where these
+notes set sign-off's figures beside the flow's, they give the flow's alone for the
+top.
+
+Release 1.1 brings the top to the specification's outline of about 2.5 to 1 with a
+column of top logic along the west edge and a lower band between the lane rows (the
+design plan, section 7.9). The lane is unchanged. For the chip, the outline, the
+lanes' places, the pin coordinates, the supply straps and the timing views change
+(sections 2, 3, 7 and 8), while the pin order, the pin layers and the port budgets
+stay as in release 1.0. Two RTL changes of the top were made after the freeze, and
+neither changes a port's timing:
+
+* The ingress head's registers load in every cycle in which ``in_ready`` is high,
+  whether or not ``in_valid`` is high, and no beat field is used without a transfer,
+  so ``in_data`` may be unknown while ``in_valid`` is low.
+* A register push that waits for a full lane is performed at the third ``clk`` edge
+  after the lane's dispatch register empties, one edge later than in release 1.0 (the
+  interface specification, section 6.1).
 
 2 Outline and orientation
 =========================
@@ -27,13 +45,14 @@ figure below names the run that made it.
 ------------
 
 The outlines of both levels are listed below, from the final DEF files and the
-hand-off abstracts of top-finish-10 and lane-route-4.
+hand-off abstracts of top-column-25 and lane-route-4.
 
 =========================  ==============================  ==============================
 Figure                     ``peu``                         ``peu_lane``
 =========================  ==============================  ==============================
-outline, um                578.610 x 260.280               132.624 x 102.600
-area, um2                  150,601                         13,607
+outline, um                616.194 x 244.080               132.624 x 102.600
+area, um2                  150,400.6                       13,607
+aspect                     2.525 to 1                      1.29 to 1
 origin                     lower left corner at (0, 0)     lower left corner at (0, 0)
 class in the abstract      BLOCK                           BLOCK
 signal pins                457, south edge on M7 and       226, north edge on M5
@@ -52,25 +71,28 @@ supply alone.
 ---------
 
 The lanes are hardened partitions with an outline of their own. They stand in two
-rows of four, 12.0 um apart, around a central band of top logic. The lower row is
-placed R0 with its pins on its north edge, and the upper row MX (FS in DEF) with its
-pins on its south edge, so every lane faces the band. The band runs from
-y = 106.92 um to y = 153.36 um and is 46.44 um high. Standard cell rows exist only in
-the band.
+rows of four, 12.0 um apart. Between the core's west edge at x = 6.048 um and the
+lanes, a column of top logic 37.584 um wide holds the register front end, the
+register file and the reset synchronizers. The lower row is placed R0 with its pins
+on its north edge, and the upper row MX (FS in DEF) with its pins on its south edge,
+so every lane faces the band of top logic between the rows. The band runs from
+y = 106.92 um to y = 137.16 um and is 30.24 um high. Standard cell rows exist only in
+the band and the column.
 
-The placements are listed below, from the final DEF of top-finish-10.
+The placements are listed below, from the final DEF of top-column-25. Every lane
+stands 37.584 um further east than in release 1.0.
 
 ==============  =======  ===========  ============================
 Instance        Row      Orientation  Lower left corner (um)
 ==============  =======  ===========  ============================
-``u_lane0``     lower    R0           (6.048, 4.320)
-``u_lane1``     lower    R0           (150.672, 4.320)
-``u_lane2``     lower    R0           (295.296, 4.320)
-``u_lane3``     lower    R0           (439.920, 4.320)
-``u_lane4``     upper    MX           (6.048, 153.360)
-``u_lane5``     upper    MX           (150.672, 153.360)
-``u_lane6``     upper    MX           (295.296, 153.360)
-``u_lane7``     upper    MX           (439.920, 153.360)
+``u_lane0``     lower    R0           (43.632, 4.320)
+``u_lane1``     lower    R0           (188.256, 4.320)
+``u_lane2``     lower    R0           (332.880, 4.320)
+``u_lane3``     lower    R0           (477.504, 4.320)
+``u_lane4``     upper    MX           (43.632, 137.160)
+``u_lane5``     upper    MX           (188.256, 137.160)
+``u_lane6``     upper    MX           (332.880, 137.160)
+``u_lane7``     upper    MX           (477.504, 137.160)
 ==============  =======  ===========  ============================
 
 The lanes leave M7 free. The top's ingress wires cross ``u_lane0`` and ``u_lane1`` on
@@ -95,48 +117,49 @@ writes it from the port list of ``peu`` in the RTL, the pin lists of the top's l
 settings and the top's floorplan, and the placement script reads the order from
 the same source. The file gives each ingress and egress pin west to east with its
 layer and x coordinate, and the west-edge pins south to north. ``make
-check-pin-order`` holds the final DEF to the file, and passes on top-finish-10 with
+check-pin-order`` holds the final DEF to the file, and passes on top-column-25 with
 all 457 pins in place. ``make test-pin-order`` runs the same check on a copy of the
 DEF with two neighbouring pins exchanged, which must fail.
 
-The order is listed below by bus, from the order file of top-finish-10. Coordinates
+The order is listed below by bus, from the order file of top-column-25. Coordinates
 are pin centres in um. Every bus runs from bit 0, west to east on the south edge and
 south to north on the west edge.
 
 =======  ===============  =====  =====  =====  =======  =======
 Group    Bus              Width  Edge   Layer  First    Last
 =======  ===============  =====  =====  =====  =======  =======
-ingress  ``in_valid``     1      south  M7     11.728   11.728
-ingress  ``in_ready``     1      south  M7     12.048   12.048
-ingress  ``in_lane``      3      south  M7     12.304   15.056
-ingress  ``in_type``      2      south  M7     15.376   17.808
-ingress  ``in_last``      1      south  M7     18.128   18.128
-ingress  ``in_data``      256    south  M7     18.384   277.648
-egress   ``out_valid``    1      south  M7     300.944  300.944
-egress   ``out_ready``    1      south  M7     304.016  304.016
-egress   ``out_lane``     3      south  M7     307.024  313.040
-egress   ``out_group``    16     south  M7     316.112  361.936
-egress   ``out_last``     1      south  M7     365.008  365.008
-egress   ``out_data``     64     south  M7     368.016  566.864
+ingress  ``in_valid``     1      south  M7     49.296   49.296
+ingress  ``in_ready``     1      south  M7     49.616   49.616
+ingress  ``in_lane``      3      south  M7     49.872   52.624
+ingress  ``in_type``      2      south  M7     52.944   55.376
+ingress  ``in_last``      1      south  M7     55.696   55.696
+ingress  ``in_data``      256    south  M7     55.952   315.216
+egress   ``out_valid``    1      south  M7     338.512  338.512
+egress   ``out_ready``    1      south  M7     341.520  341.520
+egress   ``out_lane``     3      south  M7     344.592  350.736
+egress   ``out_group``    16     south  M7     353.808  401.808
+egress   ``out_last``     1      south  M7     404.880  404.880
+egress   ``out_data``     64     south  M7     407.888  604.496
 west     ``clk``          1      west   M4     110.940  110.940
-west     ``rst_n``        1      west   M4     111.324  111.324
-west     ``reg_clk``      1      west   M4     111.660  111.660
-west     ``reg_rst_n``    1      west   M4     112.044  112.044
-west     ``reg_req``      1      west   M4     112.380  112.380
-west     ``reg_ack``      1      west   M4     112.764  112.764
-west     ``reg_write``    1      west   M4     113.100  113.100
-west     ``reg_addr``     16     west   M4     113.484  118.908
-west     ``reg_wdata``    32     west   M4     119.292  130.524
-west     ``reg_rdata``    32     west   M4     130.860  142.092
-west     ``test_mode``    1      west   M4     142.476  142.476
-west     ``scan_en``      1      west   M4     142.812  142.812
-west     ``scan_in``      9      west   M4     143.196  146.076
-west     ``scan_out``     9      west   M4     146.460  149.340
+west     ``rst_n``        1      west   M4     111.132  111.132
+west     ``reg_clk``      1      west   M4     111.372  111.372
+west     ``reg_rst_n``    1      west   M4     111.564  111.564
+west     ``reg_req``      1      west   M4     111.756  111.756
+west     ``reg_ack``      1      west   M4     111.996  111.996
+west     ``reg_write``    1      west   M4     112.188  112.188
+west     ``reg_addr``     16     west   M4     112.428  115.548
+west     ``reg_wdata``    32     west   M4     115.740  122.220
+west     ``reg_rdata``    32     west   M4     122.460  128.940
+west     ``test_mode``    1      west   M4     129.132  129.132
+west     ``scan_en``      1      west   M4     129.372  129.372
+west     ``scan_in``      9      west   M4     129.564  131.244
+west     ``scan_out``     9      west   M4     131.436  133.116
 =======  ===============  =====  =====  =====  =======  =======
 
 South-edge coordinates are x and west-edge coordinates are y. ``reg_addr[1:0]`` have
 no load, because the register port is word addressed (the interface specification,
-section 3.1).
+section 3.1). The order and the layers are those of release 1.0, but every coordinate
+has moved, so a chip floorplan made for release 1.0 must take the new ones.
 
 4 Clocks
 ========
@@ -146,14 +169,14 @@ section 3.1).
 
 The block has two clocks, both on its west edge, which are asynchronous to each
 other. Their periods and uncertainty are listed below, with the pin capacitance of
-the hand-off timing view of top-finish-10 at SS.
+the hand-off timing view of top-column-25 at SS.
 
 ===========  ==========  ==========  ===================  ===============  ===========
 Clock        func        shift       Uncertainty          Relation         Pin, SS
 ===========  ==========  ==========  ===================  ===============  ===========
-``clk``      943 ps      10 ns       28 ps setup,         asynchronous to  9.53 fF
+``clk``      943 ps      10 ns       28 ps setup,         asynchronous to  8.02 fF
                                      8 ps hold            ``reg_clk``
-``reg_clk``  10 ns       10 ns       28 ps setup,         asynchronous to  7.67 fF
+``reg_clk``  10 ns       10 ns       28 ps setup,         asynchronous to  8.88 fF
                                      8 ps hold            ``clk``
 ===========  ==========  ==========  ===================  ===============  ===========
 
@@ -166,40 +189,42 @@ integrated clock gate cells whose test enable is ``scan_en``.
 
 The insertion delay from each clock pin to the mean arrival at its registers, midway
 between early and late, is listed below in ps. The flow's figures come from the
-finish stages' clock reports of top-finish-10 and lane-route-4, and sign-off's from
-top sign-off run 5 and lane sign-off run 3.
+finish stages' clock reports of top-column-25 and lane-route-4, and sign-off's from
+lane sign-off run 3. Sign-off's figures of the top are those of top sign-off run 8
+(section 1).
 
 ====================================  =========  ======  ======  ======  ======================
 Clock and registers                   Registers  SS      TT      FF      Run
 ====================================  =========  ======  ======  ======  ======================
-``clk``, top                          9,585      533.0   395.3   318.6   top-finish-10, flow
-``clk``, top                                     543.3   404.2   327.1   top sign-off run 5
-``reg_clk``, top                      86         195.9   143.7   114.7   top-finish-10, flow
-``reg_clk``, top                                 197.8   145.5   116.3   top sign-off run 5
+``clk``, top                          9,594      466.3   350.4   285.4   top-column-25, flow
+``reg_clk``, top                      86         118.3   82.0    62.4    top-column-25, flow
 ``clk``, lane, from the lane's pin    3,562      253.9   184.9   146.9   lane-route-4, flow
 ``clk``, lane, from the lane's pin               253.4   184.9   147.3   lane sign-off run 3
 ====================================  =========  ======  ======  ======  ======================
 
-Inside the top, the lanes' ``clk`` pins are reached 311.5 to 322.8 ps after the top's
-``clk`` pin at SS, which is 210.2 to 221.4 ps ahead of the top's register mean
-(top-finish-10, flow).
+Inside the top, the lanes' ``clk`` pins are reached 263.4 to 268.4 ps after the top's
+``clk`` pin at SS, which is 197.9 to 202.9 ps ahead of the top's register mean
+(top-column-25, flow).
 
-The spread of each tree and the offset of its port registers are listed below in ps.
+The spread of each tree, the distance of its farthest port register from the mean
+and its largest clock slew are listed below in ps.
 
-============================================  =========  ===========  ==========  ======================
-Figure                                        ``clk``,   ``reg_clk``  ``clk``,    Run
-                                              top        top          lane
-============================================  =========  ===========  ==========  ======================
-spread at SS                                  27.4       2.5          15.2        top-finish-10 and
-                                                                                  lane-route-4, flow
-farthest port register from the mean, SS      13.2       1.6          5.9         as above
-largest clock slew at TT                      33.2       16.1         31.3        as above
-port skew at SS (limit 47 ps on ``clk``)      14.5       1.5          6.5         top sign-off run 5,
-                                                                                  lane sign-off run 3
-largest clock slew at TT (limit 60 ps)        32.6       \-           30.6        as above
-============================================  =========  ===========  ==========  ======================
+==========================================  ======  ======  ======  =====================
+Figure                                      SS      TT      FF      Run
+==========================================  ======  ======  ======  =====================
+``clk``, top, spread                        41.8    30.2    27.4    top-column-25, flow
+``clk``, top, farthest port register        12.2    10.8    11.3    top-column-25, flow
+``clk``, top, largest clock slew            46.8    35.3    32.2    top-column-25, flow
+``reg_clk``, top, spread                    4.1     3.9     3.9     top-column-25, flow
+``reg_clk``, top, farthest port register    2.2     2.1     2.2     top-column-25, flow
+``reg_clk``, top, largest clock slew        29.3    25.5    24.4    top-column-25, flow
+``clk``, lane, spread                       15.2    12.5    11.6    lane-route-4, flow
+``clk``, lane, farthest port register       5.9     4.7     4.2     lane-route-4, flow
+``clk``, lane, largest clock slew           40.3    31.3    27.5    lane-route-4, flow
+==========================================  ======  ======  ======  =====================
 
-Sign-off's slew figure of the top covers both of its clocks.
+Lane sign-off run 3 gives a port skew of 6.5 ps at SS against its limit of 47 ps, and
+a largest clock slew of 30.6 ps at TT against its limit of 60 ps.
 
 4.3 What the chip provides
 --------------------------
@@ -211,10 +236,10 @@ insertion delay of ``clk`` (section 4.2) after the edge at the block's ``clk`` p
 The register port's master is clocked the same way against ``reg_clk``.
 
 The timing views count from the clock pins, so their arcs hold the insertion delay.
-In the view of top-finish-10 at SS, ``clk`` to ``in_ready`` takes 645 ps early and
-682 ps late at the smallest load, and ``in_data[0]`` has a setup time of -156.2 ps and
-a hold time of +266.7 ps for a rising input at the smallest slews. Section 7.1 lists
-how these arcs moved from the views of top-finish-9.
+In the view of top-column-25 at SS, ``clk`` to ``in_ready`` takes 704 ps early and
+734 ps late at the smallest load, and ``in_data[0]`` has a setup time of -183.4 ps and
+a hold time of +282.5 ps for a rising input at the smallest slews. Section 7.1 lists
+how these arcs moved from the views of release 1.0.
 
 5 Resets
 ========
@@ -252,12 +277,13 @@ Reset          Outcome when asserted alone
 resets follow ``rst_n`` and ``reg_rst_n`` directly, so that a tester controls them.
 
 Each reset input is bounded by a maximum delay of 943 ps from its pin, with the clock
-latency ignored, and has no hold check. In flat timing of top-finish-10 (flat-4) at
-SS, the bound holds with +331.4 ps from ``rst_n`` to the core's synchronizer and
-+584.3 ps from ``reg_rst_n`` to the register front end's synchronizer in functional
-mode. In shift mode, where ``test_mode`` passes ``rst_n`` on to every reset stage, it
-holds with +40.9 ps, to the reset stage ``u_reset_lane3``. The timing views cannot
-express this bound (section 7.3), so the chip takes it from these figures.
+latency ignored, and has no hold check. Timed flat at SS in flat-6 (top-column-25
+with lane-route-4), every maximum-delay bound of functional mode holds with at least
++756.6 ps, the reset bounds among them. In shift mode, where
+``test_mode`` passes ``rst_n`` on to every reset stage, it holds with +279.5 ps, to the
+reset stages ``u_reset_lane3`` and ``u_reset_lane7`` (flat-6, and the flow's shift
+report of top-column-25). The timing views cannot express this bound (section 7.3),
+so the chip takes it from these figures.
 
 6 Port budgets
 ==============
@@ -289,7 +315,10 @@ bounded at 943 ps each way with the clock latency ignored, and have no hold chec
 No path inside one clock has a multicycle or false path. The design plan, section 9,
 gives the constraints and their reasons.
 
-Top sign-off run 5 met every budget in both modes at every corner.
+The flow's timing of top-column-25 meets every budget in both modes, for setup at SS
+and hold at SS and FF. Its worst setup path at SS is itself a budget path, from
+``in_type[1]`` into ``head_open``, the register copy of ``in_ready`` that enables the
+ingress head, with +25.8 ps.
 
 7 Timing views and flat timing
 ==============================
@@ -307,27 +336,29 @@ chip's own drivers are not counted twice.
 
 The arcs at the ports carry no on-chip variation derate, and the chip applies its
 own. Paths inside the top enter the view only as the minimum period of ``clk``, which
-is 911.9 ps at SS in the view of top-finish-10, or +31.1 ps at 943 ps. The worst hold
+is 916.5 ps at SS in the view of top-column-25, or +26.5 ps at 943 ps. The worst hold
 of the top lies inside it and is not in the view. The lane's views in the hand-off are
-the files that the top was laid out and signed off on.
+the files that the top was laid out on, which ``make handoff`` checks.
 
 The figures of the SS view that this document quotes are compared below with those of
-the hand-off of top-finish-9, in ps and fF. Every arc holds the insertion delay of its
-clock. That of ``clk`` grew by 53 ps at SS (section 4.2), and the output arcs of ``clk``
-by 39 to 51 ps. A chip that timed the block with the views of top-finish-9 must time
-it again with the new ones.
+the hand-off of release 1.0 (top-finish-10), in ps and fF. Every arc holds the
+insertion delay of its clock, which at SS is 66.7 ps shorter on ``clk`` and 77.6 ps
+shorter on ``reg_clk`` than on top-finish-10. The arcs of ``in_ready`` still grew by
+52 to 58 ps, those of ``out_valid`` fell by 14 to 19 ps and those of ``reg_ack`` by
+351 to 356 ps. A chip that timed the block with the views of release 1.0 must time it
+again with the new ones.
 
 ============================================  ==============  ==============
-Figure of ``peu_SS.lib``                      top-finish-9    top-finish-10
+Figure of ``peu_SS.lib``                      top-finish-10   top-column-25
 ============================================  ==============  ==============
-minimum period of ``clk``                     930.8           911.9
-pin capacitance of ``clk``                    7.83            9.53
-pin capacitance of ``reg_clk``                7.99            7.67
-``clk`` to ``in_ready``, early and late       594.2, 633.0    645.5, 681.9
-``clk`` to ``out_valid``, early and late      586.4, 620.1    625.5, 659.1
-``reg_clk`` to ``reg_ack``, early and late    518.9, 538.6    538.5, 558.2
-``in_data[0]`` setup, rising                  -141.6          -156.2
-``in_data[0]`` hold, rising                   +243.5          +266.7
+minimum period of ``clk``                     911.9           916.5
+pin capacitance of ``clk``                    9.53            8.02
+pin capacitance of ``reg_clk``                7.67            8.88
+``clk`` to ``in_ready``, early and late       645.5, 681.9    703.8, 734.2
+``clk`` to ``out_valid``, early and late      625.5, 659.1    606.4, 645.5
+``reg_clk`` to ``reg_ack``, early and late    538.5, 558.2    187.6, 202.0
+``in_data[0]`` setup, rising                  -156.2          -183.4
+``in_data[0]`` hold, rising                   +266.7          +282.5
 ============================================  ==============  ==============
 
 Output delays are for a rising output at the smallest clock slew and load, and the
@@ -344,26 +375,27 @@ copies in place.
 Timing                                        Setup,    Hold,    Run
                                               SS        FF
 ============================================  ========  =======  ==========================
-top on the lanes' views, the flow's timer     +31.1     +9.9     top-finish-10, finish
+top on the lanes' views, the flow's timer     +25.8     +10.8    top-column-25, finish
                                                                  report
-top's hand-off view, minimum period of        +31.1     \-       ``make handoff`` on
-``clk``                                                          top-finish-10
-flat, whole design                            +31.6     +9.9     flat-4
-top on the lanes' views, sign-off             +38.0     +9.8     top sign-off run 5
+top's hand-off view, minimum period of        +26.5     \-       ``make handoff`` on
+``clk``                                                          top-column-25
+flat, whole design                            +22.3     +10.8    flat-6
 lane alone, the flow's timer                  +92.9     +14.0    lane-route-4, finish
                                                                  report
-flat, inside one lane copy                    +92.9     +14.0    flat-4
+flat, inside one lane copy                    +92.9     +14.0    flat-6
 lane alone, sign-off                          +97.2     +13.6    lane sign-off run 3
 ============================================  ========  =======  ==========================
 
-The worst setup path of the whole design crosses a lane boundary. It runs from lane
-1's ``query_ready`` register out through the lane's ``query_ready`` port into dispatch
-1's ``active`` register, and the gearboxes' word-select paths into ``word_data`` follow
-8 ps behind it. On the lanes' views the flow's timer gives this crossing within
-0.5 ps of flat timing, and inside a lane flat timing gives the lane's own figures
-(flat-4, and the run record "Flat timing of the top", sections 2 and 8). The worst
-hold at FF lies inside the top, from ``u_merge.out_group[9]`` to
-``u_merge.spare_group[1]``.
+The worst setup path of the whole design is the budget path of section 6, from
+``in_type[1]`` into ``head_open``. The flow's timer and flat timing take the same
+cells and wires on it, and the 3.5 ps by which flat timing reads it lower lie in the
+clock arrival of the register that each session takes as the port registers' mean.
+The paths from beat register 118 across the band into the queues of gearboxes 3 and 7
+follow 4.2 to 5.3 ps behind it, with the same figures in both. The worst path across a
+lane boundary runs from lane 1's ``word_ready[0]`` register into gearbox 1's
+``word_data`` registers (+31.4 ps in flat-6), and inside a lane flat timing gives the
+lane's own figures. The worst hold at FF lies inside the top, on the scan input of
+``u_gearbox1.u_stream.g_entry[1].data[133]``.
 
 7.3 Agreement at the ports
 --------------------------
@@ -371,8 +403,8 @@ hold at FF lies inside the top, from ``u_merge.out_group[9]`` to
 The top's view of top-finish-9 was timed in a wrapper with the hand-off functional
 constraints and the 5% derate, and compared port by port with flat timing of the same
 layout (flat-3). These were scratch sessions, not a committed check, and the
-comparison has not been made again on the view of top-finish-10. The figures below
-are therefore those of top-finish-9.
+comparison has not been made again on the views of top-finish-10 or top-column-25.
+The figures below are therefore those of top-finish-9.
 
 * Input setup at SS agrees within 3.3 ps, with the view at most 0.4 ps optimistic.
 * Outputs are 12 to 43 ps pessimistic in the view, because it cannot credit the clock
@@ -389,20 +421,19 @@ may be too tight there.
 7.4 Which figure to expect
 --------------------------
 
-On top-finish-10 sign-off gives +38.0 ps (top sign-off run 5) where the flow and flat
-timing give +31.1 and +31.6 ps (flat-4), all three on the same path from lane 1's
-``query_ready`` into ``u_dispatch1.active``. Sign-off extracts the top again with its
-own extractor, which reads the wires about 8.5% lighter (93.27 pF against the flow's
-101.99 pF in all). The hand-off carries the flow's extraction and the views made from
-it, so a chip that times the block from the hand-off sees +31.1 ps on the views and
-+31.6 ps flat, and those are the figures to budget with.
+The hand-off carries the flow's extraction and the views made from it. A chip that
+times top-column-25 from the hand-off therefore sees +26.5 ps inside the view and
++22.3 ps flat (flat-6), and those are the figures to budget with.
 
-The difference was traced on top-finish-9 and not again on top-finish-10. There
-sign-off gave +26.7 ps where the flow and flat timing gave +12.2 and +12.5 ps, and the
-whole 14.5 ps lay in the top's extraction (92.55 pF against 101.19 pF), while the
-timers, libraries, lane views and derates caused none of it. Which extraction is
-nearer silicon is not known (the run record "Top setup: the flow's figure and
-sign-off's", sections 3 to 5 and 7).
+Sign-off extracts the top again with its own extractor. On release 1.0's layout,
+top-finish-10, that extraction read the wires about 8.5% lighter (93.27 pF against
+the flow's 101.99 pF in all), and sign-off gave +38.0 ps (top sign-off run 5) where
+the flow and flat timing gave +31.1 and +31.6 ps (flat-4). The difference was traced
+on top-finish-9, where the whole 14.5 ps lay in the top's extraction (92.55 pF against
+101.19 pF), while the timers, libraries, lane views and derates caused none of it.
+Which extraction is nearer silicon is not known (the run record "Top setup: the flow's
+figure and sign-off's", sections 3 to 5 and 7). On top-column-25 the comparison rests
+on top sign-off run 8.
 
 8 Supply and IR drop
 ====================
@@ -411,32 +442,37 @@ sign-off's", sections 3 to 5 and 7).
 ---------------
 
 The supply pins of both levels are listed below, from the hand-off abstracts of
-top-finish-10 and lane-route-4.
+top-column-25 and lane-route-4.
 
 =============  =====  ======  =====================  =====================  ==========
 Level          Net    Straps  Layer and direction    Width, length (um)     Pitch (um)
 =============  =====  ======  =====================  =====================  ==========
-``peu``        VDD    94      M9, south to north     2.0, 251.658           6.026
-``peu``        VSS    93      M9, south to north     2.0, 251.658           6.026
+``peu``        VDD    100     M9, south to north     2.0, 235.458           6.026
+``peu``        VSS    99      M9, south to north     2.0, 235.458           6.026
 ``peu_lane``   VDD    19      M6, west to east       0.288, 130.896         5.4
 ``peu_lane``   VSS    19      M6, west to east       0.288, 130.896         5.4
 =============  =====  ======  =====================  =====================  ==========
 
-The top's straps run from y = 4.311 um to y = 255.969 um, with each VSS strap
-3.013 um east of a VDD strap. The chip connects only to the top's M9 straps. The
-top's grid reaches every lane's M6 pins through via stacks on M7 and M8, under every
-M9 strap of their net.
+The top's straps run from y = 4.311 um to y = 239.769 um, with each VSS strap
+3.013 um east of a VDD strap. The first VDD strap stands at x = 12.022 um and the
+last at x = 608.596 um. The chip connects only to the top's M9 straps. The top's grid
+reaches every lane's M6 pins through via stacks on M7 and M8, under every M9 strap of
+their net.
 
 8.2 Bump assumption
 -------------------
 
-The top's static IR drop holds only under an assumption about the chip's bumps. One
-VDD and one VSS bump stand in every 50 x 50 um cell of the outline whose centre lies
-on the die, 60 of each, the VDD bump 12.5 um west of the cell's centre and the VSS
-bump 12.5 um east of it. Each bump feeds a 16 um pad on the nearest M9 strap of its
-net, which sign-off takes as points 2 um apart along the strap, 540 points per rail.
-The feed points are the generated file ``signoff/peu_bumps.toml``, written from the
-top's routed DEF by ``scripts/bump_sources.py``. A chip with another bump plan must
+The top's static IR drop holds only under an assumption about the chip's bumps. The
+outline is divided into 50 x 50 um cells from its lower left corner at (0, 0), and
+one VDD and one VSS bump stand in every cell whose centre lies on the die. On the
+outline of 616.194 x 244.080 um these are 12 columns by 5 rows of cells, with centres
+from x = 25 um to x = 575 um and from y = 25 um to y = 225 um, so 60 bumps of each
+rail. The VDD bump stands 12.5 um west of its cell's centre and the VSS bump 12.5 um
+east of it. Each bump feeds a 16 um pad on the nearest M9 strap of its net, which
+sign-off takes as 9 points 2 um apart along the strap, 540 points per rail. The feed
+points are the generated file ``signoff/peu_bumps.toml``, written from the top's
+routed DEF by ``scripts/bump_sources.py``, and the committed file is the one that the
+script writes from the DEF of top-column-25. A chip with another bump plan must
 confirm the drop with its own feed points.
 
 8.3 Power and the split of the IR limit
@@ -444,8 +480,8 @@ confirm the drop with its own feed points.
 
 Static drop is at most 3% per rail in all. The drops of the two levels add, so the
 limit is shared as 0.75% inside a lane and 2.25% in the top's grid (the design plan,
-section 8; release 1.0 shared it as 1.0% and 2.0%, and the lane's measured 0.65% set
-the new share). The worst drop of each level is listed below, from the whole sign-off
+section 8). Release 1.0 shared it as 1.0% and 2.0%, and the lane's measured 0.65% set
+the new share. The worst drop of each level is listed below, from the whole sign-off
 runs.
 
 ============  =====  =========================  ======  ==================  =====================
@@ -453,36 +489,37 @@ Level         Rail   Worst drop                 Share   Fed at              Run
 ============  =====  =========================  ======  ==================  =====================
 ``peu_lane``  VDD    0.58%, 3.63 mV             0.75%   its 19 M6 pins      lane sign-off run 3
 ``peu_lane``  VSS    0.65%, 4.07 mV             0.75%   its 19 M6 pins      lane sign-off run 3
-``peu``       VDD    1.64%, 10.3 mV at          2.25%   540 bump points     top sign-off run 5
-                     ``u_lane4``
-``peu``       VSS    1.91%, 12.0 mV at          2.25%   540 bump points     top sign-off run 5
-                     ``u_lane6``
+``peu``       VDD    1.93%, 12.2 mV at          2.25%   540 bump points     top sign-off run 8
+                     ``u_lane7``
+``peu``       VSS    1.91%, 12.0 mV at          2.25%   540 bump points     top sign-off run 8
+                     ``u_lane0``
 ============  =====  =========================  ======  ==================  =====================
 
-The sums of the two levels' worst figures are 2.22% on VDD and 2.56% on VSS, within
-3%. The top's analysis loads each lane as one load of 42.3 mW, the lane's own figure
-in lane sign-off run 3, which enters the top's grid along the lane's vertical centre
-line. The block draws 343.5 mW in the workload at SS (top sign-off run 5), of which
-338.4 mW are in the lanes. These figures use the workload's activity and the
-specification's estimates of 3.0 mW per 256x128 and 1.8 mW per 256x64 macro, so they
-are estimates. VSS keeps 2.2 mV of the top's share, so a lane that draws more than
-about 50 mW needs the top's analysis again (the design plan, section 8.4).
+Lane sign-off run 5 gives the lane's figures of run 3 again. The sums of the two
+levels' worst figures are 2.51% on VDD and 2.56% on VSS, within 3%. The top's analysis
+loads each lane as one load of 42.3 mW, the lane's own figure in lane sign-off run 3,
+which enters the top's grid along the lane's vertical centre line. The block draws
+about 344 mW in the workload at SS (top sign-off run 8), of which 338.4 mW are in the
+lanes. These figures use the workload's activity and the specification's estimates
+of 3.0 mW per 256x128 and 1.8 mW per 256x64 macro, so they are estimates. VDD keeps
+2.0 mV of the top's share of 14.2 mV, so a lane that draws more than about 49 mW
+(42.3 mW scaled by 14.2 / 12.2) needs the top's analysis again.
 
 9 Scan
 ======
 
 The block has full scan with muxed-D scan flops. The top has nine chains, and each of
 chains 0 to 7 threads one lane's four chains. The chains are listed below, from the
-chain file that the placement of top-finish-10 wrote and from the scan shift
-simulation of the final netlists of top-finish-10 and lane-route-4 (the test plan,
+chain file that the placement of top-column-25 wrote and from the scan shift
+simulation of the final netlists of top-column-25 and lane-route-4 (the test plan,
 section 7.1).
 
 ==================  ===========  ======  =================================================  =======
 Chain               Clock        Length  Contents                                           Inverts
 ==================  ===========  ======  =================================================  =======
-top 0 to 3, 5 to 7  ``clk``      4,761   1,199 top flops, one lockup latch, and lane k's    odd
+top 0 to 3, 5 to 7  ``clk``      4,762   1,200 top flops, one lockup latch, and lane k's    even
                                          four chains (3,562 flops)
-top 4               ``clk``      4,754   1,192 top flops, one lockup latch, and lane 4's    even
+top 4               ``clk``      4,756   1,194 top flops, one lockup latch, and lane 4's    even
                                          four chains
 top 8               ``reg_clk``  86      ``reg_clk`` flops                                  even
 lane 0 to 2         ``clk``      891     lane flops                                         odd
@@ -495,7 +532,7 @@ the number of shift cycles from a chain's input to its output. A lockup latch
 (DLLx1_ASAP7_75t_R, clocked by ``clk``) stands ahead of each lane's chains, eight in
 all. The kit's scan flop gives its output inverted from its scan input, and the last
 column gives whether a chain inverts, as the simulation saw it. No chain crosses a
-clock domain or ends on a synchronizer's first stage. All 38,167 flops of the block,
+clock domain or ends on a synchronizer's first stage. All 38,176 flops of the block,
 lanes included, are on chains.
 
 The test pins set the mode as listed below.
@@ -509,10 +546,10 @@ shift    1            1              scan chains at 100 MHz on both clocks, rese
 =======  ===========  =============  ==============================================
 
 ``scan_en`` selects the scan input of every flop and opens every clock gate. Shift
-holds +69.1 ps of setup at SS and +9.8 ps of hold at FF in top sign-off run 5, and
-+40.9 ps and +9.9 ps in flat-4. In both the worst setup is the reset bound of section
-5. No mode with ``test_mode`` at 1 and ``scan_en`` at 0 is timed, so capture under test
-mode has no timing figure.
+holds +279.5 ps of setup at SS and +10.8 ps of hold at FF, both in the flow's shift
+report of top-column-25 and in flat-6, and the worst setup is the reset bound of
+section 5. No mode with ``test_mode`` at 1 and ``scan_en`` at 0 is timed, so capture
+under test mode has no timing figure.
 
 10 Source order and rate
 ========================
@@ -531,9 +568,9 @@ confirm that their output keeps it.
   due.
 
 Under that order the testbench's sustained workload (eight lanes, four groups of
-7,950 rows each) gives 8,000 values per kilocycle, which top sign-off run 5 reports
-as 8.4836 G values/s against the specification's 8.48. A source that breaks the order
-stalls the lanes without losing a row.
+7,950 rows each) gives 8,000 values per kilocycle on the RTL of release 1.1 in top
+sign-off run 8, which is 8.4836 G values/s against the specification's 8.48. A source
+that breaks the order stalls the lanes without losing a row.
 
 The prior rule of the interface specification, section 8, is a protocol rule, not a
 rate condition. A lane's prior message for group g must come after the last codes
@@ -549,7 +586,7 @@ keep egress at one word per cycle (the interface specification, section 7).
 ``make handoff`` builds the hand-off of both levels from the final layouts into
 ``build/handoff/``, with a folder for each level, and starts no layout run. The caller
 names the layout runs, for example ``make handoff LANE_LAYOUT_RUN=lane-route-4
-TOP_LAYOUT_RUN=top-finish-10``, and the names go into the manifest and the cell-list
+TOP_LAYOUT_RUN=top-column-25``, and the names go into the manifest and the cell-list
 report. Nothing that it builds is committed.
 
 The files of each level are listed below, where NAME is ``peu`` or ``peu_lane``.
@@ -581,12 +618,12 @@ no machine path. The chip reads these files rather than the repository's constra
 files, which call on the sign-off installation. ``make handoff`` reads each file back
 into a fresh timer session and fails on any error or unmatched object. It also holds
 each abstract to its netlist's ports, supply pins and layers, checks that the lane's
-views are the files that the top was laid out and signed off on, and fails on a
-withdrawn cell. ``make test-handoff`` runs these checks on broken copies, which must
-fail.
+views are the files that the top was laid out on, and fails on a withdrawn cell.
+``make test-handoff`` runs these checks on broken copies, which must fail.
 
-The cell-list report of lane-route-4 and top-finish-10 finds no withdrawn cell at
-either level. SLVT cells are 1.2% of the lane's standard cells and 13.0% of the top's,
+On lane-route-4 and top-column-25 ``make handoff`` passes every one of these checks,
+and its manifest lists 21 files. The cell-list report finds no withdrawn cell at
+either level. SLVT cells are 1.2% of the lane's standard cells and 11.9% of the top's,
 against the limit of 28% (the cell-list document, section 4).
 
 12 Open items
@@ -597,32 +634,36 @@ What is open at the block is listed below, with the run behind each figure.
 ======================  =========================================================================
 Item                    State
 ======================  =========================================================================
-top outline             2.22 to 1 against the specification's about 2.5 to 1. Three lower bands
-                        were laid out, and none met the top's timing targets. The best,
-                        top-band-3 at 2.37 to 1, routed but missed the ``in_data`` budget by
-                        4.5 ps and kept +4.7 ps of hold at FF (the run record "Top outline:
-                        top-band-1 to top-band-3", and the design plan, section 7.5).
-gearbox word selects    The select trees of top-finish-10 did not reach the gearboxes' word
-                        selects. Gearbox 1's still runs through five repair buffers and
-                        gearbox 0's through four, 8 to 13 ps behind the worst setup path in
-                        flat-4. Their ``word_data`` registers carry both the slowest path and,
-                        at FF, the fastest. A registered or replicated word select is an RTL
-                        change after the freeze and is not made (the run record "Top setup
-                        margin: top-finish-9", section 6).
-top IR margin           VSS 1.91% against 2.25% (top sign-off run 5), on estimates of the
-                        lanes' power.
-DRC                     The sign-off deck runs on a sample of windows, 314 of 1,566 at the top,
-                        with two draws on top-finish-8, one on top-finish-9 and one on
-                        top-finish-10 (top sign-off run 5). No full-die deck run has been made.
+setup margin            +22.3 ps flat at SS (flat-6) against release 1.0's +31.6 ps (flat-4). The
+                        beat registers stand over their pins, so the ``in_data`` inputs and the
+                        beat registers' paths across the band to the far gearboxes share the
+                        ingress cycle (the run record "Top outline 2.52 to 1", section 8.4).
+gearbox word selects    The word selects are held from the placer's buffering for their select
+                        trees, with no RTL change (the design plan, section 7.9). Lane 1's
+                        ``word_ready[0]`` into gearbox 1's ``word_data`` is 9.1 ps behind the worst
+                        setup path in flat-6, and no buffer or delay cell drives a ``word_data``
+                        or credit D pin (``make check-hold-pins`` on top-column-25). A
+                        registered or replicated word select is an RTL change after the freeze
+                        and is not made.
+top IR margin           VDD 1.93% and VSS 1.91% against the top's 2.25% (top sign-off run 8),
+                        on estimates of the lanes' power.
+DRC                     The sign-off deck runs on a sample of windows, not the full die. The
+                        sample of top-column-25 is that of top sign-off run 8, and no full-die
+                        deck run has been made.
 extraction              The flow's and sign-off's extractions of top-finish-10 differ by 8.5% in
                         total capacitance, and setup by 6.9 ps on the worst path. The cause was
                         traced on top-finish-9 only, and which extraction is nearer silicon is
-                        not known.
+                        not known. On top-column-25 the comparison rests on top sign-off run 8.
 views at the ports      The port-by-port comparison of section 7.3 was made on top-finish-9 in
                         scratch sessions, not in a committed check, and was not repeated on
-                        top-finish-10.
-mutants and coverage    Top mutant 25 survives and is equivalent. The lane's former survivor is
-                        caught since the testbench sends codes messages of the wrong length. Two
-                        lines and two branches are unreached (the test plan, section 8).
+                        top-finish-10 or top-column-25.
+mutants and coverage    Top mutant 25 survives and is equivalent, also in top sign-off run 8 on
+                        the RTL of release 1.1. The lane's former survivor is caught since the
+                        testbench sends codes messages of the wrong length. Two lines and two
+                        branches are unreached (the test plan, section 8), the same two places
+                        in run 8.
+ingress equivalence     The head gate's change of release 1.1 is covered by assertions in the
+                        RTL and by the locked testbench, and no equivalence proof against
+                        release 1.0's ingress module was made (Plan review findings, R25).
 test mode capture       No mode with ``test_mode`` at 1 and ``scan_en`` at 0 is timed.
 ======================  =========================================================================

@@ -277,7 +277,12 @@ below, with the run times seen on the current netlists.
    ``reset-sim-test``      RTL copy without ``in_ready``'s reset, must fail       1 s
    ======================  =====================================================  =======
 
-``scan-sim`` runs both levels and ``reset-sim`` both reset runs.
+``scan-sim`` runs both levels and ``reset-sim`` both reset runs. The reset runs hold
+every input but the resets at 0, except ``in_data``, which stays unknown throughout,
+as a source may leave it while ``in_valid`` is low. Since release 1.1 the ingress head
+loads at every edge where ``in_ready`` is high, so the run also shows that an unknown
+beat held in an idle head reaches no control output. That no beat field is used
+without ``head_valid`` is asserted in the RTL and checked in every bench run.
 
 7.1 Scan shift
 --------------
