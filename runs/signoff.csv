@@ -1,20 +1,20 @@
 name,figure,value
 peu,bench_cycles,35556
 peu,bench_values_per_kcycle,8000
-peu,cell_area_um2,6408.68
-peu,core_area_um2,25085.2
-peu,die_area_um2,150601
+peu,cell_area_um2,6670.74
+peu,core_area_um2,142229
+peu,die_area_um2,150401
 peu,excepted_endpoints,366
 peu,exceptions,10
-peu,hold_slack_ns,0.00981
+peu,hold_slack_ns,0.011277
 peu,max_delays_ns,0.943
 peu,period_ns,0.943
-peu,power_mw,343.496
-peu,setup_slack_ns,0.03802
-peu,synth_cells,20218
+peu,power_mw,344.234
+peu,setup_slack_ns,0.030184
+peu,synth_cells,20102
 peu,throughput_gvalues_s,8.48356
-peu,timed_endpoints,41258
-peu,wire_length_um,558490
+peu,timed_endpoints,41294
+peu,wire_length_um,553245
 peu_lane,bench_cycles,35556
 peu_lane,bench_values_per_kcycle,8000
 peu_lane,cell_area_um2,2783.21

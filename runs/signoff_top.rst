@@ -523,3 +523,57 @@ Causes:
 * Record. The record check compares with release 1.0's rows of ``runs/signoff.csv``;
   the new outline's areas and slack differ from them by design. The final layout's run
   writes its own rows.
+
+==========================
+Run 8: PASS, top-column-25
+==========================
+
+Run 8, ``signoff run signoff/peu.toml -j 12 --record`` at commit 850fc3e, judged
+top-column-25, the final top of release 1.1 (616.194 x 244.080 um, 2.525 to 1,
+``runs/top_column.rst``, section 8), with the RTL of release 1.1 and lane run 5 for the
+levels check. The feed points were written from its routed straps. It took 2,213 s,
+DRC last, and gave SIGNOFF PASS with 29 checks; its figures were written to
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 213 s
+   PASS  slack        36 of 36 items passed, 218 s
+   PASS  mutants      2 of 2 items passed, 710 s
+   PASS  ir           2 of 2 items passed, 836 s
+   PASS  drc          3 of 3 items passed, 2213 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS peu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. table:: Main figures of run 8 against release 1.0's run 5
+
+   ================================  ======================  ======================
+   Figure                            Run 8 (release 1.1)     Run 5 (release 1.0)
+   ================================  ======================  ======================
+   outline                           616.194 x 244.08 um,    578.61 x 260.28 um,
+                                     2.525 to 1              2.22 to 1
+   setup slack, worst (func, SS)     +30.2 ps                +38.0 ps
+   hold slack, worst (FF)            +11.3 ps                +9.8 ps
+   port skew at SS, ``clk``          11.8 ps                 14.5 ps
+   static drop, VDD / VSS            1.93% / 1.91% of 2.25%  1.64% / 1.91% of 2.0%
+   power, workload at SS             344.2 mW                343.5 mW
+   throughput                        8.4836 G values/s       8.4836 G values/s
+   cells at synthesis                20,102                  20,218
+   cell area                         6,670.7 um2             6,408.7 um2
+   coverage, lines / branches        99.71% / 99.32%         99.71% / 99.31%
+   mutants, all / control            29 of 30, 20 of 20      29 of 30, 20 of 20
+   DRC                               PASS, 310 of 1,550      PASS, 314 of 1,566
+                                     windows                 windows
+   ================================  ======================  ======================
+
+The workload's power rose by 0.7 mW against release 1.0, all in the top's own cells
+(5.8 mW against 5.1 mW), since the lanes' 338.4 mW are unchanged: the head registers
+now take an edge in idle cycles with ``in_ready`` high, and the top has 4% more cell
+area. The split between those two causes was not measured. The drop was measured on this power: VDD
+1.933% (12.2 mV at ``u_lane7``) and VSS 1.910% (12.0 mV at ``u_lane0``), as on
+top-column-16 to 0.1 mV. The only survivor of the mutants is mutant 25, equivalent as
+in release 1.0 (``doc/test_plan.rst``, section 8). Sign-off reads the top's setup at
++30.2 ps on the lanes' views, where flat-6 reads +22.3 ps across the hierarchy
+(``runs/flat_timing.rst``, section 10).
