@@ -9,17 +9,19 @@ Clock trees, routing and hand-off views
 1 Stages
 ========
 
-Both levels go through the same stages after placement, each a script under
-``flow/lane/`` or ``flow/top/`` that reads the saved database of the stage before it
-and writes its own database, DEF and netlist into a folder of its own under
-``build/peu_lane/`` or ``build/peu/``.
+Both levels go through the same stages after placement, and the top adds an ECO stage
+after routing. Each stage is a script under ``flow/lane/`` or ``flow/top/`` that reads
+the saved database of the stage before it and writes its own database, DEF and
+netlist into a folder of its own under ``build/peu_lane/`` or ``build/peu/``.
 
 =====================  ===========  ==============================================
 Stage                  Folder       Work
 =====================  ===========  ==============================================
 ``3_cts``              ``cts``      clock trees, constraints read again, repair
-``4_route``            ``route``    global route, repair on global routes,
-                                    detailed route, extraction
+``4_route``            ``route``    port buffers (top), global route, repair on
+                                    global routes, detailed route, extraction
+``4_eco`` (top only)   ``eco``      repair on extracted wires in rounds, each
+                                    routed and extracted again
 ``5_finish``           ``final``    fill, final DEF and netlist, extraction
 GDS                    ``final``    KLayout stream with the cells' layouts
 views (lane only)      ``views``    abstract and one timing view per corner
@@ -35,6 +37,29 @@ All three corners are loaded in every stage after placement, SS for setup, and S
 TT and FF for hold. The SRAMs have one typical view, read into every corner with the
 10% derate that the constraints give them, so every figure on an SRAM path is an
 estimate.
+
+The top's floorplan and placement (the design plan, sections 7.5 and 7.9) hold groups
+of its cells to regions, which the later stages keep. Only registers and clock gates
+keep their module names in the netlist, so each region takes its cells by name, and
+the west column also takes the gates whose short nets mostly meet its members. The
+table gives the cells in each region of top-column-25, as its floorplan log counts
+them.
+
+=====================  ============================================  ===========
+Region                 Cells                                         Count
+=====================  ============================================  ===========
+west column            register front end, register file, reset      1,755 (967
+                       synchronizers, reset selects and reset        by name)
+                       register, with the gates joined to them
+band middle            push bus and its clock gate,                  92
+                       ``holding_seen``, ``active_seen``, the
+                       merger's ``group_done``
+lane slice             the lane's gearbox, dispatch and merge        1,023 each
+                       slice
+beat strip             beat registers, one buffer for each           256 and 256
+                       ``in_data`` pin
+ingress control        ingress registers other than the beat         67
+=====================  ============================================  ===========
 
 2 Clock trees
 =============
@@ -57,30 +82,38 @@ repaired at all three corners.
 2.2 Top
 -------
 
-The top has a tree from ``clk`` on the west edge and one from ``reg_clk``, with the
-lane's settings. The lanes' timing views carry their clock tree delay, and the tree
-builder starts each lane's ``clk`` pin that much ahead of the band registers, so that
-the lanes' registers and the band's are clocked together. The band registers then
-see a latency of about 530 ps at SS, most of it the wait for the lanes.
+The top has a tree from ``clk`` and one from ``reg_clk``, both from pins on the west
+edge at the band's height, with the lane's settings. The ``reg_clk`` tree stays in the
+west column, which holds the register front end. The lanes' timing views carry their
+clock tree delay, and the tree builder starts each lane's ``clk`` pin that much ahead
+of the top's registers, so that the lanes' registers and the band's are clocked
+together. The top's registers then see a latency of about 466 ps at SS, most of it
+the wait for the lanes.
+
+Repair on global routes holds every register, clock gate and clock buffer where the
+tree left it (section 3), so the tree keeps its shape while repair's buffers are
+placed around it. Left free, the port registers' offset from the mean grew from 20 to
+49 ps during that repair (top-column-6 in ``runs/top_column.rst``, section 2).
 
 2.3 Figures
 -----------
 
 The table gives the clock figures of the last runs on extracted wires: lane-route-4
-for the lane and top-finish-10 for the top. Latency is the mean arrival at the
+for the lane and top-column-25 for the top. Latency is the mean arrival at the
 registers, midway between early and late, spread the largest less the smallest, and
-the port offset the largest distance of a port register from that mean.
+the port offset the largest distance of a port register from that mean. The lanes'
+``clk`` pins are given by how far ahead of the top's register mean they are clocked.
 
 =======================================  ===============  ===============  ===============
 Figure                                   Lane ``clk``     Top ``clk``      Top ``reg_clk``
 =======================================  ===============  ===============  ===============
-registers                                3,562            9,585            86
-latency at SS / TT / FF, ps              254 / 185 / 147  533 / 395 / 319  196 / 144 / 115
-spread at SS, ps                         15.2             27.4             2.5
-port offset at SS, ps (limit 30)         5.9              13.2             1.6
-largest clock slew at TT, ps (limit 60)  31.3             33.2             16.1
+registers                                3,562            9,594            86
+latency at SS / TT / FF, ps              254 / 185 / 147  466 / 350 / 285  118 / 82 / 62
+spread at SS, ps                         15.2             41.8             4.1
+port offset at SS, ps (limit 47)         5.9              12.2             2.2
+largest clock slew at TT, ps (limit 60)  31.3             35.3             25.5
 SRAM pins from the register mean, ps     +0.4 to +8.1     \-               \-
-lane ``clk`` pins ahead of the band      \-               210 to 221       \-
+lane ``clk`` pins ahead at SS, ps        \-               198 to 203       \-
 =======================================  ===============  ===============  ===============
 
 3 Timing repair
@@ -88,25 +121,77 @@ lane ``clk`` pins ahead of the band      \-               210 to 221       \-
 
 Repair after the tree and on global routes aims at a setup margin of 0 ps in the
 lane, and at the top 15 ps after the tree and 30 ps on global routes. The hold margin
-is 16 ps in the lane, and at the top 14 ps after the tree and 17 ps on global routes.
+is 16 ps in the lane, and at the top 14 ps after the tree and 25 ps on global routes.
 The SRAM inputs need 50 ps of hold at every corner. Sign-off read the lane's hold about
 4 ps worse than the flow, and flat timing of the top reads a block's inner hold a few
-ps worse again, which the lane's margin covers. At the top, extraction and the port
-budgets' reference register, chosen again on the routed wires, took 7 to 15 ps of
-setup on the lanes' word-select paths from what repair on global routes had left. The
-top's hold margin on global routes is 17 ps because extraction took about 6 ps of hold
-at FF in the same way on top-trees-1, the first run with the select trees.
+ps worse again, which the lane's margin covers.
+
+At the top, extraction takes much of what these margins keep. On top-column-25
+repair on global routes left +33.2 ps of setup at SS and +22.8 ps of hold at FF, and
+the route stage's extracted wires gave +8.4 and +6.1 ps. The setup loss lay on lane 1's
+``word_ready`` into gearbox 1's ``word_data`` registers, and the hold loss on scan
+paths inside gearbox 1. The hold margin on global routes is 25 ps because hold at FF
+lost up to 13 ps in the same way on top-column-6, on scan paths between registers in
+the column. The ECO stage repairs what extraction takes.
 
 Before any repair, the top's place stage drives every logic net of 24 loads or more
 through a select tree, one BUFx4f for each group of 16 loads taken west to east, in
-place of the chain of small buffers that repair would build. On top-finish-10 it built
-42 trees of 87 buffers. The trees' nets are kept from repair, so no buffer is added to
-them, but the tree buffers can still be sized, and 48 of the 87 ended as BUFx2.
+place of the chain of small buffers that repair would build. The gearboxes' word
+selects, found from the ``word_data`` D pins back through four gates, are held from
+timing-driven placement's buffering until their trees are built, since otherwise
+placement buffers them first and the trees do not reach them. On top-column-25 the
+stage held 94 word selects and built 129 trees of 454 leaf buffers. The trees' nets
+are kept from repair, so no buffer is added to them, but the tree buffers can still
+be sized, and 324 of the 454 ended as BUFx2. A leaf whose loads all stand in the west
+column joins the column's region, so that legalization keeps it beside them.
+
+The D nets of the gearboxes' ``word_data`` registers and of the merger's credit
+registers, 514 registers on top-column-25, are kept from repair. A late select and
+early queue data meet on those pins, so hold is padded on the queues' own data nets,
+and no hold buffer or delay cell stands on a pin that a select reaches. ``make
+check-hold-pins`` checks this on the final netlist.
+
+During repair on global routes every register, clock gate and clock buffer of the top
+is held in place (10,491 cells on top-column-25), and legalization makes room for
+repair's buffers around them. On top-column-25 the port registers' largest offset from
+the mean read 39.7 ps on global routes both before and after that repair, and 12.2 ps
+on extracted wires.
+
+Every switching port of the lane meets a buffer of its own, placed with the lane. At
+the top, the south ports cross a lane row to the band, where repair buffers every one
+of them, and each ``in_data`` pin has a buffer of its own in the beat strip straight
+above it, placed at the floorplan, with the wire from the pin kept from repair. After
+the tree, placement's wire estimate put nine of those wires over the 320 ps slew limit
+(up to 402.8 ps), and on routed wires none is over. The west pins stand beside the
+column's logic, so the route stage first puts a buffer beside each west port other
+than the clocks that still meets logic, in the column's region. On top-column-25 that
+was 38 ports.
 
 Repair leaves the nets of ports held by case analysis alone, and ``scan_en`` and
 ``test_mode`` are held in both modes, so the stages lift those holds around each
-repair and around the limit reports. Every switching port of the lane meets a buffer
-of its own, placed with the lane.
+repair and around the limit reports.
+
+The top's ECO stage repairs the routed database on extracted wires in up to three
+rounds, each routed and extracted again. It aims at 30 ps of setup and 10 ps of hold,
+and keeps 5% of each slew limit in hand, because sign-off's extraction read one
+``in_data`` input 0.5 ps over its limit where the flow's read it within (top sign-off
+run 6). A round that loses is taken back. On top-column-25 two rounds ran and both
+were kept. The third was not made, since the second ended short of the setup aim with
+nothing left that a further round could gain. The table gives the worst setup and hold
+slack by the router's own estimate in the ECO log.
+
+==============================  ==========  ==========
+Point                           Setup, ps   Hold, ps
+==============================  ==========  ==========
+routed, before the rounds       +8.3        +6.1
+after round 1, kept             +24.4       +10.8
+after round 2, kept             +25.9       +10.8
+==============================  ==========  ==========
+
+On the stage's extracted wires the flow's report went from +8.4 to +25.9 ps of setup at
+SS and from +6.1 to +10.8 ps of hold at FF. The global routes that the rounds reroute
+incrementally carried 4 to 5 tracks of overflow, which the router warned of, and
+detailed routing after each round left no marker.
 
 4 Routing
 =========
@@ -122,36 +207,47 @@ edge left the upper bank's first read pin no room for its via, and the router le
 one spacing marker there (``runs/lane_route.rst``). The north strip is then 14.09 um,
 above its 14 um minimum.
 
-The table gives the routed figures of the same two runs.
+The table gives the routed figures of the same two runs. The top's wire lengths are
+those of detailed routing in the route stage.
 
 =====================================  ===============  ===============
 Figure                                 Lane             Top
 =====================================  ===============  ===============
-global route overflow                  0                0
+global route overflow                  0                0 before repair,
+                                                        not measured
+                                                        after it
 router markers                         0                0
-wire length, um                        210,941          558,489
-wire on M2 / M3 / M4, um               24,592 / 51,886  97,163 / 99,758
-                                       / 35,577         / 143,377
-wire on M5 / M6 / M7, um               55,483 / 43,401  67,272 / 96,856
-                                       / 0              / 54,060
-setup at SS, global routes, repaired   +38.3 ps         -9.6 ps
-setup at SS, extracted                 +92.9 ps         +31.1 ps
-hold at FF, extracted                  +14.0 ps         +9.9 ps
-standard cell and tap area, um2        2,863            6,472
-cells and taps over the rows           67.2%            25.8%
+wire length, um                        210,941          552,367
+wire on M2 / M3 / M4, um               24,592 / 51,886  94,385 / 97,543
+                                       / 35,577         / 152,273
+wire on M5 / M6 / M7, um               55,483 / 43,401  53,394 / 107,578
+                                       / 0              / 47,191
+setup at SS, global routes, repaired   +38.3 ps         +33.2 ps
+setup at SS, extracted, before ECO     \-               +8.4 ps
+setup at SS, extracted                 +92.9 ps         +25.8 ps
+hold at FF, extracted, before ECO      \-               +6.1 ps
+hold at FF, extracted                  +14.0 ps         +10.8 ps
+standard cell and tap area, um2        2,863            6,770
+cells and taps over the rows           67.2%            27.6%
 =====================================  ===============  ===============
 
-On top-finish-10 the flow's own timer reads the top's setup at +31.1 ps on extracted
-wires, and flat timing of the same layout +31.6 ps (flat-4 in
-``runs/flat_timing.rst``). The worst path runs from lane 1's ``query_ready`` output
-into ``u_dispatch1.active``, and the gearboxes' word-select paths follow 8 to 13 ps
-behind it. Timing-driven placement had already put a buffer behind each word select's
-driver, so the select trees did not reach them, and they still carry chains of repair
-buffers, five in gearbox 1 and four in gearbox 0 (``runs/top_closure.rst``, sections 4
-and 6). On global routes, repair took the budget of ``in_valid`` into the ingress
-clock gate's enable from -32.5 to -9.6 ps and no further, and it is the only endpoint
-below zero there (TNS -9.6 ps). On extracted wires that path is not among the five
-worst of the finish report.
+The top's first global route ended with no overflow. The incremental global route
+after repair started from 447 tracks of overflow, and the route log gives no figure
+at its end, so the overflow after repair is not measured. Detailed routing left no
+marker, and the check on the filled database found none. The ECO rounds brought the
+wire length to 553,244 um (M2 94,503, M3 97,796, M4 152,365, M5 53,624, M6 107,633
+and M7 47,320 um).
+
+On top-column-25 the flow's own timer reads the top's setup at +25.8 ps on extracted
+wires, and flat timing of the same layout +22.3 ps (flat-6 in
+``runs/flat_timing.rst``). Hold at FF is +10.8 ps in both, on the scan input of a
+register in gearbox 1's queue. The worst paths run from ``in_type`` and ``in_lane``
+through the steering decode into ``head_open``, and from beat register 118 across the
+band into the queues of gearboxes 3 and 7 (+26.5 to +29.6 ps in the flow). The beat
+registers stand in the strip over their pins, so their paths to the far gearboxes
+share the ingress cycle with the inputs (``runs/top_column.rst``, section 8.4). The
+head gate's enable and the push bus, which limited top-column-16, have over 60 ps to
+spare in flat-6, and no buffer or delay cell drives a ``word_data`` D pin.
 
 5 Fill and GDS
 ==============
@@ -184,36 +280,44 @@ its setup and hold checks at the inputs are derated once.
 7 Sign-off checks run
 =====================
 
-Both levels have a whole sign-off run on their final layouts, lane-route-4 and
-top-finish-9, with the top timed on the lanes' views.
+Both levels have a whole sign-off run on their final layouts, lane-route-4 (lane
+sign-off run 5) and top-column-25 (top sign-off run 8), with the top timed on the
+lanes' views.
 
 .. table:: Whole sign-off runs on the final layouts
 
    ======================  ===================================  ========================================
-   Figure                  Lane, run 2                          Top, run 4
+   Figure                  Lane, run 5                          Top, run 8
    ======================  ===================================  ========================================
-   verdict                 SIGNOFF PASS, 27 checks              SIGNOFF PASS, 29 checks
-   slack                   setup +97.2 ps, hold +13.6 ps        setup +26.7 ps, hold +9.1 ps
-   clocks                  port skew 6.5 ps, slew 30.6 ps at    port skew 9.0 ps, slew 32.1 ps at TT
+   verdict                 SIGNOFF PASS, 29 checks              SIGNOFF PASS, 29 checks
+   slack                   setup +97.2 ps, hold +13.6 ps        setup +30.2 ps, hold +11.3 ps
+   clocks                  port skew 6.5 ps, slew 30.6 ps at    port skew 11.8 ps, slew 34.1 ps at TT
                            TT
    routing                 0 violations                         0 violations, 0 opens, 0 shorts
-   static drop             within the lane's 0.75%              VDD 1.64%, VSS 1.91% of 2.25%
-   drc                     PASS                                 PASS, on 314 of 1,566 windows
+   static drop             VDD 0.58%, VSS 0.65% of 0.75%        VDD 1.93%, VSS 1.91% of 2.25%
+   drc                     PASS, on 36 of 154 windows           PASS, on 310 of 1,550 windows
    ======================  ===================================  ========================================
 
-Records: ``runs/signoff_lane.rst`` and ``runs/signoff_top.rst``.
+Sign-off times the top on the lanes' views and reads its setup at SS 7.9 ps better
+than flat timing of the same layout (flat-6, +22.3 ps), and its hold at FF 0.5 ps
+better (+10.8 ps). Records: ``runs/signoff_lane.rst`` and ``runs/signoff_top.rst``.
 
 8 What is not done
 ==================
 
-* No stage after detailed routing repairs timing. None was needed in the runs above,
-  and the top's hold at FF falls by about 7 ps from global to detailed routing on
-  top-finish-10.
-* The top's setup margin is +31.1 ps by the flow and +31.6 ps flat, on lane 1's
-  ``query_ready`` path of section 4. The gearboxes' word selects keep their chains of
-  repair buffers, which the select trees did not reach. A word select registered or
-  replicated in the RTL would remove them, and that change after the freeze is left
-  open.
-* The top's constraint report lists two resets without an input delay and two
-  unused address bits as unconstrained. The top's stages report these and go on;
-  the lane's stages fail on any such gap.
+* The top's setup margin is +25.8 ps by the flow and +22.3 ps flat, short of the ECO
+  stage's aim of 30 ps and of release 1.0's +31.6 ps flat. It is lost in the ingress
+  cycle, which the steering decode and the beat registers' paths to the far gearboxes
+  share (section 4).
+* Repair on global routes does not foresee what extraction takes, 25 ps of setup and
+  17 ps of hold at FF on top-column-25, and only the ECO stage wins it back. Over the
+  routed runs of the second approach the ECO stage ended between +11.3 and +25.8 ps
+  of setup (``runs/top_column.rst``, section 8.3).
+* The gearboxes' word selects are driven by their select trees and are not among the
+  worst paths of the final layout, but before the ECO stage lane 1's led at +8.4 ps.
+  Registering the select, which would part its setup and hold paths, is an RTL change
+  that the design plan leaves open (section 7.6).
+* The top's constraint report lists two resets without an input delay, and two unused
+  address bits and the first stages of the two reset synchronizers as unconstrained
+  endpoints. The top's stages report these and go on, while the lane's stages fail on
+  any such gap.
