@@ -511,8 +511,8 @@ of 3.0 mW per 256x128 and 1.8 mW per 256x64 macro, so they are estimates. VDD ke
 The block has full scan with muxed-D scan flops. The top has nine chains, and each of
 chains 0 to 7 threads one lane's four chains. The chains are listed below, from the
 chain file that the placement of top-column-25 wrote and from the scan shift
-simulation of the final netlists of top-column-25 and lane-route-4 (the test plan,
-section 7.1).
+simulation of the final netlists of top-column-25 and lane-route-4 in the release's
+``make signoff`` (the test plan, section 7.1).
 
 ==================  ===========  ======  =================================================  =======
 Chain               Clock        Length  Contents                                           Inverts

@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------
-.. release.rst  Release 1.0 from a clean clone
+.. release.rst  Releases 1.0 and 1.1 from a clean clone
 .. ---------------------------------------------------------------
 
 ===========================
@@ -86,3 +86,110 @@ lanes' power, DRC is judged on a sample of windows at each run, and the comparis
 of the top's timing view with flat timing port by port was made on top-finish-9 in
 sessions outside the repository. The hand-off views (``make handoff``) were built on
 the same layouts in a worktree of commit 4e63ece, not in the release clone.
+
+4 Release 1.1
+=============
+
+Release 1.1 is commit 96f99b1, tagged ``v1.1``. Its layouts are lane-route-4 and
+top-column-25 (``runs/top_column.rst``, section 8), whose design files are unchanged
+since commit 4e42a16, and the commits from there to 96f99b1 change the pin order file
+(regenerated), documents, records and ``runs/signoff.csv`` alone. The release was made
+in a fresh clone of 96f99b1 with no ``build/`` and an empty home folder, on 12 cores,
+with CI's run of the same commit (3 threads) beside it for part of the time.
+
+4.1 make signoff with the release bars
+--------------------------------------
+
+``make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release LAYOUT_THREADS=8`` ran end to
+end: synthesis and layout of both levels, the lane's whole run with the release bars,
+the project's own checks, and the top's whole run with the release bars. The release
+bars were applied within ``make signoff`` rather than in a second pair of runs after
+it, so each level has one whole run with ``--release`` on the clone's build.
+
+The layouts came out the same as those signed off in lane run 5 and top run 8: the
+final DEF, netlist and SPEF of both levels are identical bytes to the main checkout's,
+and the feed points written from the top's DEF are the committed file.
+
+The project's own checks all passed between the two runs: the cell-list check on both
+final netlists and DEFs (SLVT lane 1.2%, top 11.9%, nothing withdrawn) and its nine
+cases; the floorplan and scan check at both levels, with the lane's three failing
+cases, the top's outline case and its band-middle case; the pin order check and its
+swapped pair; the hold-pin check and its buffered copy; equivalence of the placed lane
+and of the synthesized and placed top against the RTL (each proved equivalent); the
+scan shift simulation of both levels (nine top chains of up to 4,762 flops, 38,176
+flops in all) and its two broken copies; the four-state reset check on the RTL, with
+``in_data`` unknown, and on the final netlists, with its failing case; and flat
+timing in both modes at SS, TT and FF (75 s), with the figures of flat-6 (setup
++22.3 ps at SS, hold +10.8 ps at FF).
+
+``make signoff`` took 72 minutes. Both whole runs compared their figures with
+``runs/signoff.csv`` of the commit (16 and 18 figures), so the record check holds the
+figures of the README to this run. The lock check had nothing to compare in the
+clone, which has no locked files beside it; ``signoff lock`` passes in the main
+checkout on the same files.
+
+.. code-block:: text
+
+   SIGNOFF PASS peu_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS peu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+.. table:: Main figures of the release run
+
+   ================================  ======================  ======================
+   Figure                            ``peu_lane``            ``peu``
+   ================================  ======================  ======================
+   setup slack, worst (func, SS)     +97.2 ps                +30.2 ps
+   hold slack, worst (FF)            +13.6 ps                +11.3 ps
+   static drop, worst rail           0.65% of 0.75%          1.93% of 2.25% (VDD)
+   power, workload at SS             42.3 mW                 344.2 mW
+   throughput                        \-                      8.4836 G values/s
+   die area, um2                     13,607.2                150,400.6
+   coverage, mutants                 PASS                    PASS
+   DRC                               PASS, 36 of 154         PASS, 310 of 1,550
+                                     windows                 windows
+   record                            16 of 16 figures        18 of 18 figures
+   ================================  ======================  ======================
+
+The runs' logs give the coverage and mutant checks' verdicts; their figures are those
+of the second pair of runs below, whose reports hold them.
+
+4.2 Release bars again
+----------------------
+
+Then ``signoff run signoff/peu_lane.toml --release -j 12`` and ``signoff run
+signoff/peu.toml --release -j 12`` ran again in the same clone, on the same build, one
+after the other. The lane's run took 11.5 minutes and the top's 47, DRC last. Nothing
+was open: ``tb/pending`` holds only the locked row that names no check, and no check
+was left out. Both gave the figures of section 4.1, the record check comparing 16 and
+18 figures with ``runs/signoff.csv``, and the deck drew the same windows (36 of the
+lane's 154, 310 of the top's 1,550), since no seed was given.
+
+.. code-block:: text
+
+   SIGNOFF PASS peu_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS peu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Their reports give coverage of 99.54% of lines and 98.96% of branches in the lane and
+99.71% and 99.32% at the top, and mutants caught 30 of 30 and 20 of 20 in the lane and
+29 of 30 and 20 of 20 at the top, the survivor being the top's equivalent mutant 25.
+
+
+4.3 Hand-off and CI
+-------------------
+
+``make handoff LANE_LAYOUT_RUN=lane-route-4 TOP_LAYOUT_RUN=top-column-25`` was
+rebuilt inside the release clone after the two runs' layouts, and passed its checks
+(lane views, both abstracts, the four constraint files and the cell list), with its
+manifest in ``build/handoff/MANIFEST.txt``.
+
+CI (``.ci/run``) ran on a fresh clone of 96f99b1 with an empty ``HOME`` and
+``CI_THREADS=3``: 14 steps passed, 0 failed.
+
+4.4 What the release does not cover
+-----------------------------------
+
+The items of the README's open table stand at the release. The top's setup margin is
++22.3 ps flat against release 1.0's +31.6 ps, the top's static drop is 1.93% on VDD
+and 1.91% on VSS of 2.25% on estimates of the lanes' power, DRC is judged on a sample
+of windows at each run, and the head gate's change is covered by assertions and the
+bench, not by an equivalence proof against release 1.0's module.
