@@ -31,16 +31,16 @@ modes = ["func"]
 period_ns = 10.0                  # register port, asynchronous to clk
 uncertainty_ns = [0.008, 0.028]
 
-# clocks, scan shift at 100 MHz
+# clocks, scan shift and capture at the tester's 100 MHz
 [[timing.clock]]
 name = ["clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
 name = ["reg_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
@@ -58,10 +58,10 @@ modes = ["func"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
-# every data port in scan shift: half the 10 ns period each way
+# every data port in scan shift and capture: half the 10 ns period each way
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 

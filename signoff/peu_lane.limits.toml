@@ -23,8 +23,8 @@ uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
 name = ["clk"]
-modes = ["shift"]
-period_ns = 10.0                  # scan shift at 100 MHz
+modes = ["shift", "capture"]
+period_ns = 10.0                  # scan shift and capture at 100 MHz
 uncertainty_ns = [0.008, 0.028]
 
 [limits]
