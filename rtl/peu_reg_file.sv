@@ -30,7 +30,8 @@ module peu_reg_file (
   input  logic [7:0]  group_done
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5045_5501;
+  // Device code of the ID, above the revision
+  localparam logic [23:0] ID_DEVICE = 24'h50_4555;
 
   // Word addresses (byte address bits 15:2)
   localparam logic [13:0] ADDRESS_ID     = 14'h0000;
@@ -72,6 +73,7 @@ module peu_reg_file (
   logic [31:0] done_next;
   logic        rdata_clk;
   logic        push_clk;
+  logic [7:0]  revision;
 
   wire  [7:0][12:0] control;
   wire  [7:0][13:0] rows;
@@ -184,6 +186,13 @@ module peu_reg_file (
   end
 
   // ---------------------------------------------------------------
+  // Revision
+  // ---------------------------------------------------------------
+  peu_revision u_revision (
+    .revision (revision)
+  );
+
+  // ---------------------------------------------------------------
   // Address decode
   // ---------------------------------------------------------------
   assign query_access = address[13:5] == QUERY_REGION;
@@ -197,7 +206,7 @@ module peu_reg_file (
   always_comb begin
     read_value = 32'd0;
     if (address == ADDRESS_ID) begin
-      read_value = ID_VALUE;
+      read_value = {ID_DEVICE, revision};
     end
     if (address == ADDRESS_STATUS) begin
       read_value = {16'd0, holding_seen, active_seen};

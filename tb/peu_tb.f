@@ -27,6 +27,7 @@ rtl/peu_reg_file.sv
 rtl/peu_reg_front.sv
 rtl/peu_reset_pipe.sv
 rtl/peu_reset_select.sv
+rtl/peu_revision.sv
 rtl/peu_sram_256x128.sv
 rtl/peu_sram_256x64.sv
 rtl/peu_sync.sv
