@@ -66,6 +66,20 @@ if {[llength $reset_cells] > 0} {
     set_dont_touch $reset_cells
 }
 
+# The revision's two ties stay, and the register file's revision wire is
+# kept: without it the read logic shares one gate among the bits of equal
+# value, and a later revision could no longer move one bit in metal.
+set revision_ties [get_cells -hierarchical -quiet *u_revision.u_tie_*]
+puts "revision ties kept: [llength $revision_ties]"
+if {[llength $revision_ties] > 0} {
+    set revision_nets [get_nets -hierarchical -quiet *u_reg_file.revision*]
+    if {[llength $revision_nets] == 0} {
+        error "revision ties without the register file's revision wire"
+    }
+    set_dont_touch $revision_ties
+    set_dont_touch $revision_nets
+}
+
 # ---------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------
