@@ -80,6 +80,9 @@ if {$held == 0} {
 }
 puts "place: D nets of $held registers kept from repair"
 
+# Revision ties beside the read logic, kept from repair
+source flow/top/revision_ties.tcl
+
 # Slew, load and fanout limits, the scan enable tree among them
 estimate_parasitics -placement
 repair_design_all
