@@ -18,6 +18,7 @@ help:
 	@echo "         cts-lane route-lane finish-lane gds-lane views-lane"
 	@echo "         cts-top route-top eco-top finish-top gds-top layout"
 	@echo "         equiv-lane equiv-top check-cells check-floorplan check-pin-order check-hold-pins"
+	@echo "         check-revision test-revision"
 	@echo "         flat-timing sim test signoff ci"
 	@echo "         handoff test-handoff"
 
@@ -71,5 +72,6 @@ include mk/signoff.mk
 include mk/flat_timing.mk
 include mk/pins.mk
 include mk/hold_pins.mk
+include mk/revision.mk
 include mk/floorplan.mk
 include mk/handoff.mk
