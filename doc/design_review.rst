@@ -228,3 +228,25 @@ outline 2.52 to 1", section 8):
   leads the worst paths, and no pipeline register on it was needed.
 * R28: the check returned with the column flow and passes on the final layout; it is
   seen to fail on a copy with a buffer ahead of one ``word_data`` register.
+
+5 Release 1.2
+=============
+
+The change plan of release 1.2 (Kington-PEU release 1.2: ECO readiness and the scan
+capture mode) was reviewed once by one reviewer who had the requirements, the plans
+and the released design's documents, records and scripts. Its findings continue from
+R28, and the sections named under Fix are those of the change plan.
+
+.. table:: Release 1.2 review findings
+
+   =====  ======================================================  ========  =================================================  ==================================
+   No.    Failing case                                            Severity  Fix                                                Covered by
+   =====  ======================================================  ========  =================================================  ==================================
+   R32    A revision set in metal alone fails the locked bench.   low       A later revision is an ECO in the                  The later ECO's own sign-off run,
+          The bench and three of its cases (``core_reset``,                 specification's sense: the revision parameter,     which this release does not make.
+          ``registers``, ``stall``) read the ID as 0x5045_5501,             the model's and the bench's ID and the three       In this release the bench reads
+          so moving one revision bit's wire to the other tie                cases change as a patch in ``eco/`` that make      0x5045_5501 from the ties, and
+          fails the bench on the RTL and the gate-level runs on             applies to a copy, under the ECO's own sign-off    ``make check-revision`` with its
+          the netlist.                                                      configuration (section 3).                         failing cases ``test-revision``
+                                                                                                                               holds each bit on its tie.
+   =====  ======================================================  ========  =================================================  ==================================

@@ -356,7 +356,8 @@ addresses return 0, and writes to them are ignored. Every access is acknowledged
    ==================  ======  ======================================================
    Address             Access  Contents
    ==================  ======  ======================================================
-   0x0000              RO      ID, 0x5045_5501
+   0x0000              RO      ID, 0x5045_5501: bits 31:8 device code 0x50_4555,
+                               bits 7:0 revision (0x01)
    0x0004              RO      STATUS: bit n lane n is busy, bit 8+n dispatch holds
                                a descriptor for lane n
    0x0010 + 4n         RO      GROUPS_DONE n: groups of lane n whose last word has
@@ -368,6 +369,10 @@ addresses return 0, and writes to them are ignored. Every access is acknowledged
    0x010C + 16n        WO      QUERY_PUSH n: a write pushes the staged descriptor of
                                lane n; reads return 0
    ==================  ======  ======================================================
+
+The revision in bits 7:0 of ID is 0x01 in this release. Each of its bits is a wire
+from a tie-high or a tie-low cell, so a later revision is set by a change of metal
+alone. The device code in bits 31:8 does not change.
 
 A lane is busy from the push of a descriptor until the last word of that
 descriptor's last group has left on egress. STATUS and GROUPS_DONE follow an

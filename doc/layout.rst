@@ -151,6 +151,12 @@ early queue data meet on those pins, so hold is padded on the queues' own data n
 and no hold buffer or delay cell stands on a pin that a select reaches. ``make
 check-hold-pins`` checks this on the final netlist.
 
+The two ties of the revision field are found by their module path after global
+placement and placed at the centroid of their loads, within the west column. They
+join the column's group, and they and their nets are kept from repair, so that each
+revision bit stays a wire from its tie to a gate input of its own. ``make
+check-revision`` checks the ties, their wires and their places.
+
 During repair on global routes every register, clock gate and clock buffer of the top
 is held in place (10,491 cells on top-column-25), and legalization makes room for
 repair's buffers around them. On top-column-25 the port registers' largest offset from

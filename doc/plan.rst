@@ -875,6 +875,28 @@ Level             Outline                     Area
 
 The release 1.1 attempt (section 7.8) changed no RTL.
 
+Release 1.2 changes the RTL after the freeze for its change plan (Kington-PEU release
+1.2: ECO readiness and the scan capture mode, section 3), because synthesis folded the
+ID register's constant into the read logic and a later revision would then have needed
+every mask. Bits 7:0 of ID, the revision, now come from ``peu_revision``, whose RTL
+gives the revision parameter (0x01) and whose netlist holds one tie-high and one
+tie-low cell of the restricted RVT library. Each revision bit is a wire from one of
+the two ties to a gate input of its own in the register file's read logic. Synthesis
+keeps both ties and the register file's revision wire, and placement keeps the ties
+and their nets from repair, beside the read logic in the west column. The ID still
+reads 0x5045_5501, the locked bench passes unchanged, and equivalence proves the
+synthesized and placed netlists against the new RTL. ``make check-revision`` holds the
+ties, their wires and their places in the layout, and ``make test-revision`` sees it
+fail on five bad copies.
+
+A later change of the revision is an ECO in the specification's sense (review finding
+R32). The locked bench and three of its cases (``core_reset``, ``registers``,
+``stall``) read the ID as 0x5045_5501, so the patch in ``eco/`` that make applies to a
+copy changes the revision parameter, the reference model's ID, the bench's ID value and
+those three cases together. The ECO has its own sign-off configuration with the same
+limits, a [frozen] table and its own targets. Its layout moves each changed bit's wire
+to the other tie and adds no cell.
+
 What the freeze leaves open in the RTL's checks: two lines and two branches that no
 run reaches (the default arm of the combiner's bank-state case and the clamp of a
 query width of 0), and the mutant survivors of the test plan.
