@@ -250,3 +250,16 @@ R28, and the sections named under Fix are those of the change plan.
           the netlist.                                                      configuration (section 3).                         failing cases ``test-revision``
                                                                                                                                holds each bit on its tie.
    =====  ======================================================  ========  =================================================  ==================================
+
+How the fixes were carried out:
+
+* R32: the revision is wired from two ties (design plan, section 11), and a later
+  revision is left to its own ECO. On the RTL of commit 40e462d, sign-off's function
+  groups (lock, design, bench, coverage, mutants) passed: the locked bench in 16 of 16
+  runs with the ID read as 0x5045_5501, coverage of 99.7% of lines and 99.3% of
+  branches, and 29 of 30 mutants and 20 of 20 in control logic caught, the survivor
+  being the listed mutant 25. Equivalence proved the synthesized netlist against the
+  RTL and the placed netlist against the synthesized one, and ``make check-revision``
+  passes on the placed top and fails on each of its five bad copies. The four-state
+  reset check passes on the RTL and on both netlists, and scan shift on the placed
+  netlist. No ECO of the revision has been made, so its sign-off run is still to come.
