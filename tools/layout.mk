@@ -15,6 +15,9 @@ picture_run = QT_QPA_PLATFORM=offscreen openroad -threads $(LAYOUT_THREADS) -no_
 # The top's ECO stage takes its repair rounds from this file (tools/README.rst, section 5)
 ECO_REPAIR := tools/eco_repair.tcl
 
+# The route stages read the overflow after repair from the router's messages with this file
+export ROUTE_OVERFLOW := tools/route_overflow.tcl
+
 include flow/flow.mk
 
 # Flat timing of the top with its lanes. The router's timer takes the same script as the
