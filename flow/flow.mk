@@ -96,7 +96,7 @@ $(LANE_DIR)/place/peu_lane.lef: $(LANE_DIR)/place/2_place.odb
 LANE_CTS_IN    := $(CLOCKED) $(CORNER_VIEWS) $(LANE_SDCS) $(LANE_DIR)/place/2_place.odb \
                   flow/lane/settings.tcl flow/lane/cts.tcl
 LANE_ROUTE_IN  := $(CLOCKED) $(CORNER_VIEWS) $(LANE_SDCS) $(LANE_DIR)/cts/3_cts.odb \
-                  flow/lane/settings.tcl flow/lane/route.tcl
+                  flow/lane/settings.tcl flow/lane/route.tcl $(ROUTE_OVERFLOW)
 LANE_FINISH_IN := $(CLOCKED) $(CORNER_VIEWS) $(LANE_SDCS) $(LANE_DIR)/route/4_route.odb \
                   flow/lane/settings.tcl flow/lane/finish.tcl
 
@@ -207,7 +207,7 @@ $(TOP_DIR)/place/2_place.odb: $(call sum,$(TOP_PLACE_IN))
 TOP_CTS_IN    := $(CLOCKED) $(CORNER_VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_SDCS) \
                  $(TOP_DIR)/place/2_place.odb $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/cts.tcl
 TOP_ROUTE_IN  := $(CLOCKED) $(CORNER_VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_SDCS) \
-                 $(TOP_DIR)/cts/3_cts.odb $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/route.tcl
+                 $(TOP_DIR)/cts/3_cts.odb $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/route.tcl $(ROUTE_OVERFLOW)
 # A flow with an ECO stage repairs the routed database on extracted wires before the finish
 TOP_ECO       := $(wildcard $(TOP_FLOW_DIR)/eco.tcl)
 TOP_ROUTED    := $(if $(TOP_ECO),$(TOP_DIR)/eco/4_eco.odb,$(TOP_DIR)/route/4_route.odb)

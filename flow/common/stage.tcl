@@ -70,6 +70,14 @@ proc report_stage_timing {name} {
     close $summary
 }
 
+# A figure of the stage's own, added to a summary that the timing report wrote
+proc add_summary_line {name line} {
+    set summary [open $::env(STAGE_DIR)/$name.summary a]
+    puts $summary $line
+    close $summary
+    puts "$name: $line"
+}
+
 # Repair and the limit reports leave the nets of ports held by case analysis alone, the scan
 # enable and test mode trees among them, which switch all the same. Their holds are lifted
 # for both.

@@ -30,7 +30,7 @@ read_sdc $::env(SDC)
 report_corner_timing 4_eco.before $corners
 
 repair_extracted_timing $eco_rounds $eco_setup_margin $eco_hold_margin $eco_slew_margin \
-    $::env(KIT_DIR)/rcx_patterns.rules
+    $::env(KIT_DIR)/rcx_patterns.rules $::env(STAGE_DIR)/4_eco.rounds
 
 save_stage 4_eco
 

@@ -98,10 +98,26 @@ repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/4_route.congestion.rpt
+# The router's messages are kept, since the overflow left at the end of the incremental
+# route is read from them (ROUTE_OVERFLOW)
+if {![info exists ::env(ROUTE_OVERFLOW)] || ![file readable $::env(ROUTE_OVERFLOW)]} {
+    error "route: no reader of the router's overflow given (ROUTE_OVERFLOW)"
+}
+source $::env(ROUTE_OVERFLOW)
+tee -variable incremental_route [list global_route -end_incremental -verbose \
+    -congestion_report_file $::env(STAGE_DIR)/4_route.congestion.rpt]
 
 estimate_parasitics -global_routing
 report_corner_timing 4_route.repaired $corners
+
+# ---------------------------------------------------------------
+# Overflow after repair
+# ---------------------------------------------------------------
+set overflow [incremental_route_overflow $incremental_route]
+add_summary_line 4_route.repaired [format "overflow_repaired %d" $overflow]
+if {$overflow > 0} {
+    error "route: repair's incremental global route left $overflow tracks of overflow"
+}
 
 # ---------------------------------------------------------------
 # Detailed route
@@ -117,3 +133,4 @@ save_stage 4_route
 extract_stage 4_route
 read_sdc $::env(SDC)
 report_corner_timing 4_route $corners
+add_summary_line 4_route [format "overflow_repaired %d" $overflow]
