@@ -19,7 +19,7 @@ help:
 	@echo "         cts-top route-top eco-top finish-top gds-top layout"
 	@echo "         equiv-lane equiv-top check-cells check-floorplan check-pin-order check-hold-pins"
 	@echo "         flat-timing sim test signoff ci"
-	@echo "         handoff test-handoff"
+	@echo "         handoff test-handoff wire-compare wire-timing"
 
 # ---------------------------------------------------------------
 # Restricted libraries and cell-list check
@@ -73,3 +73,4 @@ include mk/pins.mk
 include mk/hold_pins.mk
 include mk/floorplan.mk
 include mk/handoff.mk
+include mk/wires.mk

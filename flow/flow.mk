@@ -30,7 +30,7 @@ FORCE:
 # ---------------------------------------------------------------
 VIEWS        := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(RESTRICTED_LIBS_SS) $(MACRO_LIBS)
 CORNER_VIEWS := $(VIEWS) $(RESTRICTED_LIBS_TT) $(RESTRICTED_LIBS_FF)
-COMMON       := flow/flow.mk tools/layout.mk flow/common/stage.tcl
+COMMON       := flow/flow.mk tools/layout.mk flow/common/stage.tcl flow/common/wire_rc.tcl
 CLOCKED      := $(COMMON) flow/common/clock.tcl flow/common/report_corners.tcl
 
 export KIT_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS

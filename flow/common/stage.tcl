@@ -36,9 +36,14 @@ proc read_corner_views {corners} {
 
 # The kit's layer values, so that placement estimates match the router's later figures.
 # Its clock wire value is that of the thin layers; the trees are routed on M5 and above.
-proc set_wire_parasitics {} {
+# The signal layers then take the values fitted to extraction of the released layouts,
+# unless the kit's alone are asked for.
+proc set_wire_parasitics {{fitted 1}} {
     source $::env(KIT_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
+    if {$fitted} {
+        source flow/common/wire_rc.tcl
+    }
 }
 
 # Extracted parasitics reach the timer through a SPEF file, which is kept with the stage
