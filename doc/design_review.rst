@@ -228,3 +228,24 @@ outline 2.52 to 1", section 8):
   leads the worst paths, and no pipeline register on it was needed.
 * R28: the check returned with the column flow and passes on the final layout; it is
   seen to fail on a copy with a buffer ahead of one ``word_data`` register.
+
+5 Release 1.2
+=============
+
+The change plan of release 1.2 (Kington-PEU release 1.2: ECO readiness and the scan
+capture mode) was reviewed once, and its findings continue from R28. They are listed
+below with the run or check that covers each.
+
+.. table:: Release 1.2 findings
+
+   =====  ======================================================  ========  =================================================  ==================================
+   No.    Failing case                                            Severity  Fix                                                Covered by
+   =====  ======================================================  ========  =================================================  ==================================
+   R31    A rule that detailed routing starts only at zero        medium    Zero overflow binds the route stage, at the end    The route stage's
+          overflow cannot hold for the top's ECO rounds, which              of repair's incremental global route; the stage    ``overflow_repaired`` line and its
+          route globally and in detail within one router                    stops before detailed routing otherwise. The ECO   stop on a copy with capacity
+          command. On top-column-25 their incremental routes                rounds record the overflow that the router         removed; ``4_eco.rounds`` of the
+          carried 4 to 5 tracks of overflow, and the rounds                 reports, and zero router markers after each kept   ECO stage (run route-overflow-1 and
+          still took setup from +8.4 to +25.8 ps.                           round stay their bar (change plan, section 5).     the ECO rounds in
+                                                                                                                               ``runs/wire_estimate.rst``).
+   =====  ======================================================  ========  =================================================  ==================================

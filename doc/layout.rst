@@ -202,6 +202,36 @@ alone, and the lanes' M6 supply pins meet the top's M9 straps through via stacks
 M7 and M8. Global routing is judged before detailed routing: overflow, and setup and
 hold on the global routes before and after repair.
 
+Repair on global routes ends with an incremental global route, and detailed routing
+starts only if that route leaves no overflow. The route stage writes the overflow at
+its end as ``overflow_repaired`` into the repaired summary and the stage's summary,
+and stops otherwise. The top's ECO rounds route globally and in detail within one
+router command. For them the overflow that the router reports is recorded in
+``4_eco.rounds``, and the stage stops if a kept round leaves a router marker.
+
+The global-route estimate takes its resistance and capacitance per signal layer from
+``flow/common/wire_rc.tcl``, read after the kit's values. The file is written by ``make
+wire-compare``, which fits each layer's values to the flow's extraction of the final
+layouts, net by net (run wires-1 in ``runs/wire_estimate.rst``). The table gives the
+values.
+
+=====  ==================  ==================  ==================  ==================
+Layer  Kit R, Ohm/um       Fitted R, Ohm/um    Kit C, fF/um        Fitted C, fF/um
+=====  ==================  ==================  ==================  ==================
+M2     46.23               26.15               0.1845              0.1884
+M3     36.33               29.14               0.1540              0.1576
+M4     20.31               23.07               0.1894              0.1827
+M5     19.30               20.60               0.1716              0.1581
+M6     11.86               18.82               0.1761              0.1726
+M7     12.53               12.29               0.1470              0.1543
+=====  ==================  ==================  ==================  ==================
+
+With these values the estimate's summed capacitance and resistance match extraction
+within 2% at both levels, but the worst paths still differ by tens of ps, because the
+global routes detour and change layers, and because the clock tree's estimate is slower
+than its extraction. Vias, the clock wire value and placement's estimate keep the kit's
+figures. The layouts of release 1.1 were made with the kit's values.
+
 The two bitmap banks stand four M4 tracks (0.192 um) apart. Abutted, the lower bank's
 edge left the upper bank's first read pin no room for its via, and the router left
 one spacing marker there (``runs/lane_route.rst``). The north strip is then 14.09 um,
@@ -214,8 +244,7 @@ those of detailed routing in the route stage.
 Figure                                 Lane             Top
 =====================================  ===============  ===============
 global route overflow                  0                0 before repair,
-                                                        not measured
-                                                        after it
+                                                        0 after it
 router markers                         0                0
 wire length, um                        210,941          552,367
 wire on M2 / M3 / M4, um               24,592 / 51,886  94,385 / 97,543
@@ -232,9 +261,9 @@ cells and taps over the rows           67.2%            27.6%
 =====================================  ===============  ===============
 
 The top's first global route ended with no overflow. The incremental global route
-after repair started from 447 tracks of overflow, and the route log gives no figure
-at its end, so the overflow after repair is not measured. Detailed routing left no
-marker, and the check on the filled database found none. The ECO rounds brought the
+after repair started from 447 tracks of overflow and ended with none, as the route
+stage repeated from the released tree showed (run route-overflow-1 in
+``runs/wire_estimate.rst``). Detailed routing left no marker, and the check on the filled database found none. The ECO rounds brought the
 wire length to 553,244 um (M2 94,503, M3 97,796, M4 152,365, M5 53,624, M6 107,633
 and M7 47,320 um).
 
@@ -312,7 +341,11 @@ better (+10.8 ps). Records: ``runs/signoff_lane.rst`` and ``runs/signoff_top.rst
 * Repair on global routes does not foresee what extraction takes, 25 ps of setup and
   17 ps of hold at FF on top-column-25, and only the ECO stage wins it back. Over the
   routed runs of the second approach the ECO stage ended between +11.3 and +25.8 ps
-  of setup (``runs/top_column.rst``, section 8.3).
+  of setup (``runs/top_column.rst``, section 8.3). Most of it is the estimate's
+  reading of the clock tree after repair: the same global routes read +11.1 ps of
+  setup and +12.9 ps of hold once the clock wire value is set again, against +8.4 and
+  +6.1 ps extracted (``runs/wire_estimate.rst``, section 3). The repair steps are
+  unchanged, and no layout has been routed with the fitted wire values.
 * The gearboxes' word selects are driven by their select trees and are not among the
   worst paths of the final layout, but before the ECO stage lane 1's led at +8.4 ps.
   Registering the select, which would part its setup and hold paths, is an RTL change
