@@ -236,7 +236,7 @@ resistance.
   timing was not compared.
 * The clock wire reading after repair (section 3) was found but not mended: the repair
   block of the route stages is unchanged, and so is its aim.
-* The fit is shared by both levels. Fitted on one level alone, M3 capacitance differs
+* One fit serves both levels. Fitted on one level alone, M3 capacitance differs
   by 27% (lane 0.167, top 0.131 fF/um), so per-level values would fit each better.
 * Only the flow's extraction was compared. Sign-off's extraction reads the top's
   capacitance about 8.5% lower (run record "Top setup: the flow's figure and sign-off's").

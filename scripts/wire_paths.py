@@ -55,12 +55,12 @@ def main():
                     values.append(data[model][1][endpoint])
                 lines.append(f"  {endpoint:58} {values[0]:+7.1f} {values[1]:+7.1f} {values[2]:+7.1f} "
                              f"{values[0] - values[2]:+8.1f} {values[1] - values[2]:+8.1f}  {starts[endpoint]}")
-            shared = [endpoint for endpoint in worst[:args.spread]
+            common = [endpoint for endpoint in worst[:args.spread]
                       if all(endpoint in data[model][1] for model in MODELS)]
             for model in ("kit", "fitted"):
-                gaps = [data[model][1][endpoint] - extracted[endpoint] for endpoint in shared]
+                gaps = [data[model][1][endpoint] - extracted[endpoint] for endpoint in common]
                 deciles = statistics.quantiles(gaps, n=10)
-                lines.append(f"  {model} - extracted over the worst {len(shared)} endpoints by extraction: "
+                lines.append(f"  {model} - extracted over the worst {len(common)} endpoints by extraction: "
                              f"mean {statistics.mean(gaps):+.1f}, mean of magnitudes "
                              f"{statistics.mean(abs(gap) for gap in gaps):.1f}, 10th to 90th percentile "
                              f"{deciles[0]:+.1f} to {deciles[-1]:+.1f} ps")
