@@ -20,7 +20,7 @@ help:
 	@echo "         equiv-lane equiv-top check-cells check-floorplan check-pin-order check-hold-pins"
 	@echo "         check-revision test-revision"
 	@echo "         flat-timing sim test signoff ci"
-	@echo "         handoff test-handoff"
+	@echo "         handoff test-handoff wire-compare wire-timing"
 
 # ---------------------------------------------------------------
 # Restricted libraries and cell-list check
@@ -75,3 +75,4 @@ include mk/hold_pins.mk
 include mk/revision.mk
 include mk/floorplan.mk
 include mk/handoff.mk
+include mk/wires.mk

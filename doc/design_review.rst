@@ -242,6 +242,13 @@ R28, and the sections named under Fix are those of the change plan.
    =====  ======================================================  ========  =================================================  ==================================
    No.    Failing case                                            Severity  Fix                                                Covered by
    =====  ======================================================  ========  =================================================  ==================================
+   R31    A rule that detailed routing starts only at zero        medium    Zero overflow binds the route stage, at the end    The route stage's
+          overflow cannot hold for the top's ECO rounds, which              of repair's incremental global route; the stage    ``overflow_repaired`` line and its
+          route globally and in detail within one router                    stops before detailed routing otherwise. The ECO   stop on a copy with capacity
+          command. On top-column-25 their incremental routes                rounds record the overflow that the router         removed; ``4_eco.rounds`` of the
+          carried 4 to 5 tracks of overflow, and the rounds                 reports, and zero router markers after each kept   ECO stage (run route-overflow-1 and
+          still took setup from +8.4 to +25.8 ps.                           round stay their bar (change plan, section 5).     the ECO rounds in
+                                                                                                                               ``runs/wire_estimate.rst``).
    R32    A revision set in metal alone fails the locked bench.   low       A later revision is an ECO in the                  The later ECO's own sign-off run,
           The bench and three of its cases (``core_reset``,                 specification's sense: the revision parameter,     which this release does not make.
           ``registers``, ``stall``) read the ID as 0x5045_5501,             the model's and the bench's ID and the three       In this release the bench reads
