@@ -69,7 +69,7 @@ LANE_FLOORPLAN_IN := $(COMMON) $(VIEWS) $(LANE_NETLIST) $(LANE_SDCS) \
                      scripts/scan_swap.tcl
 LANE_PLACE_IN     := $(COMMON) $(VIEWS) $(LANE_SDCS) $(LANE_DIR)/floorplan/1_floorplan.odb \
                      flow/lane/settings.tcl flow/lane/place.tcl scripts/scan_procs.tcl \
-                     scripts/scan_stitch.tcl flow/common/report_mode.tcl flow/common/picture.tcl
+                     scripts/scan_stitch.tcl flow/common/spares.tcl flow/common/report_mode.tcl flow/common/picture.tcl
 
 floorplan-lane: $(LANE_DIR)/floorplan/1_floorplan.odb
 place-lane:     $(LANE_DIR)/place/2_place.odb
@@ -182,7 +182,8 @@ TOP_FLOORPLAN_IN := $(COMMON) $(VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_NET
                     scripts/pin_order.py rtl/peu.sv scripts/scan_swap.tcl
 TOP_PLACE_IN     := $(COMMON) $(VIEWS) $(LANE_ABSTRACT) $(LANE_TIMING) $(TOP_SDCS) $(TOP_DIR)/floorplan/1_floorplan.odb \
                     $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/place.tcl $(TOP_FLOW_DIR)/fanout_trees.tcl scripts/scan_procs.tcl \
-                    scripts/scan_stitch_top.tcl flow/common/report_mode.tcl flow/common/picture.tcl
+                    scripts/scan_stitch_top.tcl flow/common/spares.tcl flow/common/report_mode.tcl \
+                    flow/common/picture.tcl
 
 floorplan-top: $(TOP_DIR)/floorplan/1_floorplan.odb
 place-top:     $(TOP_DIR)/place/2_place.odb

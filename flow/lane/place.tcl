@@ -33,6 +33,12 @@ buffer_ports
 # ---------------------------------------------------------------
 global_placement -timing_driven -incremental -density $place_density
 
+# ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+source flow/common/spares.tcl
+insert_spares
+
 # Slew, load and fanout limits, the scan enable tree among them
 estimate_parasitics -placement
 repair_design_all

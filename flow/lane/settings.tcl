@@ -73,6 +73,33 @@ set clock_layers        M4-M6
 set place_density       0.60
 
 # ---------------------------------------------------------------
+# Spares
+# ---------------------------------------------------------------
+# One group: its gates and their count, a flop, and the ties. Every input is tied to the
+# group's tie-low, and the tie-high is left for a later fix.
+set spare_group {
+    INVx2_ASAP7_75t_R      2
+    BUFx2_ASAP7_75t_R      1
+    NAND2x1_ASAP7_75t_R    2
+    NOR2x1_ASAP7_75t_R     2
+    AOI22x1_ASAP7_75t_R    1
+    OAI22x1_ASAP7_75t_R    1
+    XOR2x1_ASAP7_75t_R     1
+}
+set spare_flop          DFFHQNx1_ASAP7_75t_R
+set spare_tie_low       TIELOx1_ASAP7_75t_R
+set spare_tie_high      TIEHIx1_ASAP7_75t_R
+set spare_gate_prefix   spare_cell_
+set spare_flop_prefix   spare_flop_
+
+# Groups are placed so that each reaches every cell within 20 um (Manhattan, between
+# origins), over bins of 2.16 um, which leaves room for the bins and legalization under
+# the 30 um limit
+set spare_reach         20.0
+set spare_bin           2.16
+set spare_limit         30.0
+
+# ---------------------------------------------------------------
 # Timing corners
 # ---------------------------------------------------------------
 # Setup is judged at SS, hold at every corner; TT gives the clock slew

@@ -41,6 +41,12 @@ source scripts/scan_stitch_top.tcl
 global_placement -timing_driven -incremental -density $place_density
 
 # ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+source flow/common/spares.tcl
+insert_spares
+
+# ---------------------------------------------------------------
 # Select trees
 # ---------------------------------------------------------------
 # Repair would drive a wide select through a chain of small buffers, which cost the
