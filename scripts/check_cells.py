@@ -15,6 +15,8 @@ from pathlib import Path
 SLVT_LIMIT_PCT = 28.0
 THRESHOLDS     = ("RVT", "LVT", "SLVT")
 SHOWN          = 20
+# Spare cells are held to the list like any cell, and counted apart from the function
+SPARE_PREFIXES = ("spare_cell_", "spare_flop_")
 
 
 class InputError(Exception):
@@ -186,7 +188,7 @@ def read_lef_areas(paths):
 # Classification
 # ---------------------------------------------------------------
 
-def classify(modules, top, table, blocks, areas):
+def classify(modules, top, table, blocks, areas, spare_prefixes=SPARE_PREFIXES):
     """Flattens the level below top and sorts every instance; returns counters and offending paths."""
     counts = Counter()
     thresholds = Counter()
@@ -220,6 +222,16 @@ def classify(modules, top, table, blocks, areas):
                 measure("blocks", cell, number)
             elif cell in modules:
                 walk(cell, path + "/", number)
+            elif cell in cells and instance.startswith(tuple(spare_prefixes)):
+                entry = cells[cell]
+                counts["spares"] += number
+                measure("spares", cell, number)
+                if entry["kind"] == "sequential":
+                    counts["spare_registers"] += number
+                if entry["rules"]:
+                    withdrawn[cell] += number
+                    if len(examples["withdrawn"]) < SHOWN:
+                        examples["withdrawn"].append(f"{path} ({cell}: {', '.join(entry['rules'])})")
             elif cell in cells:
                 entry = cells[cell]
                 counts["standard"] += number
@@ -261,7 +273,7 @@ def top_module(modules, level, path):
 # Main
 # ---------------------------------------------------------------
 
-def check_file(level, path, table, blocks, limit, lines, areas=None, run=None):
+def check_file(level, path, table, blocks, limit, lines, areas=None, run=None, spare_prefixes=SPARE_PREFIXES):
     suffixes = "".join(path.suffixes[-2:]) if path.suffix == ".gz" else path.suffix
     if suffixes in (".v", ".sv", ".v.gz"):
         modules = read_verilog(path)
@@ -271,13 +283,14 @@ def check_file(level, path, table, blocks, limit, lines, areas=None, run=None):
     else:
         raise InputError(f"{path}: neither a Verilog netlist (.v) nor a DEF (.def)")
 
-    counts, thresholds, area, unsized, withdrawn, unknown, examples = classify(modules, top, table, blocks, areas)
+    counts, thresholds, area, unsized, withdrawn, unknown, examples = classify(modules, top, table, blocks, areas,
+                                                                               spare_prefixes)
     failures = []
     standard = counts["standard"]
     standard_area = sum(area[threshold] for threshold in THRESHOLDS)
     lines.append(f"{level}  {path}  (top {top}{', run ' + run if run else ''})")
     if areas is None:
-        lines.append(f"  {'standard cells':<18}{standard:>9}")
+        lines.append(f"  {'standard cells':<18}{standard:>9}   (the function, spares apart)")
     else:
         lines.append(f"  {'':<18}{'cells':>9}{'share':>10}{'area (um2)':>14}{'share':>10}")
         lines.append(f"  {'standard cells':<18}{standard:>9}{'':>10}{standard_area:>14.2f}")
@@ -295,11 +308,16 @@ def check_file(level, path, table, blocks, limit, lines, areas=None, run=None):
             lines.append(f"  {label:<18}{counts[key]:>9}{'':>10}{area[key]:>14.2f}")
         else:
             lines.append(f"  {label:<18}{counts[key]:>9}")
-    lines.append(f"  {'withdrawn':<18}{sum(withdrawn.values()):>9}")
+    if areas is None:
+        lines.append(f"  {'spare cells':<18}{counts['spares']:>9}   ({counts['spare_registers']} flip-flops)")
+    else:
+        lines.append(f"  {'spare cells':<18}{counts['spares']:>9}{'':>10}{area['spares']:>14.2f}"
+                     f"   ({counts['spare_registers']} flip-flops)")
+    lines.append(f"  {'withdrawn':<18}{sum(withdrawn.values()):>9}   (spares included)")
     lines.append(f"  {'unclassified':<18}{sum(unknown.values()):>9}")
 
     if standard:
-        lines.append(f"  {'SLVT limit':<18}{limit:>17g} % of standard cells")
+        lines.append(f"  {'SLVT limit':<18}{limit:>17g} % of standard cells, spares apart")
     if not standard:
         failures.append("no standard cell, so there is no threshold mix to judge")
     elif 100.0 * thresholds["SLVT"] / standard > limit:
@@ -335,6 +353,8 @@ def main():
                         help="a LEF file whose cell sizes give the area columns")
     parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
                         help="the layout run that made a level's files")
+    parser.add_argument("--spare-prefix", action="append", default=[],
+                        help="instance name prefix of spare cells (default: " + ", ".join(SPARE_PREFIXES) + ")")
     parser.add_argument("--report", type=Path)
     args = parser.parse_args()
 
@@ -363,7 +383,7 @@ def main():
         for name in level[1:]:
             try:
                 passed &= check_file(level[0], Path(name), table, set(args.block), args.slvt_max, lines,
-                                     areas, runs.get(level[0]))
+                                     areas, runs.get(level[0]), tuple(args.spare_prefix) or SPARE_PREFIXES)
             except InputError as error:
                 lines.append(f"{level[0]}  {name}")
                 lines.append(f"  FAIL {error}")
