@@ -18,6 +18,7 @@ help:
 	@echo "         cts-lane route-lane finish-lane gds-lane views-lane"
 	@echo "         cts-top route-top eco-top finish-top gds-top layout"
 	@echo "         equiv-lane equiv-top check-cells check-floorplan check-pin-order check-hold-pins"
+	@echo "         check-spares test-spares"
 	@echo "         flat-timing sim test signoff ci"
 	@echo "         handoff test-handoff"
 
@@ -73,3 +74,4 @@ include mk/pins.mk
 include mk/hold_pins.mk
 include mk/floorplan.mk
 include mk/handoff.mk
+include mk/spares.mk
