@@ -14,6 +14,8 @@ from pathlib import Path
 ROTATED = {"E", "W", "FE", "FW"}
 MIRRORED_Y = {"FN", "S"}
 PHYSICAL_CLASSES = {"CORE WELLTAP", "CORE ENDCAP", "CORE SPACER", "CORE ANTENNACELL"}
+# Spare cells join no chain, and are counted apart
+SPARE_PREFIXES = ("spare_cell_", "spare_flop_")
 
 # Top outline window
 ASPECT_LOW = 2.45
@@ -430,7 +432,17 @@ def trace_chains(design, macros, count, limit, lockup=None, lane_master=None):
     left = scan_flops - seen
     if left:
         problems.append(f"{len(left)} scan flops in no chain, such as {sorted(left)[0]}")
+    chained = sorted(flop for flop in seen if flop.startswith(SPARE_PREFIXES))
+    if chained:
+        problems.append(f"{len(chained)} spare cells in a chain, such as {chained[0]}")
     return lengths, lanes, problems
+
+
+def spare_count(design, macros):
+    """Spare cells and spare flops of a placed design, which join no chain."""
+    spares = [component for name, component in design["components"].items() if name.startswith(SPARE_PREFIXES)]
+    flops = [component for component in spares if "CLK" in macros[component["master"]]["pins"]]
+    return f"{len(spares)} spare cells apart ({len(flops)} flip-flops), on no chain"
 
 
 # ---------------------------------------------------------------
@@ -507,7 +519,8 @@ def check_lane(report, design, macros, settings, limits):
     limit = int(settings["scan_chain_limit"])
     lengths, _, problems = trace_chains(design, macros, count, limit)
     report.result("scan chains", not problems,
-                  f"{count} chains of {lengths}, at most {limit}; {problems[:3] or 'all flops stitched'}")
+                  f"{count} chains of {lengths}, at most {limit}; {problems[:3] or 'all flops stitched'}; "
+                  f"{spare_count(design, macros)}")
 
     check_layers(report, design, settings, limits)
 
@@ -714,7 +727,7 @@ def check_top(report, design, macros, directions, settings, limits):
             problems.append(f"chain {k} passes {crossed[k][:2] or 'no lane'}, not {lane or 'no lane'} in order")
     report.result("scan chains", not problems,
                   f"{len(lengths)} chains of {lengths} top flops, at most {limit}, each through its lane's "
-                  f"{lane_chains} chains; {problems[:3] or 'all flops stitched'}")
+                  f"{lane_chains} chains; {problems[:3] or 'all flops stitched'}; {spare_count(design, macros)}")
 
     check_layers(report, design, settings, limits)
 

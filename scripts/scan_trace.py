@@ -16,6 +16,8 @@ from pathlib import Path
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|SL)$")
+# Spare cells join no chain, and are counted apart
+SPARE_PREFIXES = ("spare_cell_", "spare_flop_")
 
 
 class TraceError(Exception):
@@ -333,6 +335,11 @@ def main():
         faults.append(f"{len(loose)} scan flops on no chain, first {loose[0]}")
     if args.chain_file:
         faults += compare(chains, read_chain_file(args.chain_file))
+    spares = [(cell, name) for cell, name, pins in level.instances if name.startswith(SPARE_PREFIXES)]
+    spare_flops = [name for cell, name in spares if kit_name(cell).startswith(("DFF", "SDF"))]
+    chained = sorted(name for cell, name in spares if name in on_chain)
+    if chained:
+        faults.append(f"{len(chained)} spare cells on a chain, first {chained[0]}")
 
     for c in chains:
         print(f"chain {c['chain']}  length {c['length']:5d}  inversions {'odd ' if c['inverted'] else 'even'}  "
@@ -352,7 +359,8 @@ def main():
         print(f"FAIL  {fault}")
     if faults:
         return 1
-    print(f"PASS  {len(chains)} chains traced, {sum(c['length'] for c in chains)} flops")
+    print(f"PASS  {len(chains)} chains traced, {sum(c['length'] for c in chains)} flops; "
+          f"{len(spares)} spare cells apart ({len(spare_flops)} flip-flops), on no chain")
     return 0
 
 
