@@ -138,6 +138,9 @@ proc insert_spares {} {
     set reach [expr {round($::spare_reach * $dbu)}]
     set bin   [expr {round($::spare_bin * $dbu)}]
 
+    # Legalization first: at the top it moves cells that global placement left off the rows
+    # by up to 120 um, and the groups must stand by the cells where they end
+    detailed_placement
     set cells     [spare_function_cells $block]
     set registers {}
     foreach cell $cells {
@@ -232,7 +235,7 @@ proc insert_spares {} {
     global_connect
 
     # ---------------------------------------------------------------
-    # Legal places, then fixed
+    # Spares legalized, then fixed
     # ---------------------------------------------------------------
     # Only the spare gates are kept from repair and removal. A kept flop stops the clock
     # tree builder, so the spare flops are held by their fixed places alone.
