@@ -228,3 +228,27 @@ outline 2.52 to 1", section 8):
   leads the worst paths, and no pipeline register on it was needed.
 * R28: the check returned with the column flow and passes on the final layout; it is
   seen to fail on a copy with a buffer ahead of one ``word_data`` register.
+
+5 Release 1.2
+=============
+
+The change plan of release 1.2 (Kington-PEU release 1.2: ECO readiness and the scan
+capture mode) was reviewed with findings R29 to R33. The table gives those on the
+spare cells with the run or check that covers each.
+
+.. table:: Release 1.2 findings on spare cells
+
+   =====  ======================================================  ========  =================================================  ==================================
+   No.    Failing case                                            Severity  Fix                                                Covered by
+   =====  ======================================================  ========  =================================================  ==================================
+   R30    A spare flip-flop whose clock pin is tied leaves a      medium    The spare flip-flop's clock pin is connected to    lane-route-5: constraint reports
+          register pin without a clock. The lane's place and                the clock of the registers around it before the    of every lane stage empty in both
+          tree stages stop on any line of their constraint                  tree is built, so the tree builder takes it as a   modes; ``make check-spares``
+          report, so the lane flow and CI would stop at the                 sink. Its D is tied low, and it has a name prefix  (flops on the tree) and its
+          first spare.                                                      of its own (``spare_flop_``).                      failing case with a tied clock
+   R33    The only flip-flop with set and reset in the            low       The spare flip-flop is DFFHQNx1, without set or    ``make check-spares`` (group
+          restricted list would have both held asserted by                  reset, as the design's registers take their        contents) and its failing case of
+          the group's one tie-low, and a group had no logic 1.              resets through D. Every group also holds a         a group short of a cell
+          A fix that drives its reset would add the design's                tie-high, left free.
+          only asynchronous reset, on a register on no chain.
+   =====  ======================================================  ========  =================================================  ==================================

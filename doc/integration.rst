@@ -626,7 +626,38 @@ and its manifest lists 21 files. The cell-list report finds no withdrawn cell at
 either level. SLVT cells are 1.2% of the lane's standard cells and 11.9% of the top's,
 against the limit of 28% (the cell-list document, section 4).
 
-12 Open items
+12 Spare cells
+==============
+
+Both levels carry groups of spare cells for a fix made in metal alone: 22 groups in
+each lane and 41 at the top. Each group holds two INVx2, one BUFx2, two NAND2x1, two
+NOR2x1, one AOI22x1, one OAI22x1, one XOR2x1, one DFFHQNx1 flip-flop without set or
+reset, one tie-low and one tie-high, all RVT. Every function cell stands within 30 um
+(Manhattan, between cell origins) of every cell of some group, so a fix adds at most
+about 30 um of wire. In the lane the groups stand in the north strip and the channels
+between the macros, and at the top in the band and the west column. No group stands
+in a channel between lanes. The layout description, section 8, gives the placement
+and the figures.
+
+Spare gates and ties are named ``spare_cell_G_*``, the flip-flops ``spare_flop_G``,
+and the tie nets ``spare_tie_G``, where G is the group. Their places are fixed and
+listed, with each spare's cell and clock net, in ``build/<level>/place/spares.txt``.
+Every gate input is on the group's tie-low, every output is free, and the tie-high's
+output is the group's logic 1. The flip-flop's clock pin is a sink of the level's
+clock tree (``clk`` for every group of release 1.2) and its D is on the tie-low. The
+spares join no scan chain, so a fix that uses a spare flip-flop leaves it off the
+chains, and the cell counts of the cell-list report give the spares apart from the
+function.
+
+A metal-only fix takes the cells of the nearest group. It disconnects the chosen
+inputs from the group's tie-low and connects them to the nets of the fix, connects
+the chosen outputs to the loads, and, where a logic 1 is needed, uses the tie-high.
+A flip-flop needs only its D and Q connected, because its clock is already on the
+tree. The fix then reroutes the changed nets incrementally, and the other masks stay
+as they are. A register with a reset is built from the flip-flop and a gate on its D,
+as the design's own registers take their resets.
+
+13 Open items
 =============
 
 What is open at the block is listed below, with the run behind each figure.

@@ -302,7 +302,96 @@ Sign-off times the top on the lanes' views and reads its setup at SS 7.9 ps bett
 than flat timing of the same layout (flat-6, +22.3 ps), and its hold at FF 0.5 ps
 better (+10.8 ps). Records: ``runs/signoff_lane.rst`` and ``runs/signoff_top.rst``.
 
-8 What is not done
+8 Spare cells
+=============
+
+Both levels carry groups of spare cells for a later fix in metal alone. Each group
+holds the cells in the table, all from the restricted RVT library, 13 cells and
+1.39 um2 in all. The group's contents, cell names and reach are set in the Spares
+section of each level's settings.
+
+==================  =====  ============================  =======================================
+Function            Count  Cell                          Connection
+==================  =====  ============================  =======================================
+inverter            2      INVx2_ASAP7_75t_R             input on the tie-low, output free
+buffer              1      BUFx2_ASAP7_75t_R             input on the tie-low, output free
+NAND2               2      NAND2x1_ASAP7_75t_R           inputs on the tie-low, output free
+NOR2                2      NOR2x1_ASAP7_75t_R            inputs on the tie-low, output free
+AOI22               1      AOI22x1_ASAP7_75t_R           inputs on the tie-low, output free
+OAI22               1      OAI22x1_ASAP7_75t_R           inputs on the tie-low, output free
+XOR2                1      XOR2x1_ASAP7_75t_R            inputs on the tie-low, output free
+D flip-flop         1      DFFHQNx1_ASAP7_75t_R          clock on the tree, D on the tie-low
+tie-low             1      TIELOx1_ASAP7_75t_R           drives the group's inputs
+tie-high            1      TIEHIx1_ASAP7_75t_R           output free
+==================  =====  ============================  =======================================
+
+Gates and ties are named ``spare_cell_G_*`` and the flip-flop ``spare_flop_G``, where
+G is the group's number, so every check counts them apart from the function. The tie
+nets are named ``spare_tie_G``.
+
+8.1 Placement
+-------------
+
+The place stage inserts the groups after the scan chains are stitched and placed
+again with them (``flow/common/spares.tcl``, the same script at both levels). It first
+legalizes the placement, since at the top legalization moves cells that global
+placement left off the rows by up to 120 um, and the groups must stand by the cells
+where they end. The function's placed cells (every cell but macros, partitions, taps
+and fill) are then sorted into bins of 2.16 um, and a group place is chosen for the
+westernmost bin that no group reaches yet: the bin within 20 um of it that reaches
+the most bins not yet reached. Groups therefore stand only where the function's cells
+stand, and a lane channel at the top, which has no rows, never holds one. A group
+inside a placement region joins the region's members, so that legalization keeps it
+there. The 20 um reach leaves room under the 30 um limit for the bins (at most 4.3 um)
+and for legalization of the group.
+
+Each group is laid in two short rows at its place, legalized, and then fixed. The
+gates and ties are kept from repair and removal, and so are the tie nets. The spare
+flip-flop is held by its fixed place alone, because a kept flip-flop stops the clock
+tree builder. Its clock pin is connected before the tree is built to the clock that
+the nearest eight registers take, traced back from their clock pins through clock
+gates and buffers to the port, so the tree builder takes it as a sink. The stage
+writes the spare map ``build/<level>/place/spares.txt`` with every spare's cell, place
+and clock net, and fails if a function cell is more than 30 um from every group.
+
+The table gives the groups of each level at placement.
+
+=========================  ===============  ===============
+Figure                     Lane             Top
+=========================  ===============  ===============
+groups                     22               41
+spare cells                286              533
+spare flip-flops           22 (``clk``)     41 (``clk``)
+spare cell area, um2       30.5             56.8
+farthest function cell     23.1 um          23.2 um
+run                        lane-route-5     top-spares-2
+=========================  ===============  ===============
+
+The lane's groups stand in the north strip and in the channels between the
+dictionary, program and bank macros. The top's stand in the band, 18 of them inside
+the slices and the west column and the rest in the band's free middle. For none of
+the top's groups are most of the nearest eight registers on ``reg_clk``, so every top
+spare flip-flop is on ``clk``.
+
+8.2 Checks
+----------
+
+``make check-spares`` holds the final DEF and netlist of each level to its settings
+and spare map: every group holds the table's cells, every spare is FIXED at its place
+in the map, every spare input but the flip-flop's clock is on its own group's tie-low,
+no spare output drives a load (a tie-low only its own group), every spare flip-flop's
+clock net is driven by a buffer of the clock tree whose tree clocks function
+registers, every function cell is within 30 um of every cell of one group, and at the
+top no spare stands in a channel between two lanes or over a lane. ``make
+test-spares`` makes six bad copies of the lane's final database, each of which must
+fail on its own item, and one netlist with a spare of a withdrawn cell, which the
+cell-list check must fail.
+
+The tree builder gave some spare flip-flops a leaf of their own. On lane-route-5, 19
+of the 22 share a leaf net with function registers, and the other three are on leaves
+that clock spare flip-flops alone.
+
+9 What is not done
 ==================
 
 * The top's setup margin is +25.8 ps by the flow and +22.3 ps flat, short of the ECO

@@ -239,6 +239,8 @@ flops are cut into four horizontal bands of equal count. Each chain starts at th
 band's west end, runs east along its upper half and comes back west along the lower
 half, so both ends lie near the scan ports. The 3,395 flops give chains of 849, 849,
 849 and 848. The order is written to ``build/peu_lane/place/scan_chains.txt``.
+Spare flip-flops (section 7.6) are inserted after the chains are stitched, are plain
+flip-flops without a scan input, and join no chain.
 
 7.5 Top outline
 ---------------
@@ -370,6 +372,17 @@ gave (top-finish-11 in the run record Top setup margin), so the word select keep
 repair buffers. Registering the select, or deciding it a cycle early from the lane's
 credit state, would part the setup and hold paths; that is an RTL change and is left
 open.
+
+Spare cells. From release 1.2 both levels carry groups of spare cells for a fix in
+metal alone, each of two inverters, a buffer, two NAND2, two NOR2, an AOI22, an OAI22,
+an XOR2, a D flip-flop without set or reset, a tie-low and a tie-high. The place
+stage inserts them after the placement with the scan chains, where the function's
+legalized cells show the logic regions, so that every function cell is within 20 um
+of a group, against the limit of 30 um. A group never stands in a channel between
+lanes, which has no rows. The groups are fixed, their gates are kept from repair,
+every input is tied low, and the flip-flop's clock pin is a sink of the clock tree.
+The lane carries 22 groups (286 cells) and the top 41 (533 cells), which add about
+1% to each level's cell area. The layout description, section 8, gives the details.
 
 7.7 Checks
 ----------

@@ -72,6 +72,9 @@ A dash marks a figure that the run did not reach or did not record.
    top-column-23   top    GDS           +24.9     0         +11.1  0         0        6881.6
    top-column-24   top    global route  -166.8    \-        \-     \-        \-       \-
    top-column-25   top    GDS           +25.8     0         +10.8  0         0        6769.9
+   lane-route-5    lane   GDS, views    +95.0     0         +15.3  0         0        2906.8
+   top-spares-1    top    place, stop   \-        \-        \-     \-        \-       \-
+   top-spares-2    top    clock tree    +16.2     0         +14.0  \-        \-       5591.5
    ==============  =====  ============  ========  ========  =====  ========  =======  =======
 
 The first lane run was stopped at the tree and timed before repair. The placement
@@ -107,6 +110,8 @@ Records:
 * ``clean_build.rst``: the layouts and ``make signoff`` rebuilt from a clean clone.
 * ``release.rst``: releases 1.0 and 1.1, ``make signoff`` and the release bars from
   a clean clone.
+* ``spares.rst``: lane-route-5, top-spares-1 and top-spares-2, spare cell groups at
+  both levels.
 
 Sign-off runs are recorded in ``signoff_lane.rst`` and ``signoff_top.rst``, flat
 timing in ``flat_timing.rst``, and the figures of the last whole run of each level
