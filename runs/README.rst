@@ -74,7 +74,7 @@ A dash marks a figure that the run did not reach or did not record.
    top-column-25   top    GDS           +25.8     0         +10.8  0         0        6769.9
    lane-route-5    lane   GDS, views    +95.0     0         +15.3  0         0        2906.8
    top-spares-1    top    place, stop   \-        \-        \-     \-        \-       \-
-   top-spares-2    top    clock tree    +16.2     0         +14.0  \-        \-       5591.5
+   top-spares-2    top    route         +23.7     0         +15.9  0         0        6870.5
    ==============  =====  ============  ========  ========  =====  ========  =======  =======
 
 The first lane run was stopped at the tree and timed before repair. The placement

@@ -74,7 +74,10 @@ test-spares`` sees each of its six bad copies fail on its own item:
 Equivalence of the placed netlist against the RTL (``make equiv-lane
 EQUIV_NETLIST=place``) passes with the spares in it. Sign-off's early run on the placed
 lane gives SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc
-passed. The floorplan and scan check and the scan trace count the 286 spares apart,
+passed. Its note that the limits' capture clock entry matches no mode is
+expected until the capture mode is defined. On the finished lane sign-off's
+structure, equiv and rtl groups passed (``--only structure,equiv,rtl``, SIGNOFF
+PARTIAL, 19 items), the spare flip-flops among the netlist's registers. The floorplan and scan check and the scan trace count the 286 spares apart,
 on no chain.
 
 3 Top placement and clock tree
@@ -114,16 +117,48 @@ release 1.1's on two paths that were not among its worst:
    Endpoint: u_gearbox7.u_prior.g_entry[0].data[7]$_DFF_P_
       -17.0   slack (VIOLATED)
 
-The tree stage's repair took setup back to +16.2 ps, 1.5 ps short of release 1.1's
+The top's constraint reports of the place, tree and route stages hold the same lines as
+release 1.1's (the two resets' input delay, ``reg_addr[1:0]`` and the synchronizers'
+first stages) and no other. The tree stage's repair took setup back to +16.2 ps, 1.5 ps short of release 1.1's
 tree stage. The cause of the placement loss was not isolated. The insertion now
 legalizes the whole placement once before the select trees and the slew repair are
 built, where release 1.1 built both on global placement, and the groups take about
 57 um2 of the band's rows. A placement of the top with the legalization but no
 groups would separate the two, and was not run.
 
-4 Not done
+4 Top route
+===========
+
+The route stage ran on top-spares-2's tree (``make route-top``). The groups kept
+their places, every spare input stayed on its tie-low, and every cell was within
+24.5 um of a group on the routed database (the spare check, run by hand on
+``build/peu/route/4_route.def``). The table compares the stage with top-column-25's.
+
+.. table:: Top route stage before and after the spares
+
+   =====================================  =============  ============
+   Figure                                 top-column-25  top-spares-2
+   =====================================  =============  ============
+   setup at SS, global routes             -50.0          -69.7
+   setup at SS, repaired global routes    +33.2          +22.2
+   hold at FF, repaired global routes     +22.8          +23.8
+   setup at SS, extracted                 +8.4           +23.7
+   hold at FF, extracted                  +6.1           +15.9
+   hold at FF, shift, extracted           +6.1           +15.9
+   global route overflow                  0              0
+   router markers                         0              0
+   cell area, um2                         6,756.0        6,870.5
+   =====================================  =============  ============
+
+The worst setup path on extracted wires is lane 1's ``word_data`` path into gearbox
+1 (+23.7 ps), as on top-column-25. The gap between repaired global routes and
+extraction, which top-column-25 lost 24.8 ps of setup to, was 1.5 ps the other way
+here, so the route stage's setup figure does not predict the ECO stage's.
+
+5 Not done
 ==========
 
-The top's route, ECO and finish stages with spares, its final spare check, sign-off
-of either level and flat timing are recorded with the runs that make them, if any.
-The lane's scan shift simulation was not run on lane-route-5.
+The top's ECO and finish stages, its GDS, the spare check on the top's final
+database (``make check-spares-top`` fails until they exist), sign-off of the top and
+flat timing were not run with the spares. The lane's scan shift simulation was not
+run on lane-route-5. The placement loss of section 3 is not explained.
