@@ -18,7 +18,7 @@ help:
 	@echo "         cts-lane route-lane finish-lane gds-lane views-lane"
 	@echo "         cts-top route-top eco-top finish-top gds-top layout"
 	@echo "         equiv-lane equiv-top check-cells check-floorplan check-pin-order check-hold-pins"
-	@echo "         check-revision test-revision"
+	@echo "         check-revision test-revision check-spares test-spares"
 	@echo "         flat-timing sim test signoff ci"
 	@echo "         handoff test-handoff wire-compare wire-timing"
 
@@ -76,3 +76,4 @@ include mk/revision.mk
 include mk/floorplan.mk
 include mk/handoff.mk
 include mk/wires.mk
+include mk/spares.mk

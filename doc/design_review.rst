@@ -242,6 +242,11 @@ R28, and the sections named under Fix are those of the change plan.
    =====  ======================================================  ========  =================================================  ==================================
    No.    Failing case                                            Severity  Fix                                                Covered by
    =====  ======================================================  ========  =================================================  ==================================
+   R30    A spare flip-flop whose clock pin is tied leaves a      medium    The spare flip-flop's clock pin is connected to    lane-route-5: constraint reports
+          register pin without a clock. The lane's place and                the clock of the registers around it before the    of every lane stage empty in both
+          tree stages stop on any line of their constraint                  tree is built, so the tree builder takes it as a   modes; ``make check-spares``
+          report, so the lane flow and CI would stop at the                 sink. Its D is tied low, and it has a name prefix  (flops on the tree) and its
+          first spare.                                                      of its own (``spare_flop_``).                      failing case with a tied clock
    R31    A rule that detailed routing starts only at zero        medium    Zero overflow binds the route stage, at the end    The route stage's
           overflow cannot hold for the top's ECO rounds, which              of repair's incremental global route; the stage    ``overflow_repaired`` line and its
           route globally and in detail within one router                    stops before detailed routing otherwise. The ECO   stop on a copy with capacity
@@ -256,6 +261,11 @@ R28, and the sections named under Fix are those of the change plan.
           fails the bench on the RTL and the gate-level runs on             applies to a copy, under the ECO's own sign-off    ``make check-revision`` with its
           the netlist.                                                      configuration (section 3).                         failing cases ``test-revision``
                                                                                                                                holds each bit on its tie.
+   R33    The only flip-flop with set and reset in the            low       The spare flip-flop is DFFHQNx1, without set or    ``make check-spares`` (group
+          restricted list would have both held asserted by                  reset, as the design's registers take their        contents) and its failing case of
+          the group's one tie-low, and a group had no logic 1.              resets through D. Every group also holds a         a group short of a cell
+          A fix that drives its reset would add the design's                tie-high, left free.
+          only asynchronous reset, on a register on no chain.
    =====  ======================================================  ========  =================================================  ==================================
 
 How the fixes were carried out:
