@@ -36,14 +36,25 @@ proc read_corner_views {corners} {
 
 # The kit's layer values, so that placement estimates match the router's later figures.
 # Its clock wire value is that of the thin layers; the trees are routed on M5 and above.
-# The signal layers then take the values fitted to extraction of the released layouts,
-# unless the kit's alone are asked for.
-proc set_wire_parasitics {{fitted 1}} {
+# A level whose settings ask for it (wire_values fitted) then takes the signal layer values
+# fitted to extraction of the released layouts; 0 or 1 chooses the kit's or the fitted ones.
+proc set_wire_parasitics {{fitted ""}} {
     source $::env(KIT_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
+    if {$fitted eq ""} {
+        set fitted [expr {[info exists ::wire_values] && $::wire_values eq "fitted"}]
+    }
     if {$fitted} {
         source flow/common/wire_rc.tcl
     }
+}
+
+# Repair leaves the wires of the nets it changed on estimates of its own, which read the top's
+# worst paths 20 to 25 ps better than a fresh estimate of the same routes, so every net is
+# estimated again after each repair step, for the next step and for the report
+proc estimate_again {kind} {
+    set_wire_parasitics
+    estimate_parasitics -$kind
 }
 
 # Extracted parasitics reach the timer through a SPEF file, which is kept with the stage

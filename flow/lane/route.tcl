@@ -26,7 +26,9 @@ report_corner_timing 4_route.global $corners
 # ---------------------------------------------------------------
 global_route -start_incremental
 repair_design_all
+estimate_again global_routing
 repair_timing -setup -setup_margin $setup_margin
+estimate_again global_routing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -39,7 +41,7 @@ source $::env(ROUTE_OVERFLOW)
 tee -variable incremental_route [list global_route -end_incremental -verbose \
     -congestion_report_file $::env(STAGE_DIR)/4_route.congestion.rpt]
 
-estimate_parasitics -global_routing
+estimate_again global_routing
 report_corner_timing 4_route.repaired $corners
 
 # ---------------------------------------------------------------

@@ -72,6 +72,11 @@ set signal_layers       M2-M6
 set clock_layers        M4-M6
 set place_density       0.60
 
+# Wire values of the estimates. Over the lane's worst paths the kit's values read within 5 ps
+# of extraction after repair, and the values fitted over both levels 18 ps low in setup and
+# 6 ps high in hold (run record "Wire estimate against extraction").
+set wire_values         kit
+
 # ---------------------------------------------------------------
 # Spares
 # ---------------------------------------------------------------

@@ -65,6 +65,34 @@ check_placement
 puts "route: $buffered ports buffered"
 
 # ---------------------------------------------------------------
+# Reset pins in capture
+# ---------------------------------------------------------------
+# In capture the reset pins are clocked inputs with no minimum delay, and the first stages of
+# their synchronizers are clocked at the tree's late leaves. Behind the port buffer alone the
+# core's first stage missed hold at FF by 24 ps in capture (release 1.1 layout). Repair times
+# functional mode only, where these pins have a bound and no hold check, so a delay cell is
+# put ahead of each first stage here, with its nets kept from repair.
+foreach pin $reset_sync_first_stages {
+    set load [get_pins $pin]
+    if {[llength $load] != 1} {
+        error "route: no synchronizer pin $pin"
+    }
+    set delay [insert_buffer -buffer_cell $reset_delay_cell -load_pins $load \
+        -buffer_name reset_delay -net_name reset_delay_net]
+    $column addInst $delay
+    foreach iterm [$delay getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            $net setDoNotTouch 1
+        }
+    }
+    $delay setDoNotTouch 1
+}
+detailed_placement
+check_placement
+puts "route: [llength $reset_sync_first_stages] synchronizer first stages behind a delay cell"
+
+# ---------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------
 global_route -congestion_report_file $::env(STAGE_DIR)/4_route.congestion.rpt -verbose
@@ -94,7 +122,9 @@ puts "route: $held_cells registers, clock gates and clock buffers held in place"
 
 global_route -start_incremental
 repair_design_all
+estimate_again global_routing
 repair_timing -setup -setup_margin $route_setup_margin
+estimate_again global_routing
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
@@ -107,7 +137,7 @@ source $::env(ROUTE_OVERFLOW)
 tee -variable incremental_route [list global_route -end_incremental -verbose \
     -congestion_report_file $::env(STAGE_DIR)/4_route.congestion.rpt]
 
-estimate_parasitics -global_routing
+estimate_again global_routing
 report_corner_timing 4_route.repaired $corners
 
 # ---------------------------------------------------------------

@@ -136,6 +136,11 @@ set signal_layers       M2-M7
 set clock_layers        M4-M7
 set place_density       0.50
 
+# Wire values of the estimates. The values fitted to extraction bring repair's estimate of the
+# top's worst paths within 13 ps of extraction in setup and 10 in hold, against 20 and 18 with
+# the kit's (run record "Wire estimate against extraction").
+set wire_values         fitted
+
 # Logic nets of this many loads or more get a tree of one leaf buffer per group
 set select_tree_min_loads   24
 set select_tree_group       16
@@ -227,6 +232,10 @@ set eco_slew_margin     5
 # Every port that switches meets a buffer (an output also an inverter) of its own
 set port_buffer_cell    BUFx2_ASAP7_75t_R
 set port_clocks         {clk reg_clk}
+
+# Delay ahead of the reset synchronizers' first stages, for hold in capture
+set reset_sync_first_stages {u_core_reset_sync.capture*/D u_front_reset_sync.capture*/D}
+set reset_delay_cell    HB4xp67_ASAP7_75t_R
 
 # ---------------------------------------------------------------
 # Fill
