@@ -227,19 +227,59 @@ is unchanged (+0.9 and +10.1 ps). The top's worst setup endpoint, ``head_open`` 
 M7 (run record "Top outline 2.52 to 1", section 8.2), and M6 takes the higher
 resistance.
 
-5 Not done or not checked
+5 Estimating again after each repair step
+==========================================
+
+Section 3 left the state of the estimate after repair unexplained. Estimating every net
+again after repair, with the same values set again, moves more than the clock tree: on
+the worst path of the same global routes the data cells also slow down (an
+``INVxp67`` from 20.4 to 38.3 ps), so repair leaves the nets that it changed on
+estimates of its own, and its later steps and the stage's report read them. The route
+stages now estimate every net again after ``repair_design``, after setup repair and
+before the report (``estimate_again`` in the stage procedures). The runs below repeat
+the route stage from the released tree databases with that change, six threads for the
+top and four for the lane, and give repair's estimate after the incremental route
+against the extraction of the same stage after detailed routing.
+
+.. table:: Route stage, repaired estimate against extraction, ps
+
+   ========  =====  ======  ==============  ===============  ===============  =============  =============
+   Run       Level  Values  Estimated       Repaired,        Extracted,       Gap, setup     Gap, hold
+                            again           setup / hold     setup / hold
+   ========  =====  ======  ==============  ===============  ===============  =============  =============
+   released  top    kit     no              +33.2 / +22.8    +8.4 / +6.1      +24.8          +16.7
+   wires-6   top    kit     each step       +54.9 / +22.8    +35.4 / +4.7     +19.5          +18.1
+   wires-7   top    fitted  each step       +44.1 / +21.9    +31.1 / +11.7    +13.0          +10.2
+   lane-5    lane   kit     no              +93.9 / +16.1    +95.6 / +15.4    -1.7           +0.7
+   wires-10  lane   fitted  no              +62.0 / +16.0    +80.6 / +8.7     -18.6          +7.3
+   wires-8   lane   kit     each step       +107.9 / +16.1   +112.7 / +14.7   -4.8           +1.4
+   wires-9   lane   fitted  each step       +62.2 / +16.0    +80.0 / +9.9     -17.8          +6.1
+   ========  =====  ======  ==============  ===============  ===============  =============  =============
+
+Lane-5 is the lane's route stage of lane-route-5, with spares and the kit's values, and
+run wires-5 is the session of section 3 repeated with every net estimated again (+11.1
+and +12.9 ps). At the top, estimating again gives repair a truer aim, and the routed
+setup rises from +8.4 to +35.4 ps; the fitted values then narrow the gap to 13 ps of
+setup and 10 ps of hold, and keep 7 ps more hold after detailed routing. In the lane
+the fitted values, which the top's nets dominate, read the worst paths 18 ps low in
+setup and 6 ps high in hold, where the kit's values read within 5 and 2 ps. Each level
+therefore takes the values that its own comparison favours: the top the fitted ones and
+the lane the kit's (``wire_values`` in each level's settings), with every net estimated
+again after each repair step at both levels.
+
+The gap does not close to zero at the top. The causes of section 4 stand, and most of
+what is left is hold on the gearboxes' scan inputs and the clock trunks, which the ECO
+stage mends on extracted wires.
+
+6 Not done or not checked
 =========================
 
-* No layout was routed again with the fitted values, so their effect on repair and on
-  a routed result is not known. The route stages of both levels were run up to detailed
-  routing with them in the session check of section 1 (lane overflow 0), and their
-  timing was not compared.
-* The clock wire reading after repair (section 3) was found but not mended: the repair
-  block of the route stages is unchanged, and so is its aim.
-* One fit serves both levels. Fitted on one level alone, M3 capacitance differs
-  by 27% (lane 0.167, top 0.131 fF/um), so per-level values would fit each better.
+* The tree stage's repair was not given the same treatment, as it was not measured.
+* One fit serves both levels, and only the top uses it. Fitted on one level alone, M3
+  capacitance differs by 27% (lane 0.167, top 0.131 fF/um), so per-level values would
+  fit each better.
 * Only the flow's extraction was compared. Sign-off's extraction reads the top's
   capacitance about 8.5% lower (run record "Top setup: the flow's figure and sign-off's").
-* Runs wires-3 and wires-4 and route-overflow-1 were scratch sessions outside the
+* Runs wires-3 to wires-10 and route-overflow-1 were scratch sessions outside the
   build folder, not kept. Run wires-1 and wires-2 are ``make wire-compare`` and ``make
   wire-timing`` at four threads, which write ``build/wire_compare``.
