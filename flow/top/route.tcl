@@ -77,8 +77,9 @@ foreach pin $reset_sync_first_stages {
     if {[llength $load] != 1} {
         error "route: no synchronizer pin $pin"
     }
-    set delay [insert_buffer -buffer_cell $reset_delay_cell -load_pins $load \
+    set inserted [insert_buffer -buffer_cell $reset_delay_cell -load_pins $load \
         -buffer_name reset_delay -net_name reset_delay_net]
+    set delay [$block findInst [get_full_name $inserted]]
     $column addInst $delay
     foreach iterm [$delay getITerms] {
         set net [$iterm getNet]
