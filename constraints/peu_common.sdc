@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# peu_common.sdc  Top constraints shared by both modes
+# peu_common.sdc  Top constraints shared by every mode
 # ---------------------------------------------------------------
 
 # ---------------------------------------------------------------
@@ -78,20 +78,11 @@ set_output_delay {*}$register_reference -max $register_test_delay $register_test
 set_output_delay {*}$register_reference -min 0                    $register_test_outputs
 
 # ---------------------------------------------------------------
-# Asynchronous resets
-# ---------------------------------------------------------------
-# The specification's longest maximum delay, one core period in either mode
-set crossing_bound 943
-
-# rst_n and reg_rst_n are asynchronous, so in place of a clocked budget they are bounded to their
-# synchronizers (and in test mode to the logic they then drive)
-set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
-# A synchronizer's first stage may go metastable on an asynchronous input, so no hold check applies
-set_false_path -hold -from $reset_inputs
-
-# ---------------------------------------------------------------
 # clk and reg_clk crossings
 # ---------------------------------------------------------------
+# The specification's longest maximum delay, one core period in every mode
+set crossing_bound 943
+
 # The clocks are asynchronous and every path between them ends in a synchronizer or in data held
 # while a request is open, so each path is bounded in place of a clocked check
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# peu_lane_common.sdc  Lane constraints shared by both modes
+# peu_lane_common.sdc  Lane constraints shared by every mode
 # ---------------------------------------------------------------
 
 # ---------------------------------------------------------------

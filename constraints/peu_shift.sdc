@@ -29,3 +29,13 @@ set register_output  5000
 set test_share       0.5
 
 source [file join [file dirname [info script]] peu_common.sdc]
+
+# ---------------------------------------------------------------
+# Asynchronous resets
+# ---------------------------------------------------------------
+# rst_n and reg_rst_n are not clocked while the chains shift, so in place of a clocked budget they
+# are bounded to their synchronizers and, past the reset selects, to the reset stages and the
+# register front end
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
+# A synchronizer's first stage may go metastable on an asynchronous input, so no hold check applies
+set_false_path -hold -from $reset_inputs

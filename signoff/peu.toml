@@ -24,6 +24,10 @@ sdc  = ["constraints/peu_func.sdc"]
 name = "shift"
 sdc  = ["constraints/peu_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/peu_capture.sdc"]
+
 # ---------------------------------------------------------------
 # Port budgets beyond the specification's
 # ---------------------------------------------------------------

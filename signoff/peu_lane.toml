@@ -26,12 +26,17 @@ sdc  = ["constraints/peu_lane_func.sdc"]
 name = "shift"
 sdc  = ["constraints/peu_lane_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/peu_lane_capture.sdc"]
+
 # ---------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------
 # Every port meets a band register of the top about 40 um away: a quarter of the period in, a fifth
 # out. The output minimum of -60 ps (hold and clock offset) is a larger share of the functional
-# period than of the shift period, hence an entry for each mode.
+# period than of the 10 ns test period, hence an entry for the functional mode and one for the
+# two test modes.
 [[timing.port]]
 name       = ["*"]
 modes      = ["func"]
@@ -40,7 +45,7 @@ output_pct = [-6.3, 20.0]
 
 [[timing.port]]
 name       = ["*"]
-modes      = ["shift"]
+modes      = ["shift", "capture"]
 input_pct  = [0.0, 25.0]
 output_pct = [-0.5, 20.0]
 
