@@ -46,12 +46,14 @@ LANE_NETLIST ?= $(LANE_DIR)/synth/peu_lane.v
 TOP_NETLIST  ?= $(TOP_DIR)/synth/peu.v
 LANE_SDC     ?= constraints/peu_lane_func.sdc
 LANE_SHIFT   ?= constraints/peu_lane_shift.sdc
+LANE_CAPTURE ?= constraints/peu_lane_capture.sdc
 TOP_SDC      ?= constraints/peu_func.sdc
 TOP_SHIFT    ?= constraints/peu_shift.sdc
+TOP_CAPTURE  ?= constraints/peu_capture.sdc
 
 # The mode files source their level's common file
-LANE_SDCS    := $(LANE_SDC) $(LANE_SHIFT) $(wildcard constraints/peu_lane_common.sdc)
-TOP_SDCS     := $(TOP_SDC) $(TOP_SHIFT) $(wildcard constraints/peu_common.sdc)
+LANE_SDCS    := $(LANE_SDC) $(LANE_SHIFT) $(LANE_CAPTURE) $(wildcard constraints/peu_lane_common.sdc)
+TOP_SDCS     := $(TOP_SDC) $(TOP_SHIFT) $(TOP_CAPTURE) $(wildcard constraints/peu_common.sdc)
 
 # The lanes enter the top as the routed lane's abstract and timing views. A quick check of the
 # top's floorplan alone may take the placed lane's abstract instead (LANE_ABSTRACT, LANE_TIMING).
@@ -85,6 +87,8 @@ $(LANE_DIR)/place/2_place.odb: $(call sum,$(LANE_PLACE_IN))
 	    $(call layout_run,flow/lane/place.tcl,$(@D)/place.log)
 	STAGE_DIR=$(@D) INPUT=$@ SDC=$(LANE_SHIFT) MODE=shift BLOCK_LEFS= \
 	    $(call layout_run,flow/common/report_mode.tcl,$(@D)/shift.log)
+	STAGE_DIR=$(@D) INPUT=$@ SDC=$(LANE_CAPTURE) MODE=capture BLOCK_LEFS= \
+	    $(call layout_run,flow/common/report_mode.tcl,$(@D)/capture.log)
 	STAGE_DIR=$(@D) DEF=$(@D)/2_place.def BLOCK_LEFS= PICTURE_RESOLUTION=0.1 \
 	    $(call picture_run,flow/common/picture.tcl,$(@D)/picture.log)
 
@@ -105,28 +109,34 @@ cts-lane:    $(LANE_DIR)/cts/3_cts.odb
 route-lane:  $(LANE_DIR)/route/4_route.odb
 finish-lane: $(LANE_DIR)/final/5_finish.odb
 
-# Each stage's timing in scan shift, from its saved database
+# Each stage's timing in scan shift and in scan capture, from its saved database
 # $(call shift_report,STAGE ODB,PARASITICS,SHIFT SDC,BLOCK VIEWS)
 shift_report = STAGE_DIR=$(dir $(1)) INPUT=$(1) SDC=$(3) MODE=shift PARASITICS=$(2) $(4) \
     $(call layout_run,flow/common/report_corners.tcl,$(dir $(1))shift.log)
+# $(call capture_report,STAGE ODB,PARASITICS,CAPTURE SDC,BLOCK VIEWS)
+capture_report = STAGE_DIR=$(dir $(1)) INPUT=$(1) SDC=$(3) MODE=capture PARASITICS=$(2) $(4) \
+    $(call layout_run,flow/common/report_corners.tcl,$(dir $(1))capture.log)
 
 $(LANE_DIR)/cts/3_cts.odb: $(call sum,$(LANE_CTS_IN))
 	@mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$(LANE_DIR)/place/2_place.odb SDC=$(LANE_SDC) BLOCK_LEFS= \
 	    $(call layout_run,flow/lane/cts.tcl,$(@D)/cts.log)
 	$(call shift_report,$@,placement,$(LANE_SHIFT),BLOCK_LEFS=)
+	$(call capture_report,$@,placement,$(LANE_CAPTURE),BLOCK_LEFS=)
 
 $(LANE_DIR)/route/4_route.odb: $(call sum,$(LANE_ROUTE_IN))
 	@mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$(LANE_DIR)/cts/3_cts.odb SDC=$(LANE_SDC) BLOCK_LEFS= \
 	    $(call layout_run,flow/lane/route.tcl,$(@D)/route.log)
 	$(call shift_report,$@,extract,$(LANE_SHIFT),BLOCK_LEFS=)
+	$(call capture_report,$@,extract,$(LANE_CAPTURE),BLOCK_LEFS=)
 
 $(LANE_DIR)/final/5_finish.odb: $(call sum,$(LANE_FINISH_IN))
 	@mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$(LANE_DIR)/route/4_route.odb SDC=$(LANE_SDC) BLOCK_LEFS= \
 	    $(call layout_run,flow/lane/finish.tcl,$(@D)/finish.log)
 	$(call shift_report,$@,extract,$(LANE_SHIFT),BLOCK_LEFS=)
+	$(call capture_report,$@,extract,$(LANE_CAPTURE),BLOCK_LEFS=)
 	STAGE_DIR=$(@D) DEF=$(@D)/5_finish.def BLOCK_LEFS= PICTURE_RESOLUTION=0.05 \
 	    $(call picture_run,flow/common/picture.tcl,$(@D)/picture.log)
 
@@ -198,6 +208,8 @@ $(TOP_DIR)/place/2_place.odb: $(call sum,$(TOP_PLACE_IN))
 	    $(call layout_run,$(TOP_FLOW_DIR)/place.tcl,$(@D)/place.log)
 	STAGE_DIR=$(@D) INPUT=$@ SDC=$(TOP_SHIFT) MODE=shift $(TOP_BLOCKS) \
 	    $(call layout_run,flow/common/report_mode.tcl,$(@D)/shift.log)
+	STAGE_DIR=$(@D) INPUT=$@ SDC=$(TOP_CAPTURE) MODE=capture $(TOP_BLOCKS) \
+	    $(call layout_run,flow/common/report_mode.tcl,$(@D)/capture.log)
 	STAGE_DIR=$(@D) DEF=$(@D)/2_place.def $(TOP_BLOCKS) PICTURE_RESOLUTION=0.25 \
 	    $(call picture_run,flow/common/picture.tcl,$(@D)/picture.log)
 
@@ -228,24 +240,28 @@ $(TOP_DIR)/cts/3_cts.odb: $(call sum,$(TOP_CTS_IN))
 	STAGE_DIR=$(@D) INPUT=$(TOP_DIR)/place/2_place.odb SDC=$(TOP_SDC) $(TOP_BLOCKS) \
 	    $(call layout_run,$(TOP_FLOW_DIR)/cts.tcl,$(@D)/cts.log)
 	$(call shift_report,$@,placement,$(TOP_SHIFT),$(TOP_BLOCKS))
+	$(call capture_report,$@,placement,$(TOP_CAPTURE),$(TOP_BLOCKS))
 
 $(TOP_DIR)/route/4_route.odb: $(call sum,$(TOP_ROUTE_IN))
 	@mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$(TOP_DIR)/cts/3_cts.odb SDC=$(TOP_SDC) $(TOP_BLOCKS) \
 	    $(call layout_run,$(TOP_FLOW_DIR)/route.tcl,$(@D)/route.log)
 	$(call shift_report,$@,extract,$(TOP_SHIFT),$(TOP_BLOCKS))
+	$(call capture_report,$@,extract,$(TOP_CAPTURE),$(TOP_BLOCKS))
 
 $(TOP_DIR)/eco/4_eco.odb: $(call sum,$(TOP_ECO_IN))
 	@mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$(TOP_DIR)/route/4_route.odb SDC=$(TOP_SDC) $(TOP_BLOCKS) ECO_REPAIR=$(ECO_REPAIR) \
 	    $(call layout_run,$(TOP_ECO),$(@D)/eco.log)
 	$(call shift_report,$@,extract,$(TOP_SHIFT),$(TOP_BLOCKS))
+	$(call capture_report,$@,extract,$(TOP_CAPTURE),$(TOP_BLOCKS))
 
 $(TOP_DIR)/final/5_finish.odb: $(call sum,$(TOP_FINISH_IN))
 	@mkdir -p $(@D)
 	STAGE_DIR=$(@D) INPUT=$(TOP_ROUTED) SDC=$(TOP_SDC) $(TOP_BLOCKS) \
 	    $(call layout_run,$(TOP_FLOW_DIR)/finish.tcl,$(@D)/finish.log)
 	$(call shift_report,$@,extract,$(TOP_SHIFT),$(TOP_BLOCKS))
+	$(call capture_report,$@,extract,$(TOP_CAPTURE),$(TOP_BLOCKS))
 	STAGE_DIR=$(@D) DEF=$(@D)/5_finish.def $(TOP_BLOCKS) PICTURE_RESOLUTION=0.2 \
 	    $(call picture_run,flow/common/picture.tcl,$(@D)/picture.log)
 

@@ -6,7 +6,7 @@ FLAT_DIR      := $(BUILD)/flat_timing
 FLAT_THREADS  ?= 2
 FLAT_JOBS     ?= 2
 FLAT_CORNERS  ?= SS TT FF
-FLAT_MODES    ?= func shift
+FLAT_MODES    ?= func shift capture
 FLAT_LANES    := u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7
 FLAT_TIMEOUT  ?= 20m
 

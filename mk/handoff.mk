@@ -8,7 +8,7 @@ HANDOFF_TEST     := $(HANDOFF_WORK)/test
 LANE_HANDOFF     := $(HANDOFF_DIR)/peu_lane
 TOP_HANDOFF      := $(HANDOFF_DIR)/peu
 HANDOFF_CORNERS  := SS TT FF
-HANDOFF_MODES    := func shift
+HANDOFF_MODES    := func shift capture
 
 # The caller names the layout runs that made the final layouts
 LANE_LAYOUT_RUN  ?= not given

@@ -174,7 +174,7 @@ proc report_flat {} {
 
     set report $folder/$name.timing.rpt
     file delete $report
-    note [format "%-6s %-6s %-6s %10s %12s %10s %10s" mode check corner "wns (ps)" "tns (ps)" "cross (ps)" "inner (ps)"]
+    note [format "%-7s %-6s %-6s %10s %12s %10s %10s" mode check corner "wns (ps)" "tns (ps)" "cross (ps)" "inner (ps)"]
     foreach check $checks {
         lassign $check type side
         set options [list -path_delay $side -format full_clock_expanded -digits 1]
@@ -208,7 +208,7 @@ proc report_flat {} {
         report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 \
             -format end -digits 1 >> $report
 
-        note [format "%-6s %-6s %-6s %10.1f %12.1f %10s %10s" $mode $type $corner $wns $tns $lane_wns $inner]
+        note [format "%-7s %-6s %-6s %10.1f %12.1f %10s %10s" $mode $type $corner $wns $tns $lane_wns $inner]
         if {$wns < 0} {
             fail [format "%s at %s: worst slack %.1f ps" $type $corner $wns]
         }
