@@ -317,3 +317,30 @@ check-floorplan-top: $(TOP_DIR)/place/2_place.odb
 	    > $(TOP_DIR)/place/bad_outline.def
 	@! $(CHECK_TOP) --pending /dev/null --def $(TOP_DIR)/place/bad_outline.def > $(TOP_DIR)/place/bad_outline.txt
 	@grep '^FAIL  top aspect' $(TOP_DIR)/place/bad_outline.txt
+
+# ---------------------------------------------------------------
+# Top constraint gate
+# ---------------------------------------------------------------
+# The gate must pass the final stage's report as it stands and stop on a copy with one more
+# unconstrained endpoint, a register of the register file
+SETUP_GATE_DIR      := $(TOP_DIR)/final/setup_gate
+SETUP_GATE_ENDPOINT := u_reg_file.push_rows[0]$$_DFF_P_/D
+
+# $(call setup_gate,FOLDER,STAGE)
+setup_gate = printf '%s\n' 'source flow/common/stage.tcl' 'source $(TOP_FLOW_DIR)/settings.tcl' \
+    'require_known_setup $(2) $$known_setup_lines' | STAGE_DIR=$(1) tclsh /dev/stdin
+
+.PHONY: test-setup-gate
+test-setup-gate:
+	@mkdir -p $(SETUP_GATE_DIR)
+	@$(call setup_gate,$(TOP_DIR)/final,5_finish) > $(SETUP_GATE_DIR)/final.txt 2>&1 \
+	    || { cat $(SETUP_GATE_DIR)/final.txt; exit 1; }
+	@grep -c '^constraints: known' $(SETUP_GATE_DIR)/final.txt | sed 's/^/test-setup-gate: final report passes with known lines: /'
+	@grep -q 'unconstrained endpoints\.$$' $(TOP_DIR)/final/5_finish.check_setup.rpt
+	@awk -v extra='  $(SETUP_GATE_ENDPOINT)' \
+	    '/unconstrained endpoints\.$$/ { $$4 = $$4 + 1; print; print extra; next } { print }' \
+	    $(TOP_DIR)/final/5_finish.check_setup.rpt > $(SETUP_GATE_DIR)/extra_endpoint.check_setup.rpt
+	@! $(call setup_gate,$(SETUP_GATE_DIR),extra_endpoint) > $(SETUP_GATE_DIR)/extra_endpoint.txt 2>&1
+	@grep -E '^constraints: (NEW|lines)' $(SETUP_GATE_DIR)/extra_endpoint.txt
+	@grep -qF 'constraints: NEW    unconstrained endpoint: $(SETUP_GATE_ENDPOINT)' $(SETUP_GATE_DIR)/extra_endpoint.txt
+	@echo 'test-setup-gate: the gate stops on one more unconstrained endpoint, $(SETUP_GATE_ENDPOINT)'

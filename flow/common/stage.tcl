@@ -105,6 +105,70 @@ proc require_clean_setup {name} {
     }
 }
 
+# Fails the stage on any line of its constraint report but the known ones, each given as
+# {heading item reason}. A heading is compared without its count and plural endings, and a
+# line that is neither a heading nor an item under one fails too.
+proc require_known_setup {name known} {
+    set report $::env(STAGE_DIR)/$name.check_setup.rpt
+    if {![file readable $report]} {
+        error "constraints: no report $report"
+    }
+    set reasons [dict create]
+    foreach entry $known {
+        if {[llength $entry] != 3} {
+            error "constraints: a known line needs a heading, an item and a reason: $entry"
+        }
+        lassign $entry heading item reason
+        dict set reasons [list [setup_heading $heading] $item] $reason
+    }
+
+    set stream [open $report]
+    set lines  [split [read $stream] \n]
+    close $stream
+    set heading ""
+    set expected 0
+    set listed   0
+    set unknown  {}
+    foreach line $lines {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count text]} {
+            if {$heading ne "" && $listed != $expected} {
+                lappend unknown "$heading: $expected announced, $listed listed"
+            }
+            set heading  [setup_heading $text]
+            set expected $count
+            set listed   0
+            continue
+        }
+        if {$heading ne "" && [regexp {^  (\S+)$} $line -> item]} {
+            incr listed
+            if {[dict exists $reasons [list $heading $item]]} {
+                puts "constraints: known  $heading  $item  ([dict get $reasons [list $heading $item]])"
+            } else {
+                lappend unknown "$heading: $item"
+            }
+            continue
+        }
+        lappend unknown "unread line: $line"
+    }
+    if {$heading ne "" && $listed != $expected} {
+        lappend unknown "$heading: $expected announced, $listed listed"
+    }
+
+    foreach line $unknown {
+        puts "constraints: NEW    $line"
+    }
+    if {[llength $unknown]} {
+        error "constraints: lines beyond the known ones [llength $unknown], see $report"
+    }
+}
+
+proc setup_heading {text} {
+    regsub -all {(\w\w)s\M} $text {\1}
+}
+
 # Setup at the slow corner and hold at every corner, with the clock figures of a built tree
 proc report_corner_timing {name corners {clocked 1}} {
     set folder $::env(STAGE_DIR)

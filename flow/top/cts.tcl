@@ -38,6 +38,6 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-# Reported, not enforced: the top's constraint gaps are listed in the stage's check_setup report
 report_corner_timing 3_cts $corners
+require_known_setup 3_cts $known_setup_lines
 save_stage 3_cts

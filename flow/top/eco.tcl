@@ -37,3 +37,4 @@ save_stage 4_eco
 extract_stage 4_eco
 read_sdc $::env(SDC)
 report_corner_timing 4_eco $corners
+require_known_setup 4_eco $known_setup_lines

@@ -36,3 +36,4 @@ extract_stage 5_finish
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 report_corner_timing 5_finish $corners
+require_known_setup 5_finish $known_setup_lines

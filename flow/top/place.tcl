@@ -88,8 +88,8 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-# Reported, not enforced: the top's constraint gaps are listed in the stage's check_setup report
 report_stage_timing 2_place
+require_known_setup 2_place $known_setup_lines
 save_stage 2_place
 
 # Congestion estimate only; the routes are not kept

@@ -117,3 +117,4 @@ save_stage 4_route
 extract_stage 4_route
 read_sdc $::env(SDC)
 report_corner_timing 4_route $corners
+require_known_setup 4_route $known_setup_lines

@@ -157,6 +157,26 @@ set hold_clean_registers    {u_gearbox*.word_data* u_merge.credit*}
 set corners             {SS TT FF}
 
 # ---------------------------------------------------------------
+# Constraint report
+# ---------------------------------------------------------------
+# Lines that every stage's functional constraint report may hold, each with its reason. Any
+# other line stops the stage.
+set known_setup_lines {
+    {"input ports missing set_input_delay" rst_n
+        "asynchronous in functional mode, bounded to its synchronizer by a maximum delay"}
+    {"input ports missing set_input_delay" reg_rst_n
+        "asynchronous in functional mode, bounded to its synchronizer by a maximum delay"}
+    {"unconstrained endpoints" reg_addr[0]
+        "unread: registers are 32-bit words, so address bits 1:0 are ignored"}
+    {"unconstrained endpoints" reg_addr[1]
+        "unread: registers are 32-bit words, so address bits 1:0 are ignored"}
+    {"unconstrained endpoints" u_core_reset_sync.capture$_DFF_P_/D
+        "first stage of the rst_n synchronizer, bounded by the reset's maximum delay alone"}
+    {"unconstrained endpoints" u_front_reset_sync.capture$_DFF_P_/D
+        "first stage of the reg_rst_n synchronizer, bounded by the reset's maximum delay alone"}
+}
+
+# ---------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------
 # The tree balances the lanes' clock pins against the top's registers by the insertion delay
