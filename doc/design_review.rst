@@ -13,7 +13,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 and the plan. A second review read the plan and the requirements again and reported
 cases R14 to R18. A third review read the change plan of release 1.1 (Kington-PEU
 release 1.1: top outline at 2.5 to 1) and reported cases R19 to R23, and its second
-approach came with R25 to R28. Each finding
+approach came with R25 to R28. A fourth review read the change plan of release 1.2
+and reported R29 to R33. Each finding
 below gives the failing case, its severity, the fix or the reason for none, and the
 bench run or check that covers it. Bench runs are named by their plusargs, as
 ``test=NAME``, and read the generated case file of the same name.
@@ -228,3 +229,38 @@ outline 2.52 to 1", section 8):
   leads the worst paths, and no pipeline register on it was needed.
 * R28: the check returned with the column flow and passes on the final layout; it is
   seen to fail on a copy with a buffer ahead of one ``word_data`` register.
+
+5 Release 1.2
+=============
+
+The change plan of release 1.2 (Kington-PEU release 1.2: ECO readiness and the scan
+capture mode) was reviewed by one reviewer who had the requirements, the plans and the
+released design's documents, records and scripts. The findings are numbered on from
+R28 and listed below with the run or check that covers each.
+
+.. table:: Release 1.2 findings
+
+   =====  ======================================================  ========  =================================================  ==================================
+   No.    Failing case                                            Severity  Fix                                                Covered by
+   =====  ======================================================  ========  =================================================  ==================================
+   R29    A capture mode as first planned fails sign-off. The     high      In capture both reset pins are clocked inputs,     Sign-off's timing groups and the
+          shared constraints treat ``rst_n`` and ``reg_rst_n``              half a period each way from the mean arrival of    top's crossings check in the three
+          as asynchronous (a bound of 943 ps and no hold check),            their own clock, with setup and hold into the      modes on the layouts of release
+          and their crossing entry is functional only. With                 reset stages, the synchronizers and the register   1.1, and flat timing in the three
+          ``scan_en`` at 0 and ``test_mode`` at 1 the reset                 front end. The bound and the hold false path       modes (flat-7; run record "Scan
+          selects pass ``rst_n`` to the D pins of the 11 reset              stand in the functional and shift constraints      capture mode on the layouts of
+          stages and ``reg_rst_n`` to the register front end, so            alone, and the reset's crossing entry stays        release 1.1"); the whole sign-off
+          the crossings check fails in capture. Recovery and                functional. No recovery or removal check is        runs of release 1.2.
+          removal checks would time nothing, since no register              claimed (change plan, section 4).
+          has an asynchronous set or reset.
+   =====  ======================================================  ========  =================================================  ==================================
+
+What the capture mode found on the layouts of release 1.1 (run record "Scan capture
+mode on the layouts of release 1.1"):
+
+* R29: sign-off's timing groups passed at the lane in all three modes, and at the top
+  every group but slack passed, crossings included. In capture, hold from ``rst_n``
+  into the first stage of its synchronizer misses by 27.8 ps at SS and 24.3 ps at FF,
+  and from ``reg_rst_n`` by 3.5 ps at FF, because the flow repaired hold against the
+  functional constraints alone, where both pins have no hold check. The layouts of
+  release 1.2 must repair hold in capture as well.

@@ -171,14 +171,14 @@ The block has two clocks, both on its west edge, which are asynchronous to each
 other. Their periods and uncertainty are listed below, with the pin capacitance of
 the hand-off timing view of top-column-25 at SS.
 
-===========  ==========  ==========  ===================  ===============  ===========
-Clock        func        shift       Uncertainty          Relation         Pin, SS
-===========  ==========  ==========  ===================  ===============  ===========
-``clk``      943 ps      10 ns       28 ps setup,         asynchronous to  8.02 fF
-                                     8 ps hold            ``reg_clk``
-``reg_clk``  10 ns       10 ns       28 ps setup,         asynchronous to  8.88 fF
-                                     8 ps hold            ``clk``
-===========  ==========  ==========  ===================  ===============  ===========
+===========  ==========  ==========  ==========  ===================  ===============  ===========
+Clock        func        shift       capture     Uncertainty          Relation         Pin, SS
+===========  ==========  ==========  ==========  ===================  ===============  ===========
+``clk``      943 ps      10 ns       10 ns       28 ps setup,         asynchronous to  8.02 fF
+                                                 8 ps hold            ``reg_clk``
+``reg_clk``  10 ns       10 ns       10 ns       28 ps setup,         asynchronous to  8.88 fF
+                                                 8 ps hold            ``clk``
+===========  ==========  ==========  ==========  ===================  ===============  ===========
 
 ``reg_clk`` clocks the register front end alone and ``clk`` everything else,
 ``peu_lane`` included. Each clock has its own tree inside the block. Clock gates are
@@ -274,16 +274,26 @@ Reset          Outcome when asserted alone
 =============  ======================================================================
 
 ``test_mode`` is static and tied to 0 in functional operation. At 1 the synchronized
-resets follow ``rst_n`` and ``reg_rst_n`` directly, so that a tester controls them.
+resets follow ``rst_n`` and ``reg_rst_n`` directly, so that a tester controls them. In
+scan capture the tester must drive each reset pin in step with its own clock, within
+the budget of section 6.
 
-Each reset input is bounded by a maximum delay of 943 ps from its pin, with the clock
-latency ignored, and has no hold check. Timed flat at SS in flat-6 (top-column-25
-with lane-route-4), every maximum-delay bound of functional mode holds with at least
-+756.6 ps, the reset bounds among them. In shift mode, where
-``test_mode`` passes ``rst_n`` on to every reset stage, it holds with +279.5 ps, to the
-reset stages ``u_reset_lane3`` and ``u_reset_lane7`` (flat-6, and the flow's shift
-report of top-column-25). The timing views cannot express this bound (section 7.3),
-so the chip takes it from these figures.
+In the functional and shift modes each reset input is bounded by a maximum delay of
+943 ps from its pin, with the clock latency ignored, and has no hold check. Timed flat
+at SS in flat-6 (top-column-25 with lane-route-4), every maximum-delay bound of
+functional mode holds with at least +756.6 ps, the reset bounds among them. In shift
+mode, where ``test_mode`` passes ``rst_n`` on to every reset stage, it holds with
++279.5 ps, to the reset stages ``u_reset_lane3`` and ``u_reset_lane7`` (flat-6, and
+the flow's shift report of top-column-25). The timing views cannot express this bound
+(section 7.3), so the chip takes it from these figures.
+
+In scan capture both reset pins are clocked inputs with setup and hold, timed against
+their own clocks with the budget of section 6. On the layouts of release 1.1 setup
+holds with +4236.4 ps, but hold misses at the first stage of each synchronizer:
+``rst_n`` by 24.3 ps at FF (27.8 ps at SS) and ``reg_rst_n`` by 3.5 ps at FF (run
+record "Scan capture mode on the layouts of release 1.1"). Until a layout repairs
+these paths, a tester must change each reset pin at least 30 ps after the mean clock
+edge of its domain.
 
 6 Port budgets
 ==============
@@ -293,18 +303,23 @@ the block's port registers. For an input it is the time that the chip takes befo
 the pin, and for an output the time that the chip needs after the pin. The maximum
 delays are listed below in ps, and every minimum delay is 0 ps.
 
-==================  ================================================  ===========  ======  ======
-Interface           Ports                                             Clock        func    shift
-==================  ================================================  ===========  ======  ======
-ingress in          ``in_valid in_data in_lane in_type in_last``,     ``clk``      380     5000
+==================  ================================================  ===========  ======  ======  =======
+Interface           Ports                                             Clock        func    shift   capture
+==================  ================================================  ===========  ======  ======  =======
+ingress in          ``in_valid in_data in_lane in_type in_last``,     ``clk``      380     5000    5000
                     ``out_ready``
-egress out          ``in_ready out_valid out_data out_lane``,         ``clk``      470     5000
+egress out          ``in_ready out_valid out_data out_lane``,         ``clk``      470     5000    5000
                     ``out_group out_last``
-register port in    ``reg_req reg_write reg_addr reg_wdata``          ``reg_clk``  4500    5000
-register port out   ``reg_ack reg_rdata``                             ``reg_clk``  4500    5000
-test, chains 0-7    ``test_mode scan_en scan_in[7:0] scan_out[7:0]``  ``clk``      471.5   5000
-test, chain 8       ``scan_in[8] scan_out[8]``                        ``reg_clk``  5000    5000
-==================  ================================================  ===========  ======  ======
+register port in    ``reg_req reg_write reg_addr reg_wdata``          ``reg_clk``  4500    5000    5000
+register port out   ``reg_ack reg_rdata``                             ``reg_clk``  4500    5000    5000
+test, chains 0-7    ``test_mode scan_en scan_in[7:0] scan_out[7:0]``  ``clk``      471.5   5000    5000
+test, chain 8       ``scan_in[8] scan_out[8]``                        ``reg_clk``  5000    5000    5000
+core reset          ``rst_n``                                         ``clk``      \-      \-      5000
+register reset      ``reg_rst_n``                                     ``reg_clk``  \-      \-      5000
+==================  ================================================  ===========  ======  ======  =======
+
+The resets are asynchronous in the functional and shift modes and have no budget
+there (section 5).
 
 The scan ports carry no data in functional mode and keep half a period each way. The
 constraints drive every input as by a BUFx2_ASAP7_75t_R and load every port with
@@ -543,13 +558,23 @@ Mode     ``scan_en``  ``test_mode``  Timed
 func     0            0              functional paths, ``clk`` at 943 ps
 shift    1            1              scan chains at 100 MHz on both clocks, resets
                                      from the tester
+capture  0            1              functional paths at 100 MHz on both clocks,
+                                     resets clocked from the tester
 =======  ===========  =============  ==============================================
 
 ``scan_en`` selects the scan input of every flop and opens every clock gate. Shift
 holds +279.5 ps of setup at SS and +10.8 ps of hold at FF, both in the flow's shift
 report of top-column-25 and in flat-6, and the worst setup is the reset bound of
-section 5. No mode with ``test_mode`` at 1 and ``scan_en`` at 0 is timed, so capture
-under test mode has no timing figure.
+section 5.
+
+A capture procedure pulses one clock domain at a time. The clocks are asynchronous to
+each other in capture as in functional operation, and only the bound of section 6
+covers the paths between them, so a pulse of ``clk`` and one of ``reg_clk`` must not
+fall in the same capture cycle. Capture is timed at the tester's 10 ns alone, and
+at-speed capture at the functional period of 943 ps is not claimed. On the layouts of
+release 1.1 capture holds +761.5 ps of setup at SS, and hold misses only on the two
+reset pins of section 5 (flat-7 and sign-off's timing groups; run record "Scan
+capture mode on the layouts of release 1.1").
 
 10 Source order and rate
 ========================
@@ -606,7 +631,8 @@ File                               Contents
                                    flat timing read, one file for all corners, since the kit has
                                    one set of extraction rules
 ``NAME/NAME_func.sdc``,            constraints of each mode, written by the timer
-``NAME/NAME_shift.sdc``
+``NAME/NAME_shift.sdc``,
+``NAME/NAME_capture.sdc``
 ``cell_list.txt``                  cell-list report of both levels
 ``MANIFEST.txt``                   every file with its level, size, SHA-256 checksum, layout run and
                                    commit
@@ -665,5 +691,8 @@ mutants and coverage    Top mutant 25 survives and is equivalent, also in top si
 ingress equivalence     The head gate's change of release 1.1 is covered by assertions in the
                         RTL and by the locked testbench, and no equivalence proof against
                         release 1.0's ingress module was made (Plan review findings, R25).
-test mode capture       No mode with ``test_mode`` at 1 and ``scan_en`` at 0 is timed.
+capture hold            In scan capture the first stages of the reset synchronizers miss hold on
+                        the layouts of release 1.1, ``rst_n`` by 24.3 ps and ``reg_rst_n`` by 3.5
+                        ps at FF, since the flow repaired hold against the functional constraints
+                        alone (section 5).
 ======================  =========================================================================

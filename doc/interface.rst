@@ -32,12 +32,12 @@ The block has two clocks, which are asynchronous to each other.
 
 .. table:: Clocks
 
-   ============  ==========  ==========  =============================================
-   Clock         func        shift       Logic
-   ============  ==========  ==========  =============================================
-   ``clk``       943 ps      10 ns       everything except the register front end
-   ``reg_clk``   10 ns       10 ns       register front end
-   ============  ==========  ==========  =============================================
+   ============  ==========  ==================  =============================================
+   Clock         func        shift and capture   Logic
+   ============  ==========  ==================  =============================================
+   ``clk``       943 ps      10 ns               everything except the register front end
+   ``reg_clk``   10 ns       10 ns               register front end
+   ============  ==========  ==================  =============================================
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register front end. Both are
 asynchronous, active low, and may be asserted at any time for at least two cycles of
@@ -489,6 +489,9 @@ request is performed exactly once across a reset of the register front end.
 
 ``test_mode`` is 0 in functional operation. When it is 1, the synchronized resets
 follow ``rst_n`` and ``reg_rst_n`` directly, so a tester controls them. ``scan_en``
-shifts the scan chains and opens every clock gate. Chains 0 to 7 each thread one
+shifts the scan chains and opens every clock gate. A scan test holds ``test_mode`` at
+1, shifts with ``scan_en`` at 1 and captures with ``scan_en`` at 0, with both clocks
+at 10 ns. In capture the tester drives ``rst_n`` and ``reg_rst_n`` in step with
+``clk`` and ``reg_clk``, and pulses one clock at a time. Chains 0 to 7 each thread one
 lane's four chains and part of the top's ``clk`` flops, and chain 8 holds the
 ``reg_clk`` flops. The scan chains are inserted by the layout flow.

@@ -54,7 +54,7 @@ cells.
 ==========================
 
 The core clock ``clk`` has a period of 943 ps in functional mode and 10 ns in scan
-shift. The register-port clock ``reg_clk`` has a period of 10 ns and is asynchronous
+shift and scan capture. The register-port clock ``reg_clk`` has a period of 10 ns and is asynchronous
 to ``clk``. Both carry 28 ps of setup and 8 ps of hold uncertainty. ``peu_lane`` has
 ``clk`` alone.
 
@@ -63,7 +63,8 @@ No flop has an asynchronous reset, because ASAP7 has no scan flop with one, so e
 reset acts synchronously after its synchronizer. The synchronized core reset is
 registered once more beside each unit and lane, so that it is timed like data, and
 a lane's ``rst_n`` is a synchronous input. With ``test_mode`` at 1 the synchronized
-resets follow the pins directly, so that a tester controls them.
+resets follow the pins directly, so that a tester controls them, and in scan capture
+the tester drives both pins in step with their clocks (section 9.2).
 
 The register port crosses between the clocks through a four-phase handshake. The
 front end on ``reg_clk`` holds the request and raises a request to the core through
@@ -648,14 +649,14 @@ alone. The clocks are listed below.
 
 .. table:: Clocks
 
-   ===========  ==========  ==========  ===============  =======================
-   Clock        func        shift       Uncertainty      Relation
-   ===========  ==========  ==========  ===============  =======================
-   ``clk``      943 ps      10 ns       28 ps setup,     asynchronous to
-                                        8 ps hold        ``reg_clk``
-   ``reg_clk``  10 ns       10 ns       28 ps setup,     asynchronous to ``clk``
-                                        8 ps hold
-   ===========  ==========  ==========  ===============  =======================
+   ===========  ==========  ==========  ==========  ===============  =======================
+   Clock        func        shift       capture     Uncertainty      Relation
+   ===========  ==========  ==========  ==========  ===============  =======================
+   ``clk``      943 ps      10 ns       10 ns       28 ps setup,     asynchronous to
+                                                    8 ps hold        ``reg_clk``
+   ``reg_clk``  10 ns       10 ns       10 ns       28 ps setup,     asynchronous to ``clk``
+                                                    8 ps hold
+   ===========  ==========  ==========  ==========  ===============  =======================
 
 The constraints are read once before the clock tree and again after it, with
 ``clock_tree_built`` set. Clocks are then propagated, and every port delay counts
@@ -670,17 +671,31 @@ Each mode holds the test pins by case analysis, as listed below.
 
 .. table:: Modes
 
-   =======  ===========  =============  ===========================================
+   =======  ===========  =============  ===================================================
    Mode     ``scan_en``  ``test_mode``  Timed
-   =======  ===========  =============  ===========================================
+   =======  ===========  =============  ===================================================
    func     0            0              functional paths at 943 ps
    shift    1            1              scan chains at 10 ns, resets from the tester
-   =======  ===========  =============  ===========================================
+   capture  0            1              functional paths at 10 ns, as a capture pulse drives
+                                        them, with both resets clocked from the tester
+   =======  ===========  =============  ===================================================
 
-In shift mode ``test_mode`` is 1 because it is a static pin that is set for every
-scan test. Left free, it would reach ``reg_clk`` registers through the reset
-bypass as a ``clk`` input, and the crossing bound of section 5 would then cover a
+In the test modes ``test_mode`` is 1 because it is a static pin that is set for every
+scan test. Left free in shift, it would reach ``reg_clk`` registers through the reset
+bypass as a ``clk`` input, and the crossing bound of section 9.5 would then cover a
 5 ns port budget.
+
+Capture times the functional paths in the state in which full scan captures. With
+``test_mode`` at 1 the reset selects pass ``rst_n`` past its synchronizer to the D
+logic of the 11 reset stages, and ``reg_rst_n`` to the register front end. The tester
+drives both pins in step with its clocks, so in capture they are clocked inputs, half
+a period each way from the mean arrival of ``clk`` and ``reg_clk`` respectively, with
+setup and hold into those registers. Their asynchronous bound and hold false path
+stand in the functional and shift constraints alone. No register has an asynchronous
+set or reset, so no recovery or removal check applies in any mode. The clocks stay
+asynchronous to each other in capture, and a capture procedure pulses one clock
+domain at a time. Capture is timed at the tester's 10 ns, and at-speed capture at
+the functional period of 943 ps is not claimed.
 
 9.3 Environment
 ---------------
@@ -699,21 +714,25 @@ and every figure on a macro path is an estimate.
 
 Top port delays are those of the specification, counted from the mean clock
 arrival. They are listed below in ps, as the maximum delay. Every minimum delay is 0.
+The resets have no port budget in the functional and shift modes, where section 9.5
+bounds them instead.
 
 .. table:: Top port budgets
 
-   ==================  ================================================  ===========  ======  ======
-   Interface           Ports                                             Clock        func    shift
-   ==================  ================================================  ===========  ======  ======
-   ingress in          ``in_valid in_data in_lane in_type in_last``,     ``clk``      380     5000
+   ==================  ================================================  ===========  ======  ======  =======
+   Interface           Ports                                             Clock        func    shift   capture
+   ==================  ================================================  ===========  ======  ======  =======
+   ingress in          ``in_valid in_data in_lane in_type in_last``,     ``clk``      380     5000    5000
                        ``out_ready``
-   egress out          ``in_ready out_valid out_data out_lane``,         ``clk``      470     5000
+   egress out          ``in_ready out_valid out_data out_lane``,         ``clk``      470     5000    5000
                        ``out_group out_last``
-   register port in    ``reg_req reg_write reg_addr reg_wdata``          ``reg_clk``  4500    5000
-   register port out   ``reg_ack reg_rdata``                             ``reg_clk``  4500    5000
-   test, chains 0-7    ``test_mode scan_en scan_in[7:0] scan_out[7:0]``  ``clk``      471.5   5000
-   test, chain 8       ``scan_in[8] scan_out[8]``                        ``reg_clk``  5000    5000
-   ==================  ================================================  ===========  ======  ======
+   register port in    ``reg_req reg_write reg_addr reg_wdata``          ``reg_clk``  4500    5000    5000
+   register port out   ``reg_ack reg_rdata``                             ``reg_clk``  4500    5000    5000
+   test, chains 0-7    ``test_mode scan_en scan_in[7:0] scan_out[7:0]``  ``clk``      471.5   5000    5000
+   test, chain 8       ``scan_in[8] scan_out[8]``                        ``reg_clk``  5000    5000    5000
+   core reset          ``rst_n``                                         ``clk``      \-      \-      5000
+   register reset      ``reg_rst_n``                                     ``reg_clk``  \-      \-      5000
+   ==================  ================================================  ===========  ======  ======  =======
 
 The specification gives no functional budget for the scan ports. They carry no data
 while ``scan_en`` is 0, and keep the shift budget of half a period each way so that
@@ -725,9 +744,11 @@ the constraints to this budget as well.
 
 Every lane port meets a register in the top's central band, so one budget serves
 every port. It is a share of the period, a quarter for inputs and a fifth for
-outputs, with a minimum of 0 ps on inputs and -60 ps on outputs. Section 10 derives
-it. The lane's sign-off configuration holds its constraints to
-these shares.
+outputs, with a minimum of 0 ps on inputs and -60 ps on outputs, in every mode. Section
+10 derives it. The lane's ``rst_n`` comes from a reset stage in the band and is timed
+like every other input in every mode, so the lane's capture constraints differ from its
+shift constraints in ``scan_en`` alone. The lane's sign-off configuration holds its
+constraints to these shares.
 
 9.5 Exceptions
 --------------
@@ -737,23 +758,26 @@ with its reason in a comment right above it.
 
 .. table:: Timing exceptions
 
-   ===============================================  =====  ================================================
-   Exception                                        Mode   Reason
-   ===============================================  =====  ================================================
-   case analysis ``scan_en`` 0, ``test_mode`` 0     func   Every scan mux and clock-gate test enable is on
-                                                           its functional input.
-   case analysis ``scan_en`` 1, ``test_mode`` 1     shift  Every scan mux takes its scan input, every clock
-                                                           gate is open, and the tester drives both resets.
-   ``set_max_delay 943 -ignore_clock_latency``      both   Asynchronous resets into two-flop synchronizers
-   from ``rst_n`` and ``reg_rst_n``                        keep a bound of one core period.
-   ``set_false_path -hold`` from ``rst_n`` and      both   A synchronizer's first stage may go metastable,
-   ``reg_rst_n``                                           so hold has no meaning there.
-   ``set_max_delay 943 -ignore_clock_latency``      both   Every path between the clocks ends in a
-   between ``clk`` and ``reg_clk``, both ways              synchronizer or in data held while a request is
-                                                           open, and keeps a bound of one core period.
-   ``set_false_path -hold`` between ``clk`` and     both   The clocks are asynchronous.
+   ===============================================  =======  ================================================
+   Exception                                        Mode     Reason
+   ===============================================  =======  ================================================
+   case analysis ``scan_en`` 0, ``test_mode`` 0     func     Every scan mux and clock-gate test enable is on
+                                                             its functional input.
+   case analysis ``scan_en`` 1, ``test_mode`` 1     shift    Every scan mux takes its scan input, every clock
+                                                             gate is open, and the tester drives both resets.
+   case analysis ``scan_en`` 0, ``test_mode`` 1     capture  Every scan mux and clock-gate test enable is on
+                                                             its functional input, and the reset selects pass
+                                                             both reset pins past their synchronizers.
+   ``set_max_delay 943 -ignore_clock_latency``      func,    Asynchronous resets into two-flop synchronizers
+   from ``rst_n`` and ``reg_rst_n``                 shift    keep a bound of one core period.
+   ``set_false_path -hold`` from ``rst_n`` and      func,    A synchronizer's first stage may go metastable,
+   ``reg_rst_n``                                    shift    so hold has no meaning there.
+   ``set_max_delay 943 -ignore_clock_latency``      every    Every path between the clocks ends in a
+   between ``clk`` and ``reg_clk``, both ways                synchronizer or in data held while a request is
+                                                             open, and keeps a bound of one core period.
+   ``set_false_path -hold`` between ``clk`` and     every    The clocks are asynchronous.
    ``reg_clk``, both ways
-   ===============================================  =====  ================================================
+   ===============================================  =======  ================================================
 
 No path inside one clock has a multicycle or false path, and no clock group is
 declared, because a group would remove the bound on the crossings. The lane has

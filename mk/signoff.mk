@@ -25,7 +25,7 @@ signoff-checks: signoff-lane
 	    CELL_CHECK_TOP="$(TOP_DIR)/final/peu.v $(TOP_DIR)/final/peu.def"
 	$(MAKE) --no-print-directory check-floorplan test-cell-check
 	$(MAKE) --no-print-directory check-pin-order test-pin-order
-	$(MAKE) --no-print-directory check-hold-pins test-hold-pins
+	$(MAKE) --no-print-directory check-hold-pins test-hold-pins test-setup-gate
 	$(MAKE) --no-print-directory equiv-lane equiv-top
 	$(MAKE) --no-print-directory scan-sim reset-sim scan-sim-test reset-sim-test
 	$(MAKE) --no-print-directory flat-timing

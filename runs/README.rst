@@ -107,6 +107,8 @@ Records:
 * ``clean_build.rst``: the layouts and ``make signoff`` rebuilt from a clean clone.
 * ``release.rst``: releases 1.0 and 1.1, ``make signoff`` and the release bars from
   a clean clone.
+* ``capture.rst``: the scan capture mode timed on the layouts of release 1.1, with
+  its hold misses on the reset pins' synchronizers.
 
 Sign-off runs are recorded in ``signoff_lane.rst`` and ``signoff_top.rst``, flat
 timing in ``flat_timing.rst``, and the figures of the last whole run of each level

@@ -450,3 +450,14 @@ and the push bus have over 60 ps to spare. The worst hold paths at FF all end on
 inputs, and none ends on a ``word_data`` D pin; no buffer or delay cell drives one
 (``make check-hold-pins`` on the same netlist). The worst setup in shift mode is the
 reset bound of 943 ps from ``rst_n``.
+
+11 Run flat-7
+=============
+
+Flat-7 times the layouts of flat-6 again, at commit 7995308, in the functional, shift
+and capture modes, as ``make flat-timing FLAT_THREADS=2 FLAT_JOBS=2``. The functional
+and shift sessions gave the figures of flat-6. The three capture sessions failed on
+hold from ``rst_n`` and ``reg_rst_n`` into their synchronizers' first stages (-24.0 ps
+at SS, -17.7 ps at FF), which the released layouts were never repaired for. The
+figures and paths are in the run record "Scan capture mode on the layouts of release
+1.1" (``runs/capture.rst``, section 5).

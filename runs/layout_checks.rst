@@ -83,3 +83,19 @@ registers, none driven by a buffer) and failed on the copy:
    FAIL  u_gearbox*.word_data*    512 registers; D driven by a buffer or delay cell: 1
          (u_gearbox1.word_data[45]$_DFF_P_ by hold_pins_test_buffer (BUFx2_ASAP7_75t_R))
    check_hold_pins: FAIL, 1 failed
+
+Release 1.2 gates the top's stages on their constraint report, as the lane's stages
+are gated. Each top stage passes the report's lines that ``known_setup_lines`` in the
+top's settings lists with a reason (the two reset pins without an input delay,
+``reg_addr[1:0]`` unread, the two synchronizers' first stages) and stops on any other
+line, on a line it cannot read and on a heading whose count differs from the lines
+below it. ``make test-setup-gate`` runs the gate on the final report of top-column-25,
+which passes with its six known lines, and on a copy with one more unconstrained
+endpoint, the D pin of ``u_reg_file.push_rows[0]``, on which the gate must stop. The
+gate reads only the report, so the target runs it in a plain Tcl shell. The copy
+stopped the session with status 1:
+
+::
+
+   constraints: NEW    unconstrained endpoint: u_reg_file.push_rows[0]$_DFF_P_/D
+   constraints: lines beyond the known ones 1, see build/peu/final/setup_gate/extra_endpoint.check_setup.rpt
