@@ -330,8 +330,9 @@ bounded at 943 ps each way with the clock latency ignored, and have no hold chec
 No path inside one clock has a multicycle or false path. The design plan, section 9,
 gives the constraints and their reasons.
 
-The flow's timing of top-column-25 meets every budget in both modes, for setup at SS
-and hold at SS and FF. Its worst setup path at SS is itself a budget path, from
+The flow's timing of top-column-25 meets every budget in the functional and shift
+modes, for setup at SS and hold at SS and FF, and in capture every budget but the
+resets' hold (section 5). Its worst setup path at SS is itself a budget path, from
 ``in_type[1]`` into ``head_open``, the register copy of ``in_ready`` that enables the
 ingress head, with +25.8 ps.
 
@@ -648,7 +649,8 @@ views are the files that the top was laid out on, and fails on a withdrawn cell.
 ``make test-handoff`` runs these checks on broken copies, which must fail.
 
 On lane-route-4 and top-column-25 ``make handoff`` passes every one of these checks,
-and its manifest lists 21 files. The cell-list report finds no withdrawn cell at
+and with the capture constraints of both levels its manifest lists 23 files (run
+record "Scan capture mode on the layouts of release 1.1", section 7). The cell-list report finds no withdrawn cell at
 either level. SLVT cells are 1.2% of the lane's standard cells and 11.9% of the top's,
 against the limit of 28% (the cell-list document, section 4).
 

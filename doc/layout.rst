@@ -29,7 +29,7 @@ views (lane only)      ``views``    abstract and one timing view per corner
 
 Each stage ends with a report of setup at SS and hold at SS, TT and FF, the slew
 misses and the clock figures, in its log and in ``NAME.summary``, and the same in
-scan shift in ``NAME.shift.summary``. Routed stages time the extracted wires, which
+scan shift and scan capture in ``NAME.shift.summary`` and ``NAME.capture.summary``. Routed stages time the extracted wires, which
 they write to a SPEF file beside the database. ``make layout`` builds both levels,
 and the top's stages take the lane's routed abstract and timing views.
 
@@ -168,7 +168,7 @@ than the clocks that still meets logic, in the column's region. On top-column-25
 was 38 ports.
 
 Repair leaves the nets of ports held by case analysis alone, and ``scan_en`` and
-``test_mode`` are held in both modes, so the stages lift those holds around each
+``test_mode`` are held in every mode, so the stages lift those holds around each
 repair and around the limit reports.
 
 The top's ECO stage repairs the routed database on extracted wires in up to three
@@ -317,7 +317,11 @@ better (+10.8 ps). Records: ``runs/signoff_lane.rst`` and ``runs/signoff_top.rst
   worst paths of the final layout, but before the ECO stage lane 1's led at +8.4 ps.
   Registering the select, which would part its setup and hold paths, is an RTL change
   that the design plan leaves open (section 7.6).
-* The top's constraint report lists two resets without an input delay, and two unused
-  address bits and the first stages of the two reset synchronizers as unconstrained
-  endpoints. The top's stages report these and go on, while the lane's stages fail on
-  any such gap.
+* The top's functional constraint report lists two resets without an input delay, and
+  two unused address bits and the first stages of the two reset synchronizers as
+  unconstrained endpoints. Each top stage passes these lines, which the top's settings
+  list with their reasons, and stops on any other line, while the lane's stages stop
+  on any line at all (``runs/layout_checks.rst``).
+* The flow repairs hold against the functional constraints alone, in which the reset
+  pins have no hold check. In scan capture they are clocked, and on top-column-25 their
+  synchronizers' first stages miss hold by up to 27.8 ps (``runs/capture.rst``).

@@ -841,7 +841,7 @@ with the 5% derate. The band registers are scan flops after the scan swap.
 ------------
 
 Each budget is the sum of the figures on its side of the pin. The sums are
-rounded up to a share of the period, which the constraints state for both modes.
+rounded up to a share of the period, which the constraints state for every mode.
 The results are listed below.
 
 .. table:: Lane port budgets

@@ -200,7 +200,30 @@ constraint report was empty at both levels.
    top-column-25, ``5_finish``  +756.6    -27.5    -23.9    -27.2
    ===========================  ========  =======  =======  =======
 
-7 Failed, left out and open
+7 Hand-off views
+================
+
+``make handoff test-handoff LAYOUT_THREADS=4 LANE_LAYOUT_RUN=lane-route-4
+TOP_LAYOUT_RUN=top-column-25`` ran at commit 26709e1 with these documents still
+uncommitted, as the manifest states. It wrote the capture constraints of both levels
+beside the functional and shift ones, and the manifest lists 23 files. Each of the six
+constraint files read back into a fresh timer session without a message, and the
+failure tests failed as they must:
+
+::
+
+   handoff sdc: PASS peu_lane_capture.sdc
+   handoff sdc: PASS peu_capture.sdc
+   lane views: PASS same as build/peu_lane/views
+   cell list: PASS
+   hand-off constraint check failed on both broken copies, as expected
+   abstract check failed on both broken copies, as expected
+   cell-list areas failed on cells without a size, as expected
+
+The top's capture constraints give each reset pin its input delay against a
+reference register of its own clock, as the project's file does.
+
+8 Failed, left out and open
 ===========================
 
 * Hold in capture fails at the top on the released layouts, by 27.8 ps at SS and
@@ -211,5 +234,8 @@ constraint report was empty at both levels.
   found nothing inside a lane below +14.0 ps of hold.
 * Recovery and removal are not claimed, since no register has an asynchronous set or
   reset, and at-speed capture at 943 ps is not timed.
-* No whole sign-off run was made with the capture mode, and the hand-off views with
-  the capture constraints are recorded with ``make handoff`` below.
+* No whole sign-off run was made with the capture mode. The timing groups, the
+  crossings check, flat timing and the hand-off are the only checks that have seen
+  it.
+* The flow's capture reports were run by hand on the final stages alone. The other
+  stages write theirs when the layouts are next built.
