@@ -20,7 +20,8 @@ of the two pins now stand in the functional and shift constraints alone, and the
 reset's crossing entry stays functional.
 
 Before any layout of release 1.2, the three modes were timed on the released layouts,
-lane-route-4 and top-column-25, at commit 41ef9b3:
+lane-route-4 and top-column-25, with the constraints and configurations of commit
+41ef9b3:
 
 * ``signoff run signoff/peu_lane.toml --only timing -j 3 --out build/signoff_capture_lane``
   (8 groups, 529 s);

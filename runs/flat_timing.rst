@@ -454,7 +454,7 @@ reset bound of 943 ps from ``rst_n``.
 11 Run flat-7
 =============
 
-Flat-7 times the layouts of flat-6 again, at commit 7995308, in the functional, shift
+Flat-7 times the layouts of flat-6 again, at commit 26709e1, in the functional, shift
 and capture modes, as ``make flat-timing FLAT_THREADS=2 FLAT_JOBS=2``. The functional
 and shift sessions gave the figures of flat-6. The three capture sessions failed on
 hold from ``rst_n`` and ``reg_rst_n`` into their synchronizers' first stages (-24.0 ps
