@@ -112,6 +112,8 @@ Records:
   a clean clone.
 * ``spares.rst``: lane-route-5, top-spares-1 and top-spares-2, spare cell groups at
   both levels.
+* ``capture.rst``: the scan capture mode timed on the layouts of release 1.1, with
+  its hold misses on the reset pins' synchronizers.
 
 Sign-off runs are recorded in ``signoff_lane.rst`` and ``signoff_top.rst``, flat
 timing in ``flat_timing.rst``, and the figures of the last whole run of each level

@@ -165,3 +165,4 @@ extract_stage 4_route
 read_sdc $::env(SDC)
 report_corner_timing 4_route $corners
 add_summary_line 4_route [format "overflow_repaired %d" $overflow]
+require_known_setup 4_route $known_setup_lines
