@@ -41,12 +41,6 @@ source scripts/scan_stitch_top.tcl
 global_placement -timing_driven -incremental -density $place_density
 
 # ---------------------------------------------------------------
-# Spare cells
-# ---------------------------------------------------------------
-source flow/common/spares.tcl
-insert_spares
-
-# ---------------------------------------------------------------
 # Select trees
 # ---------------------------------------------------------------
 # Repair would drive a wide select through a chain of small buffers, which cost the
@@ -94,6 +88,15 @@ estimate_parasitics -placement
 repair_design_all
 
 detailed_placement
+check_placement
+
+# ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+# Placed among the legalized logic, after repair. Put in before the select trees, their own
+# legalization moved the band's cells and cost the ingress paths their order (top-spares-3).
+source flow/common/spares.tcl
+insert_spares
 check_placement
 
 estimate_parasitics -placement

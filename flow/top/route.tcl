@@ -122,7 +122,41 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "route: $held_cells registers, clock gates and clock buffers held in place"
 
 global_route -start_incremental
+
+# The control inputs reach the band past lane 0, and their buffers stand in the narrow strip
+# between the column and the slice regions. Rebuilt by design repair on global routes, the
+# buffers of in_valid and in_lane[2] were pushed out of the regions as far as the channel
+# east of lane 0, and those nets became chains of some 35 buffers (-1560 ps, top-spares-4).
+# Their nets keep the tree stage's buffering through design repair, and timing repair is
+# free to change them.
+set held_inputs {}
+foreach port [get_ports $held_control_inputs] {
+    set nets [list [$block findNet [get_full_name $port]]]
+    while {[llength $nets] > 0} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [$net isDoNotTouch]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend held_inputs $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_buffer_master [$inst getMaster] 0]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+}
+puts "route: [llength $held_inputs] control input nets held through design repair"
 repair_design_all
+foreach net $held_inputs {
+    $net setDoNotTouch 0
+}
 estimate_again global_routing
 repair_timing -setup -setup_margin $route_setup_margin
 estimate_again global_routing

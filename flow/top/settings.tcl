@@ -257,6 +257,10 @@ set port_clocks         {clk reg_clk}
 set reset_sync_first_stages {u_core_reset_sync.capture*/D u_front_reset_sync.capture*/D}
 set reset_delay_cell    HB4xp67_ASAP7_75t_R
 
+# Control inputs whose buffer chains keep their tree-stage form through design repair on
+# global routes
+set held_control_inputs {in_valid in_lane[*] in_type[*] in_last out_ready}
+
 # ---------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------
