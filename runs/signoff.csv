@@ -17,15 +17,15 @@ peu,timed_endpoints,41294
 peu,wire_length_um,553245
 peu_lane,bench_cycles,35556
 peu_lane,bench_values_per_kcycle,8000
-peu_lane,cell_area_um2,2783.21
+peu_lane,cell_area_um2,2824.66
 peu_lane,core_area_um2,12864.5
 peu_lane,die_area_um2,13607.2
 peu_lane,excepted_endpoints,0
-peu_lane,exceptions,4
-peu_lane,hold_slack_ns,0.013588
+peu_lane,exceptions,6
+peu_lane,hold_slack_ns,0.014387
 peu_lane,period_ns,0.943
-peu_lane,power_mw,42.2967
-peu_lane,setup_slack_ns,0.097163
+peu_lane,power_mw,42.4519
+peu_lane,setup_slack_ns,0.117299
 peu_lane,synth_cells,16389
-peu_lane,timed_endpoints,15990
-peu_lane,wire_length_um,210941
+peu_lane,timed_endpoints,23985
+peu_lane,wire_length_um,213614

@@ -67,31 +67,33 @@ puts "route: $buffered ports buffered"
 # ---------------------------------------------------------------
 # Reset pins in capture
 # ---------------------------------------------------------------
-# In capture the reset pins are clocked inputs with no minimum delay, and the first stages of
-# their synchronizers are clocked at the tree's late leaves. Behind the port buffer alone the
-# core's first stage missed hold at FF by 24 ps in capture (release 1.1 layout). Repair times
-# functional mode only, where these pins have a bound and no hold check, so a delay cell is
-# put ahead of each first stage here, with its nets kept from repair.
-foreach pin $reset_sync_first_stages {
-    set load [get_pins $pin]
+# In capture the reset pins are clocked inputs with no minimum delay, into the first stages of
+# their synchronizers and, through the reset selects, the reset stages and the register front
+# end. Repair times functional mode only, where these pins have a bound and no hold check.
+# Behind the port buffer alone the core's synchronizer missed hold at FF by 24 ps in capture
+# (release 1.1 layout) and a reset stage by 2.6 ps (top-spares-6, flat). A delay cell is put
+# ahead of each of these pins, and it and the net it drives are kept from repair.
+set delayed 0
+foreach pattern $reset_delay_pins {
+    set load [get_pins $pattern]
     if {[llength $load] != 1} {
-        error "route: no synchronizer pin $pin"
+        error "route: no pin $pattern for a reset delay cell"
     }
     set inserted [insert_buffer -buffer_cell $reset_delay_cell -load_pins $load \
         -buffer_name reset_delay -net_name reset_delay_net]
     set delay [$block findInst [get_full_name $inserted]]
     $column addInst $delay
     foreach iterm [$delay getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            $net setDoNotTouch 1
+        if {[$iterm isOutputSignal]} {
+            [$iterm getNet] setDoNotTouch 1
         }
     }
     $delay setDoNotTouch 1
+    incr delayed
 }
 detailed_placement
 check_placement
-puts "route: [llength $reset_sync_first_stages] synchronizer first stages behind a delay cell"
+puts "route: $delayed reset pin loads behind a delay cell"
 
 # ---------------------------------------------------------------
 # Global route
@@ -126,7 +128,7 @@ global_route -start_incremental
 # The control inputs reach the band past lane 0, and their buffers stand in the narrow strip
 # between the column and the slice regions. Rebuilt by design repair on global routes, the
 # buffers of in_valid and in_lane[2] were pushed out of the regions as far as the channel
-# east of lane 0, and those nets became chains of some 35 buffers (-1560 ps, top-spares-4).
+# east of lane 0, and those nets became chains of some 35 buffers (-1560 ps, top-spares-5).
 # Their nets keep the tree stage's buffering through design repair, and timing repair is
 # free to change them.
 set held_inputs {}

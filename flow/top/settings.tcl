@@ -253,8 +253,10 @@ set eco_slew_margin     5
 set port_buffer_cell    BUFx2_ASAP7_75t_R
 set port_clocks         {clk reg_clk}
 
-# Delay ahead of the reset synchronizers' first stages, for hold in capture
-set reset_sync_first_stages {u_core_reset_sync.capture*/D u_front_reset_sync.capture*/D}
+# Delay ahead of the reset pins' loads, for hold in capture: the synchronizers' first stages
+# and the reset selects' pin inputs
+set reset_delay_pins    {u_core_reset_sync.capture*/D u_front_reset_sync.capture*/D
+                         u_core_reset_select.u_cell_pin/B u_front_reset_select.u_cell_pin/B}
 set reset_delay_cell    HB4xp67_ASAP7_75t_R
 
 # Control inputs whose buffer chains keep their tree-stage form through design repair on
