@@ -80,6 +80,38 @@ if {$held == 0} {
 }
 puts "place: D nets of $held registers kept from repair"
 
+# The credit counter's own loop reaches its D logic one gate earlier, through the adder's sum
+# that out_ready's late path shares, and hold repair padded that sum with 87 ps of delay
+# (top-spares-8). The nets into the gate that drives each such D pin are kept as well, so
+# hold is padded on the nets before the adder, which the late path does not cross.
+set held_cone 0
+foreach inst [$block getInsts] {
+    foreach pattern $hold_clean_cones {
+        if {![string match $pattern [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm D] getNet]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            foreach input [[$iterm getInst] getITerms] {
+                set cone_net [$input getNet]
+                if {[$input isInputSignal] && $cone_net ne "NULL" && [$cone_net getSigType] eq "SIGNAL"
+                        && ![$cone_net isDoNotTouch]} {
+                    $cone_net setDoNotTouch 1
+                    incr held_cone
+                }
+            }
+        }
+        break
+    }
+}
+if {$held_cone == 0} {
+    error "place: no net before the D logic of $hold_clean_cones"
+}
+puts "place: $held_cone nets before the D logic of $hold_clean_cones kept from repair"
+
 # Revision ties beside the read logic, kept from repair
 source flow/top/revision_ties.tcl
 

@@ -155,6 +155,7 @@ set select_cone_depth       4
 
 # Registers whose D pins meet a late select and early data: no hold buffer on those pins
 set hold_clean_registers    {u_gearbox*.word_data* u_merge.credit*}
+set hold_clean_cones        {u_merge.credit*}
 
 # ---------------------------------------------------------------
 # Spares
