@@ -288,12 +288,12 @@ the flow's shift report of top-column-25). The timing views cannot express this 
 (section 7.3), so the chip takes it from these figures.
 
 In scan capture both reset pins are clocked inputs with setup and hold, timed against
-their own clocks with the budget of section 6. On the layouts of release 1.1 setup
-holds with +4236.4 ps, but hold misses at the first stage of each synchronizer:
-``rst_n`` by 24.3 ps at FF (27.8 ps at SS) and ``reg_rst_n`` by 3.5 ps at FF (run
-record "Scan capture mode on the layouts of release 1.1"). Until a layout repairs
-these paths, a tester must change each reset pin at least 30 ps after the mean clock
-edge of its domain.
+their own clocks with the budget of section 6. A delay cell stands ahead of each pin
+that they drive, because the flow repairs hold against the functional constraints
+alone, where both pins have no hold check. On the final layouts of release 1.2 hold in
+capture is +10.2 ps at FF flat, on the core's synchronizer (flat-8). On the layouts of
+release 1.1 it missed there by 24.3 ps, and a tester that uses those layouts must
+change each reset pin at least 30 ps after the mean clock edge of its domain.
 
 6 Port budgets
 ==============
@@ -572,10 +572,10 @@ A capture procedure pulses one clock domain at a time. The clocks are asynchrono
 each other in capture as in functional operation, and only the bound of section 6
 covers the paths between them, so a pulse of ``clk`` and one of ``reg_clk`` must not
 fall in the same capture cycle. Capture is timed at the tester's 10 ns alone, and
-at-speed capture at the functional period of 943 ps is not claimed. On the layouts of
-release 1.1 capture holds +761.5 ps of setup at SS, and hold misses only on the two
-reset pins of section 5 (flat-7 and sign-off's timing groups; run record "Scan
-capture mode on the layouts of release 1.1").
+at-speed capture at the functional period of 943 ps is not claimed. On the final
+layouts of release 1.2 capture holds +618.4 ps of setup at SS and +10.2 ps of hold at
+FF (flat-8). On the layouts of release 1.1 hold missed on the two reset pins of
+section 5 (run record "Scan capture mode on the layouts of release 1.1").
 
 10 Source order and rate
 ========================
@@ -658,7 +658,7 @@ against the limit of 28% (the cell-list document, section 4).
 ==============
 
 Both levels carry groups of spare cells for a fix made in metal alone: 22 groups in
-each lane and 41 at the top. Each group holds two INVx2, one BUFx2, two NAND2x1, two
+each lane and 45 at the top. Each group holds two INVx2, one BUFx2, two NAND2x1, two
 NOR2x1, one AOI22x1, one OAI22x1, one XOR2x1, one DFFHQNx1 flip-flop without set or
 reset, one tie-low and one tie-high, all RVT. Every function cell stands within 30 um
 (Manhattan, between cell origins) of every cell of some group, so a fix adds at most
@@ -672,7 +672,8 @@ and the tie nets ``spare_tie_G``, where G is the group. Their places are fixed a
 listed, with each spare's cell and clock net, in ``build/<level>/place/spares.txt``.
 Every gate input is on the group's tie-low, every output is free, and the tie-high's
 output is the group's logic 1. The flip-flop's clock pin is a sink of the level's
-clock tree (``clk`` for every group of release 1.2) and its D is on the tie-low. The
+clock tree (``clk`` for every group of release 1.2 but one in the west column, which
+takes ``reg_clk``) and its D is on the tie-low. The
 spares join no scan chain, so a fix that uses a spare flip-flop leaves it off the
 chains, and the cell counts of the cell-list report give the spares apart from the
 function.
@@ -685,6 +686,13 @@ tree. The fix then reroutes the changed nets incrementally, and the other masks 
 as they are. A register with a reset is built from the flip-flop and a gate on its D,
 as the design's own registers take their resets.
 
+The revision field of the ID register (bits 7:0, 0x01) is wired from two tie cells,
+``u_reg_file.u_revision.u_tie_high`` and ``u_tie_low``, which stand at the west
+column's east edge beside the register file's read logic. Each revision bit is a
+wire from one of the two ties to a gate input of its own, so a later revision moves
+wires in metal alone. Such a change is an ECO of its own, because the testbench reads
+the ID (the design plan, section 11).
+
 13 Open items
 =============
 
@@ -693,10 +701,9 @@ What is open at the block is listed below, with the run behind each figure.
 ======================  =========================================================================
 Item                    State
 ======================  =========================================================================
-setup margin            +22.3 ps flat at SS (flat-6) against release 1.0's +31.6 ps (flat-4). The
-                        beat registers stand over their pins, so the ``in_data`` inputs and the
-                        beat registers' paths across the band to the far gearboxes share the
-                        ingress cycle (the run record "Top outline 2.52 to 1", section 8.4).
+setup margin            +32.6 ps flat at SS (flat-8), above release 1.1's +22.3 ps. The final
+                        slack moved by up to 45 ps between top runs whose changes lay far from
+                        the worst paths (run record "Layouts of release 1.2", section 4).
 gearbox word selects    The word selects are held from the placer's buffering for their select
                         trees, with no RTL change (the design plan, section 7.9). Lane 1's
                         ``word_ready[0]`` into gearbox 1's ``word_data`` is 9.1 ps behind the worst
@@ -724,8 +731,7 @@ mutants and coverage    Top mutant 25 survives and is equivalent, also in top si
 ingress equivalence     The head gate's change of release 1.1 is covered by assertions in the
                         RTL and by the locked testbench, and no equivalence proof against
                         release 1.0's ingress module was made (Plan review findings, R25).
-capture hold            In scan capture the first stages of the reset synchronizers miss hold on
-                        the layouts of release 1.1, ``rst_n`` by 24.3 ps and ``reg_rst_n`` by 3.5
-                        ps at FF, since the flow repaired hold against the functional constraints
-                        alone (section 5).
+capture hold            Met on the layouts of release 1.2 (+10.2 ps at FF flat) by delay cells
+                        ahead of the reset pins' loads; on the layouts of release 1.1 it misses
+                        by 24.3 ps (section 5).
 ======================  =========================================================================

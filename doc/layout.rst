@@ -215,11 +215,12 @@ and stops otherwise. The top's ECO rounds route globally and in detail within on
 router command. For them the overflow that the router reports is recorded in
 ``4_eco.rounds``, and the stage stops if a kept round leaves a router marker.
 
-The global-route estimate takes its resistance and capacitance per signal layer from
-``flow/common/wire_rc.tcl``, read after the kit's values. The file is written by ``make
-wire-compare``, which fits each layer's values to the flow's extraction of the final
-layouts, net by net (run wires-1 in ``runs/wire_estimate.rst``). The table gives the
-values.
+The global-route estimate of the top takes its resistance and capacitance per signal
+layer from ``flow/common/wire_rc.tcl``, read after the kit's values. The file is written
+by ``make wire-compare``, which fits each layer's values to the flow's extraction of the
+released layouts, net by net (run wires-1 in ``runs/wire_estimate.rst``). The lane keeps
+the kit's values, which read its worst paths closer to extraction than the fitted ones
+(``wire_values`` in each level's settings). The table gives the values.
 
 =====  ==================  ==================  ==================  ==================
 Layer  Kit R, Ohm/um       Fitted R, Ohm/um    Kit C, fF/um        Fitted C, fF/um
@@ -232,57 +233,58 @@ M6     11.86               18.82               0.1761              0.1726
 M7     12.53               12.29               0.1470              0.1543
 =====  ==================  ==================  ==================  ==================
 
-With these values the estimate's summed capacitance and resistance match extraction
-within 2% at both levels, but the worst paths still differ by tens of ps, because the
-global routes detour and change layers, and because the clock tree's estimate is slower
-than its extraction. Vias, the clock wire value and placement's estimate keep the kit's
-figures. The layouts of release 1.1 were made with the kit's values.
+Repair left the nets that it changed on estimates of its own, which read the top's
+worst paths about 22 ps better than a fresh estimate of the same routes. The route
+stages therefore estimate every net again after design repair, after setup repair and
+before their report (``estimate_again``). With the fitted values the top's estimate
+after repair stays optimistic, by 13 ps of setup and 10 ps of hold on the released
+tree and by 42 ps of setup on top-spares-9, because global routes detour and change
+layers and the clock tree's estimate differs from its extraction, and the ECO stage
+wins that back. Vias, the clock wire value and placement's estimate keep the kit's
+figures.
+
+The top's route stage holds the nets of the control inputs (``in_valid``, ``in_lane``,
+``in_type``, ``in_last``, ``out_ready``) and their buffers through design repair, and
+frees them for timing repair. Rebuilt by design repair, the buffers of two of them
+were legalized out of lane 0's slice region to its far edge, and the inputs became
+chains of some 35 buffers (run record "Layouts of release 1.2", section 2.1).
 
 The two bitmap banks stand four M4 tracks (0.192 um) apart. Abutted, the lower bank's
 edge left the upper bank's first read pin no room for its via, and the router left
 one spacing marker there (``runs/lane_route.rst``). The north strip is then 14.09 um,
 above its 14 um minimum.
 
-The table gives the routed figures of the same two runs. The top's wire lengths are
-those of detailed routing in the route stage.
+The table gives the routed figures of the final layouts of release 1.2, lane-route-6
+and top-spares-9.
 
 =====================================  ===============  ===============
 Figure                                 Lane             Top
 =====================================  ===============  ===============
-global route overflow                  0                0 before repair,
-                                                        0 after it
+overflow after repair, tracks          0                0
 router markers                         0                0
-wire length, um                        210,941          552,367
-wire on M2 / M3 / M4, um               24,592 / 51,886  94,385 / 97,543
-                                       / 35,577         / 152,273
-wire on M5 / M6 / M7, um               55,483 / 43,401  53,394 / 107,578
-                                       / 0              / 47,191
-setup at SS, global routes, repaired   +38.3 ps         +33.2 ps
-setup at SS, extracted, before ECO     \-               +8.4 ps
-setup at SS, extracted                 +92.9 ps         +25.8 ps
-hold at FF, extracted, before ECO      \-               +6.1 ps
-hold at FF, extracted                  +14.0 ps         +10.8 ps
-standard cell and tap area, um2        2,863            6,770
-cells and taps over the rows           67.2%            27.6%
+setup at SS, global routes, repaired   +107.9 ps        +30.5 ps
+setup at SS, extracted, before ECO     \-               -11.8 ps
+setup at SS, extracted                 +112.7 ps        +31.3 ps
+hold at FF, extracted, before ECO      \-               +6.8 ps
+hold at FF, extracted                  +14.7 ps         +10.8 ps
+hold at FF in capture, extracted       +14.7 ps         +8.0 ps
+standard cell and tap area, um2        2,905            6,884
 =====================================  ===============  ===============
 
-The top's first global route ended with no overflow. The incremental global route
-after repair started from 447 tracks of overflow and ended with none, as the route
-stage repeated from the released tree showed (run route-overflow-1 in
-``runs/wire_estimate.rst``). Detailed routing left no marker, and the check on the filled database found none. The ECO rounds brought the
-wire length to 553,244 um (M2 94,503, M3 97,796, M4 152,365, M5 53,624, M6 107,633
-and M7 47,320 um).
+The top's ECO stage ran two rounds and kept both, with no router marker. Flat timing
+of the same layouts reads the top's setup at +32.6 ps and hold at FF at +10.8 ps
+(flat-8 in ``runs/flat_timing.rst``). The worst setup paths run from ``in_type`` and
+``in_lane`` through the steering decode into ``head_open`` and ``in_ready``, and from
+the lanes' ``query_ready`` into the outstanding counters of dispatch slices 1 and 5.
+The worst hold paths at FF end on scan inputs and D pins of gearbox queue registers.
+No buffer or delay cell drives a ``word_data`` or credit D pin, and the nets into the
+credit counter's D logic are kept from hold repair as well, so that its hold padding
+stands before the adder that ``out_ready``'s late path shares.
 
-On top-column-25 the flow's own timer reads the top's setup at +25.8 ps on extracted
-wires, and flat timing of the same layout +22.3 ps (flat-6 in
-``runs/flat_timing.rst``). Hold at FF is +10.8 ps in both, on the scan input of a
-register in gearbox 1's queue. The worst paths run from ``in_type`` and ``in_lane``
-through the steering decode into ``head_open``, and from beat register 118 across the
-band into the queues of gearboxes 3 and 7 (+26.5 to +29.6 ps in the flow). The beat
-registers stand in the strip over their pins, so their paths to the far gearboxes
-share the ingress cycle with the inputs (``runs/top_column.rst``, section 8.4). The
-head gate's enable and the push bus, which limited top-column-16, have over 60 ps to
-spare in flat-6, and no buffer or delay cell drives a ``word_data`` D pin.
+In capture the two reset pins are clocked inputs. The route stage puts a delay cell
+(``HB4xp67``) ahead of each of the four pins that they drive, the synchronizers' first
+stages and the pin inputs of the reset selects, because repair times the functional
+mode alone, where these pins have no hold check.
 
 5 Fill and GDS
 ==============
@@ -367,11 +369,14 @@ nets are named ``spare_tie_G``.
 8.1 Placement
 -------------
 
-The place stage inserts the groups after the scan chains are stitched and placed
-again with them (``flow/common/spares.tcl``, the same script at both levels). It first
-legalizes the placement, since at the top legalization moves cells that global
-placement left off the rows by up to 120 um, and the groups must stand by the cells
-where they end. The function's placed cells (every cell but macros, partitions, taps
+The place stage inserts the groups with one script at both levels
+(``flow/common/spares.tcl``), after the scan chains are stitched and placed again with
+them. The lane inserts them before design repair, after a legalization of the
+placement. The top inserts them at the end of placement, among the legalized cells
+after design repair, because the extra legalization before its select trees moved the
+band's cells and cost the ingress paths (run record "Layouts of release 1.2", section
+2.1). At either level the groups must stand by the cells where legalization leaves
+them. The function's placed cells (every cell but macros, partitions, taps
 and fill) are then sorted into bins of 2.16 um, and a group place is chosen for the
 westernmost bin that no group reaches yet: the bin within 20 um of it that reaches
 the most bins not yet reached. Groups therefore stand only where the function's cells
@@ -389,24 +394,23 @@ gates and buffers to the port, so the tree builder takes it as a sink. The stage
 writes the spare map ``build/<level>/place/spares.txt`` with every spare's cell, place
 and clock net, and fails if a function cell is more than 30 um from every group.
 
-The table gives the groups of each level at placement.
+The table gives the groups of each level in the final layouts.
 
 =========================  ===============  ===============
 Figure                     Lane             Top
 =========================  ===============  ===============
-groups                     22               41
-spare cells                286              533
-spare flip-flops           22 (``clk``)     41 (``clk``)
-spare cell area, um2       30.5             56.8
-farthest function cell     23.1 um          23.2 um
-run                        lane-route-5     top-spares-2
+groups                     22               45
+spare cells                286              585
+spare flip-flops           22 (``clk``)     45 (44 ``clk``, 1 ``reg_clk``)
+spare cell area, um2       30.5             62.5
+farthest function cell     23.0 um          23.1 um
+run                        lane-route-6     top-spares-9
 =========================  ===============  ===============
 
 The lane's groups stand in the north strip and in the channels between the
-dictionary, program and bank macros. The top's stand in the band, 18 of them inside
-the slices and the west column and the rest in the band's free middle. For none of
-the top's groups are most of the nearest eight registers on ``reg_clk``, so every top
-spare flip-flop is on ``clk``.
+dictionary, program and bank macros. The top's stand in the band, the beat strip, the
+band's middle and the west column. One group in the column takes ``reg_clk``, the
+clock that most of its nearest eight registers take, and the others take ``clk``.
 
 8.2 Checks
 ----------
@@ -422,9 +426,10 @@ test-spares`` makes six bad copies of the lane's final database, each of which m
 fail on its own item, and one netlist with a spare of a withdrawn cell, which the
 cell-list check must fail.
 
-The tree builder gave some spare flip-flops a leaf of their own. On lane-route-5, 19
+The tree builder gave some spare flip-flops a leaf of their own. On lane-route-6, 19
 of the 22 share a leaf net with function registers, and the other three are on leaves
-that clock spare flip-flops alone.
+that clock spare flip-flops alone. At the top all 45 share a leaf with function
+registers.
 
 9 What is not done
 ==================

@@ -378,11 +378,11 @@ Spare cells. From release 1.2 both levels carry groups of spare cells for a fix 
 metal alone, each of two inverters, a buffer, two NAND2, two NOR2, an AOI22, an OAI22,
 an XOR2, a D flip-flop without set or reset, a tie-low and a tie-high. The place
 stage inserts them after the placement with the scan chains, where the function's
-legalized cells show the logic regions, so that every function cell is within 20 um
+legalized cells show the logic regions (at the top after design repair), so that every function cell is within 20 um
 of a group, against the limit of 30 um. A group never stands in a channel between
 lanes, which has no rows. The groups are fixed, their gates are kept from repair,
 every input is tied low, and the flip-flop's clock pin is a sink of the clock tree.
-The lane carries 22 groups (286 cells) and the top 41 (533 cells), which add about
+The lane carries 22 groups (286 cells) and the top 45 (585 cells), which add about
 1% to each level's cell area. The layout description, section 8, gives the details.
 
 7.7 Checks
@@ -529,6 +529,32 @@ Outcome. Flat timing of top-column-25 and the sign-off runs are in the run recor
 ``in_data`` inputs into the beat registers and the beat registers into gearbox 7's
 queues, which share the ingress cycle now that the beat registers stand over their
 pins (run record "Top outline 2.52 to 1", section 8.4).
+
+7.10 Release 1.2
+----------------
+
+Release 1.2 keeps the outline, pins, macros and floorplan of release 1.1 and adds the
+spare groups, the revision ties and the capture mode (change plan for release 1.2).
+The lane was laid out again first (lane-route-6) and the top on its new views
+(top-spares-9). The route stages of both levels now estimate every net again after each
+repair step, the top with the per-layer wire values fitted to extraction and the lane
+with the kit's, and start detailed routing only if repair's incremental global route
+leaves no overflow.
+
+Three changes to the top's layout followed from its runs (run record "Layouts of
+release 1.2"). The nets of the control inputs keep the tree stage's buffering through
+design repair on global routes, where their buffers had been legalized out of lane 0's
+slice region into chains of some 35 buffers. A delay cell stands ahead of each of the
+four pins that the reset ports drive, for hold in capture. The nets into the credit
+counter's D logic are kept from hold repair like its D nets, so that its hold padding
+stands before the adder that ``out_ready``'s late path shares.
+
+Outcome. Flat timing of the final layouts passes in the three modes: setup +32.6 ps at
+SS and hold +10.8 ps at FF in functional mode, and hold +10.2 ps at FF in capture
+(flat-8 in ``runs/flat_timing.rst``). Release 1.1's margin (+22.3 and +10.8 ps) is met.
+Every fix of release 1.1 is kept: the west port buffers, the ``in_data`` strip buffers
+and their kept wires, the select trees, the band-middle box, and the ``word_data`` and
+credit D nets kept from hold repair.
 
 8 Power
 =======

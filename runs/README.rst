@@ -75,6 +75,14 @@ A dash marks a figure that the run did not reach or did not record.
    lane-route-5    lane   GDS, views    +95.0     0         +15.3  0         0        2906.8
    top-spares-1    top    place, stop   \-        \-        \-     \-        \-       \-
    top-spares-2    top    route         +23.7     0         +15.9  0         0        6870.5
+   lane-route-6    lane   GDS, views    +112.7    0         +14.7  0         0        2904.8
+   top-spares-3    top    route, stop   -658.1    \-        +6.2   0         \-       7012.1
+   top-spares-4    top    route, stop   -830.0    \-        \-     0         \-       \-
+   top-spares-5    top    route, stop   -829.5    \-        \-     0         \-       \-
+   top-spares-6    top    GDS           +40.2     0         +10.5  0         0        6896.7
+   top-spares-7    top    GDS           -5.5      \-        +10.1  0         0        6891.6
+   top-spares-8    top    GDS           -2.4      \-        +10.4  0         0        6892.7
+   top-spares-9    top    GDS           +31.3     0         +10.8  0         0        6884.2
    ==============  =====  ============  ========  ========  =====  ========  =======  =======
 
 The first lane run was stopped at the tree and timed before repair. The placement
@@ -84,7 +92,9 @@ the failed global route after repair. The record of top-column-4 keeps only its
 ``in_data`` slack. top-column-17 gives setup on repaired global routes, and
 top-column-19 the router's own estimate after its ECO rounds. top-column-16r is
 top-column-16 rebuilt from its scripts, and top-column-22 and -24 give setup on
-repaired global routes.
+repaired global routes. From lane-route-6 and top-spares-3 on, the overflow is the one
+left at the end of repair's incremental global route. top-spares-4 and -5 give setup
+on repaired global routes.
 
 Records:
 
@@ -114,6 +124,10 @@ Records:
   both levels.
 * ``capture.rst``: the scan capture mode timed on the layouts of release 1.1, with
   its hold misses on the reset pins' synchronizers.
+* ``wire_estimate.rst``: the overflow after repair, the wire estimate against
+  extraction, and repair on estimates made again after each step.
+* ``top_release12.rst``: lane-route-6 and top-spares-3 to top-spares-9, the layouts of
+  release 1.2.
 
 Sign-off runs are recorded in ``signoff_lane.rst`` and ``signoff_top.rst``, flat
 timing in ``flat_timing.rst``, and the figures of the last whole run of each level

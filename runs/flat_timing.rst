@@ -461,3 +461,83 @@ hold from ``rst_n`` and ``reg_rst_n`` into their synchronizers' first stages (-2
 at SS, -17.7 ps at FF), which the released layouts were never repaired for. The
 figures and paths are in the run record "Scan capture mode on the layouts of release
 1.1" (``runs/capture.rst``, section 5).
+
+12 Run flat-8
+=============
+
+Flat-8 times the final layouts of release 1.2 (lane-route-6 and top-spares-9, commit
+8a5675b) in the functional, shift and capture modes, as ``make flat-timing
+FLAT_THREADS=2 FLAT_JOBS=6``, in 42 s. Every session passes, with no unannotated net
+and no unconstrained endpoint. The table gives the worst slack of each mode and
+corner, in ps, and the worst slack of the paths that cross a lane's boundary (cross)
+and of those inside a lane (inner).
+
+.. table:: Flat-8
+
+   =======  =====  ======  =======  =====  ========  ======
+   Mode     Check  Corner  WNS      TNS    Cross     Inner
+   =======  =====  ======  =======  =====  ========  ======
+   func     setup  SS      +32.6    0      +43.6     +112.7
+   func     hold   SS      +24.0    0      +141.4    +43.5
+   func     hold   TT      +16.3    0      +85.6     +26.2
+   func     hold   FF      +10.8    0      +52.1     +14.7
+   shift    setup  SS      +172.8   0      +4680.4   +9169.7
+   shift    hold   FF      +10.8    0      +52.1     +14.7
+   capture  setup  SS      +618.4   0      +4680.4   +9169.7
+   capture  hold   SS      +24.0    0      +141.4    +43.5
+   capture  hold   TT      +16.3    0      +85.6     +26.2
+   capture  hold   FF      +10.2    0      +52.1     +14.7
+   =======  =====  ======  =======  =====  ========  ======
+
+The shift sessions at SS and TT give the functional hold figures, as in flat-6. Against
+flat-6 of release 1.1 (+22.3 and +10.8 ps), setup at SS is 10.3 ps higher and hold at
+FF the same, so the aim of release 1.2, release 1.1's margin, is met. The worst setup
+in shift is the bound of 943 ps from ``rst_n`` into lane 7's reset stage, which now
+passes a delay cell, and in capture the register port's request into the core's
+synchronizer, under the same bound. The worst ten endpoints of ``clk`` follow, from the
+reports' end-point summaries, in ps.
+
+.. table:: Flat-8, worst ten setup endpoints of ``clk`` at SS
+
+   ===========================================  ======  =======  =======
+   Endpoint (D pin)                             func    shift    capture
+   ===========================================  ======  =======  =======
+   ``u_ingress.head_open``                      +32.6   +4469.6  +4469.6
+   ``u_ingress.in_ready``                       +40.9   +4477.9  +4477.9
+   ``u_dispatch1.outstanding[17]``              +43.6   \-       \-
+   ``u_dispatch1.outstanding[16]``              +43.7   \-       \-
+   ``u_dispatch5.outstanding[15]``              +47.3   \-       \-
+   ``u_dispatch1.outstanding[13]``              +48.4   \-       \-
+   ``u_dispatch5.outstanding[16]``              +49.2   \-       \-
+   ``u_dispatch1.outstanding[12]``              +50.0   \-       \-
+   ``u_dispatch5.active``                       +50.6   \-       \-
+   ``u_dispatch5.outstanding[17]``              +50.9   \-       \-
+   ===========================================  ======  =======  =======
+
+In shift the worst ten after ``head_open`` and ``in_ready`` are the merger's output
+gate enables, ``after_last``, ``credit``, ``pop`` and ``group_done`` registers (+4491
+to +4501 ps). In capture the seven reset stages fed from ``rst_n`` lead (+4117.9 to
++4297.0 ps), then ``head_open``, ``in_ready`` and the merger's output gate.
+
+.. table:: Flat-8, worst ten hold endpoints of ``clk`` at FF
+
+   ==================================================  ======  ======  =======
+   Endpoint (pin)                                      func    shift   capture
+   ==================================================  ======  ======  =======
+   ``u_core_reset_sync.capture``, D                    \-      \-      +10.2
+   ``u_gearbox0.u_stream.g_entry[1].data[61]``, SI     +10.8   +10.8   +10.8
+   ``u_gearbox0.u_stream.g_entry[1].data[20]``, D      +10.9   +10.9   +10.9
+   ``u_gearbox1.word_data[61]``, SI                    +11.6   +11.6   +11.6
+   ``u_gearbox4.u_stream.g_entry[1].tag[1]``, D        +11.6   +11.6   +11.6
+   ``u_gearbox0.u_stream.g_entry[1].data[25]``, D      +11.6   +11.6   +11.6
+   ``u_gearbox1.u_stream.g_entry[0].data[5]``, SI      +11.8   +11.8   +11.8
+   ``u_gearbox0.word_valid``, SI                       +12.1   +12.1   +12.1
+   ``u_gearbox0.u_stream.g_entry[1].data[52]``, SI     +12.4   +12.4   +12.4
+   ``u_gearbox1.u_stream.g_entry[1].data[61]``, SI     +12.4   +12.4   +12.4
+   ==================================================  ======  ======  =======
+
+The worst setup paths are the ingress decode into ``head_open`` and ``in_ready``, as
+in flat-6, and the lanes' ``query_ready`` into the dispatch slices' outstanding
+counters of lanes 1 and 5. The capture hold of the reset pins, which flat-7 failed on
+the layouts of release 1.1, is met by the delay cells ahead of the pins' loads (run
+record "Layouts of release 1.2", section 2.2).
