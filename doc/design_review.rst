@@ -297,4 +297,20 @@ How the fixes were carried out:
   into the first stage of its synchronizer misses by 27.8 ps at SS and 24.3 ps at FF,
   and from ``reg_rst_n`` by 3.5 ps at FF, because the flow repaired hold against the
   functional constraints alone, where both pins have no hold check. The layouts of
-  release 1.2 must repair hold in capture as well.
+  release 1.2 put a delay cell ahead of each of the four pins that the reset ports
+  drive, and flat timing of the final layouts passes in capture with +10.2 ps of hold
+  at FF (flat-8); top sign-off run 9 and lane sign-off run 6 time the three modes.
+
+* R30: the spare flip-flop's clock pin is on the clock net of its nearest registers
+  before the tree is built. Every constraint report of lane-route-6's stages is empty
+  in the three modes, and ``make check-spares`` holds each spare flip-flop on a buffer
+  of the tree, failing on a copy with a tied clock.
+
+* R31: both route stages write ``overflow_repaired`` and stopped on a copy with its
+  capacity removed. On the final layouts the incremental route after repair left no
+  overflow at either level, and the top's two ECO rounds left no router marker, the
+  router reporting 5 tracks of overflow carried into round 2 (run record "Layouts of
+  release 1.2", section 3).
+
+* R33: every group holds a DFFHQNx1 and a tie-high; ``make check-spares`` checks the
+  contents of every group on both final layouts and fails on a group short of a cell.

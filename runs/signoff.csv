@@ -1,20 +1,20 @@
 name,figure,value
 peu,bench_cycles,35556
 peu,bench_values_per_kcycle,8000
-peu,cell_area_um2,6670.74
+peu,cell_area_um2,6785.02
 peu,core_area_um2,142229
 peu,die_area_um2,150401
-peu,excepted_endpoints,366
-peu,exceptions,10
-peu,hold_slack_ns,0.011277
+peu,excepted_endpoints,530
+peu,exceptions,14
+peu,hold_slack_ns,0.00798
 peu,max_delays_ns,0.943
 peu,period_ns,0.943
-peu,power_mw,344.234
-peu,setup_slack_ns,0.030184
-peu,synth_cells,20102
+peu,power_mw,345.692
+peu,setup_slack_ns,0.024716
+peu,synth_cells,20368
 peu,throughput_gvalues_s,8.48356
-peu,timed_endpoints,41294
-peu,wire_length_um,553245
+peu,timed_endpoints,61940
+peu,wire_length_um,538340
 peu_lane,bench_cycles,35556
 peu_lane,bench_values_per_kcycle,8000
 peu_lane,cell_area_um2,2824.66

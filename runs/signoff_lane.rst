@@ -135,3 +135,44 @@ Its figures equal run 3's: setup +97.2 ps, hold +13.6 ps, drop 0.58% on VDD (3.6
 and 0.65% on VSS (4.07 mV) against 0.75%, 42.3 mW, 30 of 30 and 20 of 20 mutants
 caught, 99.54% of lines covered, and DRC on 36 of the die's 154 windows. The record
 check compared 16 figures with ``runs/signoff.csv``.
+
+Run 6
+=====
+
+Run 6, ``signoff run signoff/peu_lane.toml -j 6 --record`` at commit 466c6f6, judged the
+lane of lane-route-6, the layout of release 1.2 with its 22 spare groups, in the
+functional, shift and capture modes. It gave SIGNOFF PASS with 28 checks passed and
+wrote its 14 figures to ``runs/signoff.csv``, so the record check had nothing to
+compare.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 257 s
+   PASS  ir           2 of 2 items passed, 696 s
+   PASS  drc          3 of 3 items passed, 764 s
+   PASS  mutants      2 of 2 items passed, 811 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS peu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The table compares it with run 5 on lane-route-4.
+
+.. table:: Lane sign-off, run 6 against run 5
+
+   ================================  ======================  ======================
+   Figure                            Run 6 (release 1.2)     Run 5 (release 1.1)
+   ================================  ======================  ======================
+   setup slack, worst (func, SS)     +117.3 ps               +97.2 ps
+   hold slack, worst                 +14.4 ps                +13.6 ps
+   static drop, VDD / VSS            0.53% / 0.50% of 0.75%  0.58% / 0.65% of 0.75%
+   power, workload at SS             42.5 mW                 42.3 mW
+   cell area                         2,824.7 um2             2,783.2 um2
+   coverage, lines / branches        99.54% / 98.96%         99.54% / 98.96%
+   mutants, all / control            30 of 30, 20 of 20      30 of 30, 20 of 20
+   DRC                               PASS, 36 of 154         PASS, 36 of 154
+                                     windows                 windows
+   ================================  ======================  ======================
+
+The worst setup path is ``u_query.pending_rows[1]`` into ``pending_high[17]``. The
+structure and equivalence checks passed with the spares in the netlist, and the
+capture mode's slack items passed at every corner. The drop is estimated on the
+SRAMs' stated power.

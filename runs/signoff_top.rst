@@ -577,3 +577,51 @@ top-column-16 to 0.1 mV. The only survivor of the mutants is mutant 25, equivale
 in release 1.0 (``doc/test_plan.rst``, section 8). Sign-off reads the top's setup at
 +30.2 ps on the lanes' views, where flat-6 reads +22.3 ps across the hierarchy
 (``runs/flat_timing.rst``, section 10).
+
+Run 9
+=====
+
+Run 9, ``signoff run signoff/peu.toml -j 8 --record`` at commit 8a5675b with the
+records of lane run 6, judged top-spares-9, the top of release 1.2, in the functional,
+shift and capture modes, on the views of lane-route-6. The feed points regenerated
+from its DEF were the committed file. It took 55 minutes and gave
+SIGNOFF PASS with 29 checks passed. It wrote its 16 figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed, 261 s
+   PASS  slack        54 of 54 items passed, 498 s
+   PASS  ir           2 of 2 items passed, 1054 s
+   PASS  mutants      2 of 2 items passed, 2179 s
+   SIGNOFF PASS peu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. table:: Main figures of run 9 against release 1.1's run 8
+
+   ================================  ======================  ======================
+   Figure                            Run 9 (release 1.2)     Run 8 (release 1.1)
+   ================================  ======================  ======================
+   setup slack, worst (func, SS)     +24.7 ps                +30.2 ps
+   hold slack, worst                 +8.0 ps (capture, FF)   +11.3 ps (FF)
+   hold slack, worst (func, FF)      +12.8 ps                +11.3 ps
+   setup slack, capture (SS)         +620.9 ps               \-
+   port skew at SS, ``clk``          15.1 ps                 11.8 ps
+   static drop, VDD / VSS            1.94% / 1.92% of 2.25%  1.93% / 1.91% of 2.25%
+   power, workload at SS             345.7 mW                344.2 mW
+   throughput                        8.4836 G values/s       8.4836 G values/s
+   cells at synthesis                20,368                  20,102
+   cell area                         6,785 um2               6,670.7 um2
+   coverage, lines / branches        99.72% / 99.32%         99.71% / 99.32%
+   mutants, all / control            29 of 30, 20 of 20      29 of 30, 20 of 20
+   DRC                               PASS, 310 of 1,550      PASS, 310 of 1,550
+                                     windows                 windows
+   ================================  ======================  ======================
+
+The worst setup path is ``in_lane[1]`` into ``u_ingress.head_open`` (+24.7 ps at SS).
+The worst hold is capture's ``rst_n`` into the core's reset synchronizer at FF (+8.0
+ps), behind its delay cell; in functional mode hold is +12.8 ps at FF, on a gearbox 0
+queue register. Sign-off reads setup 7.9 ps lower than flat-8 on the lanes' views here,
+where in release 1.1 it read 7.9 ps higher; the worst paths differ (flat-8's
+``head_open`` path comes from ``in_type``), and the cause was not traced. The crossings
+check searched the functional and capture modes and passed. The structure and
+equivalence checks passed with the 585 spare cells and the revision ties in the
+netlist. The only mutant survivor is mutant 25, equivalent as before.
