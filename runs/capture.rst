@@ -229,14 +229,16 @@ reference register of its own clock, as the project's file does.
 
 * Hold in capture fails at the top on the released layouts, by 27.8 ps at SS and
   24.3 ps at TT and FF on ``rst_n`` and by 3.5 ps at FF on ``reg_rst_n``. It is left
-  to the layouts of release 1.2, whose flow must repair hold in capture.
+  to the layouts of release 1.2, whose route stage puts a delay cell ahead of each pin
+  that the reset ports drive. On their final layouts capture meets hold with +10.2 ps
+  at FF flat (flat-8) and +8.0 ps in top sign-off run 9 (run record "Layouts of release
+  1.2", section 2.2).
 * The top's sign-off times each lane by its functional timing views in every mode.
   The lane's own run times its inside in capture, and flat-7 times the whole, which
   found nothing inside a lane below +14.0 ps of hold.
 * Recovery and removal are not claimed, since no register has an asynchronous set or
   reset, and at-speed capture at 943 ps is not timed.
-* No whole sign-off run was made with the capture mode. The timing groups, the
-  crossings check, flat timing and the hand-off are the only checks that have seen
-  it.
-* The flow's capture reports were run by hand on the final stages alone. The other
-  stages write theirs when the layouts are next built.
+* On the layouts of release 1.1 no whole sign-off run was made with the capture mode.
+  Lane run 6 and top run 9 on the layouts of release 1.2 time it.
+* The flow's capture reports were run by hand on the final stages of release 1.1
+  alone. Every stage of the layouts of release 1.2 writes its own.

@@ -159,6 +159,7 @@ here, so the route stage's setup figure does not predict the ECO stage's.
 ==========
 
 The top's ECO and finish stages, its GDS, the spare check on the top's final
-database (``make check-spares-top`` fails until they exist), sign-off of the top and
-flat timing were not run with the spares. The lane's scan shift simulation was not
+database, sign-off of the top and flat timing were not run with the spares in these
+runs. They were run on the layouts of release 1.2 (run record "Layouts of release
+1.2"). The lane's scan shift simulation was not
 run on lane-route-5. The placement loss of section 3 is not explained.
