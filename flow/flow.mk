@@ -73,6 +73,12 @@ LANE_PLACE_IN     := $(COMMON) $(VIEWS) $(LANE_SDCS) $(LANE_DIR)/floorplan/1_flo
                      flow/lane/settings.tcl flow/lane/place.tcl scripts/scan_procs.tcl \
                      scripts/scan_stitch.tcl flow/common/spares.tcl flow/common/report_mode.tcl flow/common/picture.tcl
 
+# A layout repeats exactly only at a fixed thread count. The lane's stages run at their own
+# count, whatever count the top's stages take, so that one make call rebuilds both levels'
+# final layouts as they were made: the lane's at six threads, the top's at eight.
+LANE_LAYOUT_THREADS ?= 6
+$(LANE_DIR)/%: override LAYOUT_THREADS = $(LANE_LAYOUT_THREADS)
+
 floorplan-lane: $(LANE_DIR)/floorplan/1_floorplan.odb
 place-lane:     $(LANE_DIR)/place/2_place.odb
 

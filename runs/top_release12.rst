@@ -11,8 +11,8 @@ capture mode, on the route stages that estimate every net again after each repai
 step (run record "Wire estimate against extraction", section 5). The lane was laid
 out once more and closed at once. The top took seven runs: two faults of the route
 stage's design repair, one capture hold miss and one hold buffer on a late path had to
-be found first. Every run used eight threads, and each figure is the flow's own, setup
-at SS and hold at FF, in ps.
+be found first. The lane's run used six threads and every top run eight, and each
+figure is the flow's own, setup at SS and hold at FF, in ps.
 
 1 Lane, lane-route-6
 ====================
