@@ -118,7 +118,7 @@ Records:
 * ``timing_gap.rst``: why sign-off's top setup figure differs from the flow's.
 * ``layout_checks.rst``: the stages' own checks, each seen to fail once.
 * ``clean_build.rst``: the layouts and ``make signoff`` rebuilt from a clean clone.
-* ``release.rst``: releases 1.0 and 1.1, ``make signoff`` and the release bars from
+* ``release.rst``: releases 1.0, 1.1 and 1.2, ``make signoff`` and the release bars from
   a clean clone.
 * ``spares.rst``: lane-route-5, top-spares-1 and top-spares-2, spare cell groups at
   both levels.

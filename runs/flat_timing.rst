@@ -541,3 +541,68 @@ in flat-6, and the lanes' ``query_ready`` into the dispatch slices' outstanding
 counters of lanes 1 and 5. The capture hold of the reset pins, which flat-7 failed on
 the layouts of release 1.1, is met by the delay cells ahead of the pins' loads (run
 record "Layouts of release 1.2", section 2.2).
+
+13 Run flat-9: sign-off's extraction
+====================================
+
+Sign-off run 9 of the top reads setup +24.7 ps on ``in_lane[1]`` into
+``u_ingress.head_open``, and flat-8 reads +32.6 ps on ``in_lane[2]`` into the same
+register. Flat-9 times the same layouts, lane-route-6 and top-spares-9 as the release
+clone of release 1.2 rebuilt them (``runs/release.rst``, section 5), on sign-off's
+netlists and sign-off's extraction of both levels: ``make flat-timing
+FLAT_FROM=signoff FLAT_DIR=build/flat_timing_signoff FLAT_JOBS=3`` in that clone,
+after the second pair of release runs, in 25 s. Every session passed, with no
+unannotated net and no unconstrained endpoint.
+
+.. table:: Flat-9 against flat-8 and sign-off, ps
+
+   =======  =====  ======  ========  ========  ==========================
+   Mode     Check  Corner  flat-8    flat-9    Sign-off, lane run 6 and
+                                                top run 9
+   =======  =====  ======  ========  ========  ==========================
+   func     setup  SS      +32.6     +26.4     +24.7 (lane +117.3)
+   func     hold   FF      +10.8     +12.7     +12.8
+   capture  hold   FF      +10.2     +8.4      +8.0
+   inner    setup  SS      +112.7    +117.3    lane +117.3
+   inner    hold   FF      +14.7     +14.4     lane +14.4
+   =======  =====  ======  ========  ========  ==========================
+
+On sign-off's extraction flat timing falls within 1.7 ps of sign-off at the top, and
+its figures inside the lanes are the lane run's own. The path ``in_lane[1]`` into
+``head_open`` was then timed alone in a scratch session of the router's timer, set up
+as flat-8's session on the flow's files (``report_checks -from`` the port ``-to`` the
+register's D pin): +43.4 ps, so the worst path of the flow's extraction is another
+lane's. The same path under the three models:
+
+.. table:: ``in_lane[1]`` into ``u_ingress.head_open`` at SS, functional mode, ps
+
+   =============================  ========  ========  ========
+   Figure                         flat-8    flat-9    Sign-off
+   =============================  ========  ========  ========
+   reference register's clock     586.0     601.1     602.6
+   data, from the port budget     378.3     392.9     393.0
+   capture clock at the register  1459.2    1471.7    1471.6
+   library setup                  43.5      43.3      43.3
+   slack                          +43.4     +26.4     +24.7
+   =============================  ========  ========  ========
+
+The port budget counts from the register whose clock arrives nearest the mean
+arrival of the clock's sinks. Flat timing takes the mean over the lanes' registers
+too and chooses a register inside a lane (lane 1's ``u_compare.equal[178]`` on the
+flow's extraction, lane 0's ``u_program_control.pattern_chars[6]`` on sign-off's),
+while sign-off, with the lanes as views, takes gearbox 2's
+``u_stream.g_entry[0].data[248]``. That choice is the 1.7 ps between flat-9 and
+sign-off. The other 17.0 ps, between flat-8 and flat-9, is the extraction: sign-off's
+reads the clock trunk to the reference register 15.1 ps slower, the port's long net
+and the buffer it drives 14.6 ps slower (75.0 against 82.6 ps at the port, 76.2
+against 85.2 ps in ``wire33389``), and the capture branch 12.5 ps later. These are
+the two extractions that ``runs/timing_gap.rst`` compares on release 1.0's layout,
+where sign-off's lighter reading put its figure above the flow's. On release 1.2's
+worst path the order is reversed: sign-off's reading of the long port net and the
+trunk is the heavier one, and sign-off's figure is the lower.
+
+Not checked: the net-by-net split of the two extractions on these nets was not made
+again on release 1.2's layouts, and flat-9's ten worst endpoints were read only for the
+functional mode at SS, where the ingress decode into ``head_open`` and ``in_ready``
+leads (+26.4 and +38.0 ps), then ``out_ready`` into the merger's output gate (+56.8
+ps) and ``u_merge.out_lane[0]`` to its port (+57.3 ps).

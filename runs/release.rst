@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------
-.. release.rst  Releases 1.0 and 1.1 from a clean clone
+.. release.rst  Releases 1.0, 1.1 and 1.2 from a clean clone
 .. ---------------------------------------------------------------
 
 ===========================
@@ -193,3 +193,121 @@ The items of the README's open table stand at the release. The top's setup margi
 and 1.91% on VSS of 2.25% on estimates of the lanes' power, DRC is judged on a sample
 of windows at each run, and the head gate's change is covered by assertions and the
 bench, not by an equivalence proof against release 1.0's module.
+
+
+5 Release 1.2
+=============
+
+Release 1.2 is commit 4784fa9, tagged ``v1.2``. Its layouts are lane-route-6 and
+top-spares-9 (run record "Layouts of release 1.2"), whose design files are those of
+commit 8a5675b. The commits from there to 4784fa9 change documents, records and
+``runs/signoff.csv``, and 4784fa9 itself gives each level's layout stages a thread
+count of their own: a layout repeats exactly only at a fixed count, lane-route-6 was
+made at six threads and top-spares-9 at eight, and before 4784fa9 one make call ran
+both levels at one count. The release was made in a fresh clone of 4784fa9 with no
+``build/`` and an empty home folder, on 12 cores, with CI's run of the same commit
+(3 threads) beside it for its first part.
+
+5.1 make signoff with the release bars
+--------------------------------------
+
+``make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--release`` ran end to end with the
+default thread counts (lane 6, top 8) in 25 minutes: libraries, synthesis and layout
+of both levels to GDS with the lane's views in 5, the lane's whole run with the
+release bars in 3.6, the project's own checks in 1.5, and the top's whole run with the
+release bars in 15, DRC last.
+
+The layouts came out as signed off in lane run 6 and top run 9: the lane's flow
+figures are lane-route-6's (setup +112.7 ps, hold at FF +14.7 ps) and the top's
+top-spares-9's (setup +31.3 ps, hold at FF +10.8 ps, capture hold at FF +8.0 ps), both
+runs' record checks found every recorded figure of ``runs/signoff.csv`` again (16 and
+18 figures), and the feed points written from the top's DEF are the committed file
+(the clone's working tree stayed clean).
+
+The project's own checks all passed between the two runs, each failing case failing
+as it must: the cell-list check on both final netlists and DEFs (21,639 lane and
+50,747 top cells of the function, SLVT 1.2% and 16.5%, spares apart: 286 and 585,
+nothing withdrawn) and its nine cases; the floorplan and scan check at both levels
+with its failing cases; the pin order check and its swapped pair; the hold-pin check
+and its buffered copy; the top stages' constraint gate on the final report and its
+extra endpoint; the revision ties (0x01) and their five broken copies; equivalence of
+the placed lane and of the synthesized and placed top against the RTL (each
+EQUIVALENT); the scan shift simulation of both levels and its broken copies; the
+four-state reset check on the RTL and the final netlists and its failing case; and
+flat timing in the three modes at SS, TT and FF (38 s) with the figures of flat-8
+(func setup +32.6 ps at SS, hold +10.8 ps at FF, capture hold +10.2 ps at FF).
+
+.. code-block:: text
+
+   SIGNOFF PASS peu_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS peu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+.. table:: Main figures of the release run
+
+   ================================  ======================  ======================
+   Figure                            ``peu_lane``            ``peu``
+   ================================  ======================  ======================
+   setup slack, worst (SS)           +117.3 ps               +24.7 ps
+   hold slack, worst (FF)            +14.4 ps                +8.0 ps (capture)
+   static drop, VDD / VSS            0.53% / 0.50% of        1.94% / 1.92% of
+                                     0.75%                   2.25%
+   power, workload at SS             42.45 mW                345.69 mW
+   throughput                        \-                      8.4836 G values/s
+   die area, um2                     13,607.2                150,400.6
+   cells at synthesis                16,389                  20,368
+   coverage, lines / branches        99.54% / 98.96%         99.72% / 99.32%
+   mutants, all / control            30 of 30, 20 of 20      29 of 30, 20 of 20
+   DRC                               PASS, 36 of 154         PASS, 310 of 1,550
+                                     windows                 windows
+   record                            16 of 16 figures        18 of 18 figures
+   ================================  ======================  ======================
+
+Both reports give ``release: true`` and nothing left out. The lock check had nothing
+to compare in the clone, which has no locked files beside it; ``signoff lock`` passes
+in the main checkout on the same files (17 locked files, LOCK PASS).
+
+5.2 Release bars again
+----------------------
+
+Then ``signoff run signoff/peu_lane.toml --release -j 12`` and ``signoff run
+signoff/peu.toml --release -j 12`` ran again in the same clone, on the same build, one
+after the other. The lane's run took 3.8 minutes and the top's 16, DRC last. Nothing
+was open: ``tb/pending`` holds only the locked row that names no check, and no check
+was left out. Both gave the figures of section 5.1 to the last digit, the record
+check comparing 16 and 18 figures with ``runs/signoff.csv``, and the deck drew the same
+windows (36 of the lane's 154, 310 of the top's 1,550), since no seed was given. The
+top's only mutant survivor is the equivalent mutant 25.
+
+.. code-block:: text
+
+   SIGNOFF PASS peu_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS peu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Flat timing on sign-off's extraction of both levels (flat-9, ``make flat-timing
+FLAT_FROM=signoff``) then ran in the same clone and gave setup +26.4 ps at SS and
+capture hold +8.4 ps at FF (``runs/flat_timing.rst``, section 13).
+
+5.3 Hand-off and CI
+-------------------
+
+``make handoff test-handoff LANE_LAYOUT_RUN=lane-route-6 TOP_LAYOUT_RUN=top-spares-9``
+was built inside the release clone after the two pairs of runs and passed its checks:
+the lane views equal to the build's, both abstracts, the six constraint files of the
+three modes, and the cell list, each check failing on its broken copies. Its manifest,
+``build/handoff/MANIFEST.txt``, lists 23 files from commit 4784fa9 with a clean tree.
+
+CI (``.ci/run``) ran on a fresh clone of 4784fa9 with an empty ``HOME`` and
+``CI_THREADS=3``: 14 steps passed, 0 failed.
+
+5.4 What the release does not cover
+-----------------------------------
+
+The items of the README's open table stand at the release. Sign-off's top setup
+figure (+24.7 ps) is below flat-8's (+32.6 ps) on the flow's extraction, by the two
+extractions' reading of the ingress port nets and the clock trunk (flat-9). DRC is
+judged on a sample of windows at each run; the revision ECO of review finding R32 has
+not been made; and at-speed capture is not claimed.
+
+The README's cell counts of the top before this record, 50,835 cells of the function
+and SLVT 16.6%, were not those of top-spares-9: the cell-list check of the release
+gives 50,747 cells and 16.5%, and the README now gives those.

@@ -621,7 +621,9 @@ The worst hold is capture's ``rst_n`` into the core's reset synchronizer at FF (
 ps), behind its delay cell; in functional mode hold is +12.8 ps at FF, on a gearbox 0
 queue register. Sign-off reads setup 7.9 ps lower than flat-8 on the lanes' views here,
 where in release 1.1 it read 7.9 ps higher; the worst paths differ (flat-8's
-``head_open`` path comes from ``in_type``), and the cause was not traced. The crossings
+``head_open`` path comes from ``in_lane[2]``). Run flat-9 traces the difference to the
+two extractions, with 1.7 ps from the port budget's reference register
+(``runs/flat_timing.rst``, section 13). The crossings
 check searched the functional and capture modes and passed. The structure and
 equivalence checks passed with the 585 spare cells and the revision ties in the
 netlist. The only mutant survivor is mutant 25, equivalent as before.

@@ -209,6 +209,13 @@ lane's own +97.2 ps at sign-off.
 7 Not settled or not checked
 ============================
 
+* Section 5 holds for release 1.0's worst path only. On the layouts of release 1.2 the
+  order is reversed on the top's worst path, ``in_lane[1]`` into
+  ``u_ingress.head_open``: sign-off's extraction reads the port's long net and the
+  clock trunk heavier, and its figure is 17.0 ps below that of flat timing on the
+  flow's extraction (run flat-9, ``runs/flat_timing.rst``, section 13). Which way the
+  two extractions differ thus depends on the net, and sign-off's figure is not always
+  the higher.
 * Which extraction is nearer the silicon is not known. Both read the kit's one rules
   file, no reference extraction exists on this kit, and the cause of the different
   split between grounded and coupling capacitance inside the router's extractor was
