@@ -556,6 +556,14 @@ Every fix of release 1.1 is kept: the west port buffers, the ``in_data`` strip b
 and their kept wires, the select trees, the band-middle box, and the ``word_data`` and
 credit D nets kept from hold repair.
 
+Release. Release 1.2 was made from a clean clone of commit 4784fa9, which rebuilt both
+final layouts as signed off and signed them off with the release bars
+(``runs/release.rst``, section 5). Each level's layout stages run at a thread count of their own
+(the lane's at six, the top's at eight), since a layout repeats exactly only at a fixed
+count. Sign-off reads the top's setup at +24.7 ps, 7.9 ps below flat-8: its extraction
+reads the ingress port nets and the clock trunk heavier than the flow's, and flat
+timing on sign-off's extraction gives +26.4 ps (flat-9 in ``runs/flat_timing.rst``).
+
 8 Power
 =======
 
@@ -830,6 +838,10 @@ The lane's timing views must be written from its constraints without the
 ``set_driving_cell`` lines, because the view writer adds the port driver's delay to
 every arc. The constraints keep the drivers that sign-off asks for, so the flow
 must make a copy without them at run time.
+
+Each corner's view is written in a session of its own, with that corner's libraries
+alone loaded: with several corners loaded, the fast view would take the slow corner's
+clock-to-output delays and hide hold misses at the top.
 
 10 Lane port budgets
 ====================
