@@ -299,14 +299,48 @@ three modes, and the cell list, each check failing on its broken copies. Its man
 CI (``.ci/run``) ran on a fresh clone of 4784fa9 with an empty ``HOME`` and
 ``CI_THREADS=3``: 14 steps passed, 0 failed.
 
-5.4 What the release does not cover
+5.4 DRC on further draws
+------------------------
+
+Sign-off's deck runs on a sample of windows, drawn again with ``--seed``. On the same
+build, after the hand-off, ``signoff run signoff/peu.toml --only drc --seed N -j 12``
+ran for seeds 2 to 6 and ``signoff run signoff/peu_lane.toml --only drc --seed N -j
+12`` for seeds 2 to 11, each with an ``--out`` of its own. Every draw passed, with no
+marker in a judged rule; each top draw took 11 to 18 minutes and each lane draw 1.5 to
+2.
+
+The draws overlap. Which windows they covered was counted in a scratch script that
+reads every window clip the deck was given (``drc/window*.gds``) with KLayout's Python
+module and takes the box and shape count of each layer as the window's signature; two
+runs of the same draw gave the same 36 signatures in the lane, and no two clips of one
+draw shared a signature.
+
+.. table:: Distinct windows checked, release run and further draws
+
+   ============  =========  ==========  ==========  ===========
+   Level         Draws      Windows     Distinct    Of the die
+                            each        together
+   ============  =========  ==========  ==========  ===========
+   ``peu``       6          310         842         1,550
+   ``peu_lane``  11         36          97          154
+   ============  =========  ==========  ==========  ===========
+
+At the top each draw still added 85 or more new windows, so more draws would reach
+further. In the lane the last six draws added 10 windows between them, so the draws
+appear to come from about 100 of the 154 windows; some 60% of the lane's core is SRAM
+macros, which the deck takes as black boxes, and the windows over them alone are
+likely the ones never drawn. That was not confirmed, and 57 of the lane's windows and
+708 of the top's have not been checked by the deck.
+
+5.5 What the release does not cover
 -----------------------------------
 
 The items of the README's open table stand at the release. Sign-off's top setup
 figure (+24.7 ps) is below flat-8's (+32.6 ps) on the flow's extraction, by the two
 extractions' reading of the ingress port nets and the clock trunk (flat-9). DRC is
-judged on a sample of windows at each run; the revision ECO of review finding R32 has
-not been made; and at-speed capture is not claimed.
+judged on a sample of windows at each run, and the further draws of section 5.4 leave
+part of each die unchecked; the revision ECO of review finding R32 has not been made;
+and at-speed capture is not claimed.
 
 The README's cell counts of the top before this record, 50,835 cells of the function
 and SLVT 16.6%, were not those of top-spares-9: the cell-list check of the release
