@@ -332,7 +332,35 @@ macros, which the deck takes as black boxes, and the windows over them alone are
 likely the ones never drawn. That was not confirmed, and 57 of the lane's windows and
 708 of the top's have not been checked by the deck.
 
-5.5 What the release does not cover
+5.5 Releases 1.1 and 1.0 rebuilt
+--------------------------------
+
+To show that the earlier releases still build from their commits on this release's
+tools, ``make signoff SIGNOFF_CORES=12 LAYOUT_THREADS=8`` ran in a fresh clone of each,
+with no ``build/`` and an empty home folder, after the draws of section 5.4.
+
+Release 1.1 (commit 96f99b1) ran end to end in 36 minutes and gave its release
+figures again: SIGNOFF PASS at both levels (28 and 29 checks), lane setup +97.2 ps and
+hold +13.6 ps, top setup +30.2 ps and hold +11.3 ps, 344.23 mW, and flat timing of its
+layouts at +22.3 ps setup and +10.8 ps hold at FF (flat-6).
+
+.. code-block:: text
+
+   SIGNOFF PASS peu_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS peu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Release 1.0 (commit ad4ab2e) ran end to end in 36 minutes and gave its release
+figures again: SIGNOFF PASS at both levels (28 and 29 checks under this version of
+``signoff``, against 29 and 30 at its release), lane setup +97.2 ps and hold +13.6 ps,
+top setup +38.0 ps and hold +9.8 ps, 343.5 mW, and flat timing at +31.6 ps setup and
++9.9 ps hold at FF (flat-4).
+
+.. code-block:: text
+
+   SIGNOFF PASS peu_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS peu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+5.6 What the release does not cover
 -----------------------------------
 
 The items of the README's open table stand at the release. Sign-off's top setup
