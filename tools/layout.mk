@@ -24,3 +24,8 @@ include flow/flow.mk
 # open one, reads the flat design several times faster and times registers behind clock
 # gates whose test enable is held at 1, which the open timer leaves unclocked in shift mode.
 FLAT_TIMER ?= laypnr -threads $(FLAT_THREADS) -no_splash -exit
+
+# $(call picture_lit_run,SCRIPT,LOG) as picture_run, with the viewer's selection commands,
+# which need the graphical mode even when drawing offscreen
+picture_lit_run = QT_QPA_PLATFORM=offscreen openroad -gui -threads $(LAYOUT_THREADS) -no_splash -log $(2) -exit $(1) \
+              < /dev/null > /dev/null || { tail -n 20 $(2); exit 1; }
