@@ -24,9 +24,14 @@ ROUTING_LAYERS   := M1 M2 M3 M4 M5 M6 M7 M8 M9
 
 # The final layouts are taken as they stand, and the hand-off never starts a layout run. They are
 # named by absolute path, which no rule of the flow makes, so make only compares their dates.
-handoff_final    = $(abspath $(BUILD)/$(1)/final/$(2))
-LANE_FINAL_DB    := $(call handoff_final,peu_lane,5_finish.odb) $(call handoff_final,peu_lane,5_finish.spef)
-TOP_FINAL_DB     := $(call handoff_final,peu,5_finish.odb) $(call handoff_final,peu,5_finish.spef)
+# A revision made by ECO names its own level folders and final stage.
+HANDOFF_STAGE    ?= 5_finish
+HANDOFF_LANE_DIR ?= $(LANE_DIR)
+HANDOFF_TOP_DIR  ?= $(TOP_DIR)
+handoff_level    = $(if $(filter peu_lane,$(1)),$(HANDOFF_LANE_DIR),$(HANDOFF_TOP_DIR))
+handoff_final    = $(abspath $(call handoff_level,$(1))/final/$(2))
+LANE_FINAL_DB    := $(call handoff_final,peu_lane,$(HANDOFF_STAGE).odb) $(call handoff_final,peu_lane,$(HANDOFF_STAGE).spef)
+TOP_FINAL_DB     := $(call handoff_final,peu,$(HANDOFF_STAGE).odb) $(call handoff_final,peu,$(HANDOFF_STAGE).spef)
 LANE_FLOW_VIEWS  := $(abspath $(addprefix $(LANE_VIEW_DIR)/,peu_lane.lef $(foreach corner,$(HANDOFF_CORNERS),peu_lane_$(corner).lib)))
 
 HANDOFF_FINALS   := $(LANE_FINAL_DB) $(TOP_FINAL_DB) $(LANE_FLOW_VIEWS) \
@@ -67,10 +72,10 @@ HANDOFF_COPIES   := $(foreach level,peu_lane peu,$(addprefix $(HANDOFF_DIR)/$(le
 
 $(LANE_HANDOFF)/peu_lane.gds:  $(call handoff_final,peu_lane,peu_lane.gds)
 $(LANE_HANDOFF)/peu_lane.v:    $(call handoff_final,peu_lane,peu_lane.v)
-$(LANE_HANDOFF)/peu_lane.spef: $(call handoff_final,peu_lane,5_finish.spef)
+$(LANE_HANDOFF)/peu_lane.spef: $(call handoff_final,peu_lane,$(HANDOFF_STAGE).spef)
 $(TOP_HANDOFF)/peu.gds:        $(call handoff_final,peu,peu.gds)
 $(TOP_HANDOFF)/peu.v:          $(call handoff_final,peu,peu.v)
-$(TOP_HANDOFF)/peu.spef:       $(call handoff_final,peu,5_finish.spef)
+$(TOP_HANDOFF)/peu.spef:       $(call handoff_final,peu,$(HANDOFF_STAGE).spef)
 
 # The plain netlist is the one that flat timing and the cell-list check read, without tap and fill
 # cells. The extraction is the layout's own, which the views and flat timing read. The kit has one
@@ -93,19 +98,19 @@ $(HANDOFF_WORK)/view/%_func.sdc: constraints/%_func.sdc constraints/%_common.sdc
 
 $(LANE_HANDOFF)/peu_lane.lef: $(LANE_FINAL_DB) $(VIEW_SCRIPTS)
 	@mkdir -p $(@D) $(HANDOFF_WORK)/peu_lane
-	STAGE_DIR=$(@D) INPUT=$(LANE_DIR)/final/5_finish.odb VIEW=abstract DESIGN=peu_lane BLOCK_LEFS= \
+	STAGE_DIR=$(@D) INPUT=$(call handoff_final,peu_lane,$(HANDOFF_STAGE).odb) VIEW=abstract DESIGN=peu_lane BLOCK_LEFS= \
 	    $(call layout_run,flow/common/views.tcl,$(HANDOFF_WORK)/peu_lane/abstract.log)
 
 $(TOP_HANDOFF)/peu.lef: $(TOP_FINAL_DB) $(VIEW_SCRIPTS) $(LANE_HANDOFF)/peu_lane.lef
 	@mkdir -p $(@D) $(HANDOFF_WORK)/peu
-	STAGE_DIR=$(@D) INPUT=$(TOP_DIR)/final/5_finish.odb VIEW=abstract DESIGN=peu BLOCK_LEFS=$(LANE_HANDOFF)/peu_lane.lef \
+	STAGE_DIR=$(@D) INPUT=$(call handoff_final,peu,$(HANDOFF_STAGE).odb) VIEW=abstract DESIGN=peu BLOCK_LEFS=$(LANE_HANDOFF)/peu_lane.lef \
 	    $(call layout_run,flow/common/views.tcl,$(HANDOFF_WORK)/peu/abstract.log)
 
 # One corner a session
 $(LANE_HANDOFF)/peu_lane_%.lib: $(LANE_FINAL_DB) $(VIEW_SCRIPTS) $(HANDOFF_WORK)/view/peu_lane_func.sdc
 	@$(handoff_libs_ready)
 	@mkdir -p $(@D) $(HANDOFF_WORK)/peu_lane
-	STAGE_DIR=$(@D) INPUT=$(LANE_DIR)/final/5_finish.odb VIEW=$* DESIGN=peu_lane BLOCK_LEFS= \
+	STAGE_DIR=$(@D) INPUT=$(call handoff_final,peu_lane,$(HANDOFF_STAGE).odb) VIEW=$* DESIGN=peu_lane BLOCK_LEFS= \
 	    SDC=$(HANDOFF_WORK)/view/peu_lane_func.sdc \
 	    $(call layout_run,flow/common/views.tcl,$(HANDOFF_WORK)/peu_lane/$*.log)
 
@@ -114,7 +119,7 @@ $(TOP_HANDOFF)/peu_%.lib: $(TOP_FINAL_DB) $(VIEW_SCRIPTS) $(HANDOFF_WORK)/view/p
                           $(LANE_HANDOFF)/peu_lane_%.lib
 	@$(handoff_libs_ready)
 	@mkdir -p $(@D) $(HANDOFF_WORK)/peu
-	STAGE_DIR=$(@D) INPUT=$(TOP_DIR)/final/5_finish.odb VIEW=$* DESIGN=peu BLOCK_LEFS= \
+	STAGE_DIR=$(@D) INPUT=$(call handoff_final,peu,$(HANDOFF_STAGE).odb) VIEW=$* DESIGN=peu BLOCK_LEFS= \
 	    SDC=$(HANDOFF_WORK)/view/peu_func.sdc MACRO_LIBS="$(MACRO_LIBS) $(LANE_HANDOFF)/peu_lane_$*.lib" \
 	    $(call layout_run,flow/common/views.tcl,$(HANDOFF_WORK)/peu/$*.log)
 
@@ -149,12 +154,12 @@ $(HANDOFF_WORK)/peu/abstract.check: $(TOP_HANDOFF)/peu.lef $(TOP_HANDOFF)/peu.v 
 # ---------------------------------------------------------------
 $(LANE_HANDOFF)/peu_lane.pg.v: $(LANE_FINAL_DB) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D) $(HANDOFF_WORK)/peu_lane
-	STAGE_DIR=$(@D) INPUT=$(LANE_DIR)/final/5_finish.odb HANDOFF_STEP=netlist DESIGN=peu_lane BLOCK_LEFS= \
+	STAGE_DIR=$(@D) INPUT=$(call handoff_final,peu_lane,$(HANDOFF_STAGE).odb) HANDOFF_STEP=netlist DESIGN=peu_lane BLOCK_LEFS= \
 	    $(call layout_run,flow/common/handoff.tcl,$(HANDOFF_WORK)/peu_lane/netlist.log)
 
 $(TOP_HANDOFF)/peu.pg.v: $(TOP_FINAL_DB) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D) $(HANDOFF_WORK)/peu
-	STAGE_DIR=$(@D) INPUT=$(TOP_DIR)/final/5_finish.odb HANDOFF_STEP=netlist DESIGN=peu BLOCK_LEFS= \
+	STAGE_DIR=$(@D) INPUT=$(call handoff_final,peu,$(HANDOFF_STAGE).odb) HANDOFF_STEP=netlist DESIGN=peu BLOCK_LEFS= \
 	    $(call layout_run,flow/common/handoff.tcl,$(HANDOFF_WORK)/peu/netlist.log)
 
 # ---------------------------------------------------------------
@@ -163,7 +168,7 @@ $(TOP_HANDOFF)/peu.pg.v: $(TOP_FINAL_DB) $(HANDOFF_SCRIPTS)
 $(LANE_HANDOFF)/peu_lane_%.sdc: $(LANE_FINAL_DB) $(HANDOFF_SCRIPTS) constraints/peu_lane_%.sdc $(LANE_SDCS)
 	@$(handoff_libs_ready)
 	@mkdir -p $(@D) $(HANDOFF_WORK)/peu_lane
-	STAGE_DIR=$(@D) INPUT=$(LANE_DIR)/final/5_finish.odb HANDOFF_STEP=constraints MODE=$* DESIGN=peu_lane \
+	STAGE_DIR=$(@D) INPUT=$(call handoff_final,peu_lane,$(HANDOFF_STAGE).odb) HANDOFF_STEP=constraints MODE=$* DESIGN=peu_lane \
 	    SDC=constraints/peu_lane_$*.sdc BLOCK_LEFS= \
 	    $(call layout_run,flow/common/handoff.tcl,$(HANDOFF_WORK)/peu_lane/$*.sdc.log)
 
@@ -171,7 +176,7 @@ $(TOP_HANDOFF)/peu_%.sdc: $(TOP_FINAL_DB) $(HANDOFF_SCRIPTS) constraints/peu_%.s
                           $(LANE_HANDOFF)/peu_lane_SS.lib
 	@$(handoff_libs_ready)
 	@mkdir -p $(@D) $(HANDOFF_WORK)/peu
-	STAGE_DIR=$(@D) INPUT=$(TOP_DIR)/final/5_finish.odb HANDOFF_STEP=constraints MODE=$* DESIGN=peu \
+	STAGE_DIR=$(@D) INPUT=$(call handoff_final,peu,$(HANDOFF_STAGE).odb) HANDOFF_STEP=constraints MODE=$* DESIGN=peu \
 	    SDC=constraints/peu_$*.sdc BLOCK_LEFS= BLOCK_LIBS_SS=$(LANE_HANDOFF)/peu_lane_SS.lib \
 	    $(call layout_run,flow/common/handoff.tcl,$(HANDOFF_WORK)/peu/$*.sdc.log)
 
@@ -212,8 +217,8 @@ $(CELL_REPORT): $(CELL_REPORT_IN) $(LANE_HANDOFF)/peu_lane.lef scripts/check_cel
 	@$(PYTHON) scripts/check_cells.py --block peu_lane --report $(HANDOFF_WORK)/cell_list.txt \
 	    $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS) $(LANE_HANDOFF)/peu_lane.lef) \
 	    --run 'peu_lane=$(LANE_LAYOUT_RUN)' --run 'peu=$(TOP_LAYOUT_RUN)' \
-	    --level peu_lane $(LANE_DIR)/final/peu_lane.v $(LANE_DIR)/final/peu_lane.def \
-	    --level peu $(TOP_DIR)/final/peu.v $(TOP_DIR)/final/peu.def > /dev/null; \
+	    --level peu_lane $(call handoff_final,peu_lane,peu_lane.v) $(call handoff_final,peu_lane,peu_lane.def) \
+	    --level peu $(call handoff_final,peu,peu.v) $(call handoff_final,peu,peu.def) > /dev/null; \
 	    status=$$?; grep -E '^(peu|  (standard|RVT|LVT|SLVT|withdrawn|  FAIL|FAIL))|^cell list' $(HANDOFF_WORK)/cell_list.txt; \
 	    [ $$status -eq 0 ] && cp $(HANDOFF_WORK)/cell_list.txt $@
 
@@ -266,6 +271,6 @@ test-handoff-abstract: $(TOP_HANDOFF)/peu.lef $(TOP_HANDOFF)/peu.v $(LANE_HANDOF
 test-handoff-cells: $(call handoff_final,peu_lane,peu_lane.v) scripts/check_cells.py
 	@mkdir -p $(HANDOFF_TEST)
 	@! $(PYTHON) scripts/check_cells.py --lef $(firstword $(CELL_LEFS)) $(addprefix --lef ,$(MACRO_LEFS)) \
-	    --level peu_lane $(LANE_DIR)/final/peu_lane.v > $(HANDOFF_TEST)/unsized.txt
+	    --level peu_lane $(call handoff_final,peu_lane,peu_lane.v) > $(HANDOFF_TEST)/unsized.txt
 	@grep '^  FAIL [0-9]* instances of cells that no LEF sizes' $(HANDOFF_TEST)/unsized.txt | cut -c1-100
 	@echo "cell-list areas failed on cells without a size, as expected"
