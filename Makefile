@@ -78,3 +78,4 @@ include mk/handoff.mk
 include mk/wires.mk
 include mk/spares.mk
 include mk/rev02.mk
+include mk/rev02_checks.mk

@@ -5,8 +5,9 @@
 REVISION_NETLIST ?= $(TOP_DIR)/place/2_place.v
 REVISION_DEF     ?= $(TOP_DIR)/place/2_place.def
 REVISION_WORK    ?= $(TOP_DIR)/revision
+REVISION_RTL     ?= rtl/peu_revision.sv
 REVISION_TIES    := u_reg_file.u_revision.u_tie_
-CHECK_REVISION    = $(PYTHON) scripts/check_revision.py --rtl rtl/peu_revision.sv \
+CHECK_REVISION    = $(PYTHON) scripts/check_revision.py --rtl $(REVISION_RTL) \
                     $(addprefix --lef ,$(CELL_LEFS))
 
 .PHONY: check-revision test-revision

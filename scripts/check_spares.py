@@ -3,7 +3,9 @@
 # check_spares.py  Spare cell groups of a final database
 # ---------------------------------------------------------------
 """Check the spare cells of one level's final database against its settings and the
-spare map that its place stage wrote.
+spare map that its place stage wrote. With the patch record and the dont_touch flags of
+a metal-only ECO, the spares that the patch used and the load pins that it moved are
+checked as well, and the others must still be tied and unloaded.
 
 A function cell counts as reached by a group when it is within the limit of every cell
 of that group (Manhattan distance between origins), so that a fix may take any of them.
@@ -151,6 +153,81 @@ def read_map(path):
     return spares
 
 
+def plain(name):
+    return name.replace("\\", "").strip()
+
+
+def read_def_nets(path):
+    """Net of every component pin in the NETS section of a DEF."""
+    text = Path(path).read_text()
+    section = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise CheckError(f"{path}: no NETS section")
+    pins = {}
+    net = None
+    count = 0
+    for line in section.group(2).splitlines():
+        words = line.split()
+        if words[:1] == ["-"] and len(words) > 1:
+            net = plain(words[1])
+            count += 1
+            line = line.split(words[1], 1)[1]
+        elif net is None:
+            continue
+        head = re.split(r"[+;]", line, maxsplit=1)
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[0]):
+            if instance != "PIN":
+                pins[(plain(instance), pin)] = net
+        if len(head) > 1:
+            net = None
+    if count != int(section.group(1)):
+        raise CheckError(f"{path}: {count} nets where the section declares {section.group(1)}")
+    return pins
+
+
+def read_patch(path):
+    """Spares used, load pins moved and nets changed by a metal-only ECO."""
+    patch = {"group": None, "spares": {}, "loads": [], "nets": []}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "#":
+            match = re.fullmatch(r"#\s+spare group\s+(\S+)\s*", line)
+            if not match:
+                raise CheckError(f"{path}:{number}: unparsed line {line!r}")
+            patch["group"] = match.group(1)
+        elif words[0] == "spare" and len(words) >= 4 and all("=" in word for word in words[3:]):
+            pins = dict(word.split("=", 1) for word in words[3:])
+            patch["spares"][plain(words[1])] = {"master": words[2],
+                                                "pins": {pin: plain(net) for pin, net in pins.items()}}
+        elif words[0] == "load" and len(words) == 4 and "/" in words[1]:
+            instance, _, pin = words[1].rpartition("/")
+            patch["loads"].append((plain(instance), pin, plain(words[2]), plain(words[3])))
+        elif words[0] == "net" and len(words) == 2:
+            patch["nets"].append(plain(words[1]))
+        else:
+            raise CheckError(f"{path}:{number}: unparsed line {line!r}")
+    if patch["group"] is None:
+        raise CheckError(f"{path}: no spare group line")
+    return patch
+
+
+def read_flags(path):
+    """dont_touch of cells and nets, keyed by kind and name."""
+    flags = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 3 or words[0] not in ("cell", "net") or words[2] not in ("0", "1"):
+            raise CheckError(f"{path}:{number}: unparsed line {line!r}")
+        flags[(words[0], plain(words[1]))] = words[2] == "1"
+    if not flags:
+        raise CheckError(f"{path}: no flag")
+    return flags
+
+
 # ---------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------
@@ -166,6 +243,10 @@ class Report:
         if len(problems) > 8:
             print(f"      and {len(problems) - 8} more")
         self.failures += bool(problems)
+
+    @staticmethod
+    def note(text):
+        print(f"      {text}")
 
 
 def expected_group(settings):
@@ -197,6 +278,10 @@ def check(args):
     components = read_def(args.definition)
     instances, assigned, outputs = read_netlist(args.netlist, args.top)
     spare_map = read_map(args.map)
+    patch = read_patch(args.patch) if args.patch else None
+    flags = read_flags(args.flags) if args.flags else None
+    def_nets = read_def_nets(args.definition) if patch else {}
+    used = set(patch["spares"]) if patch else set()
     report = Report()
     limit = float(settings["spare_limit"])
     tie_low = settings["spare_tie_low"]
@@ -271,6 +356,12 @@ def check(args):
                     drivers[net].append((name, pin))
                 else:
                     loads[net].append((name, pin))
+    def_pins = defaultdict(list)
+    for (name, pin), net in def_nets.items():
+        def_pins[net].append((name, pin))
+
+    if patch:
+        check_patch(report, patch, placed, wired, instances, components, def_nets, macros, flop_master)
 
     # Tied inputs
     problems = []
@@ -284,7 +375,7 @@ def check(args):
             continue
         tie_nets[index] = nets[0]
         for name in names:
-            if name not in wired:
+            if name not in wired or name in used:
                 continue
             master = wired[name]["master"]
             for pin, info in macros[master]["pins"].items():
@@ -294,11 +385,20 @@ def check(args):
                 net = wired[name]["pins"].get(pin, "")
                 if net != nets[0]:
                     problems.append(f"{name}/{pin} is on {net or 'no net'}, not on its group's tie-low {nets[0]}")
-    report.result("tied inputs", problems, "every spare input but the flop clocks on its group's tie-low")
+                if patch and def_nets.get((name, pin), "") != nets[0]:
+                    problems.append(f"{name}/{pin} is on {def_nets.get((name, pin)) or 'no net'} in the DEF, "
+                                    f"not on its group's tie-low {nets[0]}")
+    if patch:
+        report.result("tied inputs", problems, f"every input of the {len(placed) - len(used)} unused spares but "
+                                               f"the flop clocks on its group's tie-low, in netlist and DEF")
+    else:
+        report.result("tied inputs", problems, "every spare input but the flop clocks on its group's tie-low")
 
     # Free outputs
     problems = []
     for name, instance in sorted(wired.items()):
+        if name in used:
+            continue
         index = group_of(name, settings)
         for pin, net in instance["pins"].items():
             if not net or pin_direction(instance["master"], pin) != "OUTPUT":
@@ -310,7 +410,22 @@ def check(args):
             if others or net in assigned or net in outputs:
                 what = f"{others[0][0]}/{others[0][1]}" if others else "a port or an assign"
                 problems.append(f"{name}/{pin} drives {net}, which reaches {what}")
-    report.result("free outputs", problems, "no spare output has a load; each tie-low reaches its own group only")
+        if not patch:
+            continue
+        for pin, info in macros[instance["master"]]["pins"].items():
+            net = def_nets.get((name, pin))
+            if info["direction"] != "OUTPUT" or net is None:
+                continue
+            others = [load for load in def_pins[net] if load != (name, pin) and not
+                      (instance["master"] == tie_low and tie_nets.get(index) == net and
+                       group_of(load[0], settings) == index)]
+            if others:
+                problems.append(f"{name}/{pin} drives {net} in the DEF, which reaches {others[0][0]}/{others[0][1]}")
+    if patch:
+        report.result("free outputs", problems, f"no output of the {len(placed) - len(used)} unused spares has a "
+                                                f"load in netlist or DEF; each tie-low reaches its own group only")
+    else:
+        report.result("free outputs", problems, "no spare output has a load; each tie-low reaches its own group only")
 
     # Spare flops on the built tree
     # A flop's clock net must be driven by a buffer of the tree, and the tree above that buffer
@@ -426,8 +541,127 @@ def check(args):
         report.result("no channel", problems,
                       f"{len(lanes)} partitions and {len(keepouts) - len(lanes)} channels between them hold no spare")
 
+    if patch:
+        free_cells(report, patch, groups, placed, used, tie_low)
+    if flags:
+        check_flags(report, flags, patch, placed, tie_nets, settings)
+
     print(f"spare map: {'PASS' if not report.failures else 'FAIL'}")
     return report.failures == 0
+
+
+# ---------------------------------------------------------------
+# Metal-only ECO
+# ---------------------------------------------------------------
+
+def short(master):
+    return master.split("_")[0]
+
+
+def check_patch(report, patch, placed, wired, instances, components, def_nets, macros, flop_master):
+    """Used spares on the patch's nets, and moved load pins on theirs, in netlist and DEF."""
+    patch_nets = set(patch["nets"])
+    problems = []
+    for name, entry in patch["spares"].items():
+        if name not in placed or name not in wired:
+            problems.append(f"{name} of the patch is not a spare of the database and the netlist")
+            continue
+        for where, master in (("netlist", wired[name]["master"]), ("DEF", placed[name]["master"])):
+            if master != entry["master"]:
+                problems.append(f"{name} is {master} in the {where}, the patch says {entry['master']}")
+        signals = {pin for pin, info in macros.get(entry["master"], {}).get("pins", {}).items()
+                   if info["use"] not in ("POWER", "GROUND")}
+        if set(entry["pins"]) != signals:
+            problems.append(f"{name}: the patch names pins {' '.join(sorted(entry['pins']))}, "
+                            f"the cell has {' '.join(sorted(signals))}")
+        for pin, net in sorted(entry["pins"].items()):
+            # A spare flop keeps its clock on the tree, which the patch does not change
+            clock = entry["master"] == flop_master and pin == "CLK"
+            if net not in patch_nets and not clock:
+                problems.append(f"{name}/{pin}: {net} is not among the patch's nets")
+            for where, found in (("netlist", wired[name]["pins"].get(pin)), ("DEF", def_nets.get((name, pin)))):
+                if found != net:
+                    problems.append(f"{name}/{pin} is on {found or 'no net'} in the {where}, not on {net}")
+    count = len(patch["spares"])
+    report.result("used spares", problems, f"{count} spare{'' if count == 1 else 's'} of group {patch['group']} on the "
+                                           f"patch's nets, in netlist and DEF" if count else "no spare used")
+    for name, entry in patch["spares"].items():
+        pins = " ".join(f"{pin}={net}" for pin, net in entry["pins"].items())
+        report.note(f"{name:<24} {short(entry['master']):<10} {pins}")
+
+    problems = []
+    for instance, pin, old, new in patch["loads"]:
+        if instance in placed:
+            problems.append(f"{instance}/{pin} is a spare, not a load of the function")
+        if instance not in instances or instance not in components:
+            problems.append(f"{instance} of the patch is not in the netlist and the DEF")
+            continue
+        for net in (old, new):
+            if net not in patch_nets:
+                problems.append(f"{instance}/{pin}: {net} is not among the patch's nets")
+        for where, found in (("netlist", instances[instance]["pins"].get(pin)), ("DEF", def_nets.get((instance, pin)))):
+            if found == old:
+                problems.append(f"{instance}/{pin} is still on {old} in the {where}, not on {new}")
+            elif found != new:
+                problems.append(f"{instance}/{pin} is on {found or 'no net'} in the {where}, not on {new}")
+    report.result("moved loads", problems, f"{len(patch['loads'])} load pin{'' if len(patch['loads']) == 1 else 's'} "
+                                           f"of the function on the patch's nets and off the old ones, in netlist and DEF")
+    for instance, pin, old, new in patch["loads"]:
+        report.note(f"{instance}/{pin:<16} {old} -> {new}")
+
+
+def free_cells(report, patch, groups, placed, used, tie_low):
+    """Free spares by cell in each group, the group's tie-low left out, and the used ones named."""
+    free = Counter()
+    alike = defaultdict(list)
+    for index, names in sorted(groups.items()):
+        cells = Counter(short(placed[name]["master"]) for name in names
+                        if name not in used and placed[name]["master"] != tie_low)
+        free += cells
+        taken = [f"{name} ({short(placed[name]['master'])})" for name in sorted(names) if name in used]
+        line = " ".join(f"{count} {cell}" for cell, count in sorted(cells.items()))
+        alike[line + (f", used {' '.join(taken)}" if taken else "")].append(index)
+    report.result("free cells", [], f"{sum(free.values())} free spares in {len(groups)} groups, {len(used)} used: "
+                                    + ", ".join(f"{count} {cell}" for cell, count in sorted(free.items())))
+    for line, indexes in sorted(alike.items(), key=lambda item: item[1][0]):
+        report.note(f"{'group' if len(indexes) == 1 else 'groups'} {ranges(indexes)}: {line}")
+
+
+def ranges(numbers):
+    """Sorted group numbers as runs: 0 to 9, 11 to 21."""
+    runs = []
+    for number in numbers:
+        if runs and number == runs[-1][1] + 1:
+            runs[-1][1] = number
+        else:
+            runs.append([number, number])
+    return ", ".join(str(first) if first == last else f"{first} to {last}" for first, last in runs)
+
+
+def check_flags(report, flags, patch, placed, tie_nets, settings):
+    """dont_touch of every spare gate and tie net, and of the patch's nets."""
+    problems = []
+    gates = sorted(name for name in placed if name.startswith(settings["spare_gate_prefix"]))
+    for kind, names in (("cell", gates), ("net", sorted(set(tie_nets.values())))):
+        for name in names:
+            if (kind, name) not in flags:
+                problems.append(f"{kind} {name} is not in the flags file")
+            elif not flags[(kind, name)]:
+                problems.append(f"{kind} {name} has lost dont_touch")
+    patch_nets = patch["nets"] if patch else []
+    held = [name for name in patch_nets if flags.get(("net", name))]
+    loose = [name for name in patch_nets if name not in held]
+    for name in patch_nets:
+        if ("net", name) not in flags:
+            problems.append(f"net {name} of the patch is not in the flags file")
+    report.result("dont_touch flags", problems, f"every one of {len(gates)} spare gates and {len(tie_nets)} tie nets "
+                                                f"flagged; {len(held)} of {len(patch_nets)} patch nets flagged")
+    if patch_nets:
+        report.note(f"patch nets flagged: {' '.join(held) or 'none'}")
+        report.note(f"patch nets not flagged: {' '.join(loose) or 'none'}")
+    others = sorted(name for kind, name in flags if kind == "cell" and name not in placed)
+    if others:
+        report.note("other cells: " + " ".join(f"{name}={int(flags[('cell', name)])}" for name in others))
 
 
 def main():
@@ -438,6 +672,8 @@ def main():
     parser.add_argument("--settings", required=True, help="layout settings of the level")
     parser.add_argument("--map", required=True, help="spare map written at placement")
     parser.add_argument("--lef", action="append", default=[], help="LEF files of cells, macros and partitions")
+    parser.add_argument("--patch", help="spares used, load pins moved and nets changed by a metal-only ECO")
+    parser.add_argument("--flags", help="dont_touch of the spare gates, tie nets and patch nets after the ECO")
     args = parser.parse_args()
     try:
         passed = check(args)

@@ -3,7 +3,8 @@
 # spare_cases.py  Bad copies of a final database for the spare check
 # ---------------------------------------------------------------
 """Write copies of a final DEF, netlist and spare map, each with one fault that the spare
-check must find. Every copy goes into a folder of its own under --out."""
+check must find. Every copy goes into a folder of its own under --out. Given the patch
+record and flags of a metal-only ECO, the copies carry faults of the patch instead."""
 
 import argparse
 import re
@@ -33,12 +34,98 @@ def instance_statement(netlist, name):
     return match.start(), match.end()
 
 
-def write_case(out, name, definition, netlist, spare_map):
+def write_case(out, name, definition, netlist, spare_map, patch=None, flags=None):
     folder = out / name
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "final.def").write_text(definition)
     (folder / "final.v").write_text(netlist)
     (folder / "spares.txt").write_text(spare_map)
+    if patch is not None:
+        (folder / "eco.patch").write_text(patch)
+        (folder / "eco.flags").write_text(flags)
+
+
+# ---------------------------------------------------------------
+# Faults of a metal-only ECO
+# ---------------------------------------------------------------
+OUTPUTS = {"Y", "Q", "QN", "CON", "SN", "H", "L"}
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def reconnect(netlist, name, pin, net):
+    """The netlist with one pin of one instance on another net."""
+    start, end = instance_statement(netlist, plain(name))
+    statement = replace_once(netlist[start:end], rf"\.{pin}\(\s*[^()]*?\s*\)", f".{pin}({net})", f"{name}/{pin}")
+    return netlist[:start] + statement + netlist[end:]
+
+
+def move_def_pin(definition, name, pin, net):
+    """The DEF with one component pin taken off its net and put on another."""
+    connection = f" ( {name} {pin} )"
+    if definition.count(connection) != 1:
+        raise CaseError(f"{name}/{pin}: {definition.count(connection)} connections in the DEF, one expected")
+    definition = definition.replace(connection, "")
+    return replace_once(definition, rf"(^\s*- {re.escape(net)})( )", lambda m: m.group(1) + connection + m.group(2),
+                        f"DEF net {net}", re.M)
+
+
+def eco_cases(args, definition, netlist, spare_map):
+    patch = Path(args.patch).read_text()
+    flags = Path(args.flags).read_text()
+    spares = [line.split() for line in patch.splitlines() if line.startswith("spare ")]
+    loads = [line.split() for line in patch.splitlines() if line.startswith("load ")]
+    if not spares or not loads:
+        raise CaseError(f"{args.patch} names no used spare or no moved load")
+    used = {words[1] for words in spares}
+
+    # A used spare's input back on its group's tie
+    name, pins = spares[0][1], dict(word.split("=", 1) for word in spares[0][3:])
+    pin = next(pin for pin in pins if pin not in OUTPUTS)
+    tie_low = re.sub(r"_\d+$", "_tie_low", name)
+    tie_net = re.search(rf"\b{re.escape(tie_low)}\s*\(\s*\.L\(\s*(\S+?)\s*\)", netlist).group(1)
+    write_case(args.out, "retied", move_def_pin(definition, name, pin, tie_net),
+               reconnect(netlist, name, pin, tie_net), spare_map, patch, flags)
+    retied = f"{name}/{pin} on {tie_net}"
+
+    # The moved load pin left on its old net
+    load, old = loads[0][1], loads[0][2]
+    instance, pin = load.rsplit("/", 1)
+    write_case(args.out, "unmoved", move_def_pin(definition, instance, pin, old),
+               reconnect(netlist, instance, pin, old), spare_map, patch, flags)
+    unmoved = f"{load} on {old}"
+
+    # An unused spare of the same group that drives another input of the load's cell
+    group = re.search(r"_(\d+)_\w+$", name).group(1)
+    free = next(row[1] for row in (line.split() for line in spare_map.splitlines() if line.strip() and
+                                   not line.startswith("#"))
+                if row[0] == group and len(row) == 5 and "_tie_" not in row[1] and row[1] not in used)
+    start, end = instance_statement(netlist, plain(instance))
+    other = next(found for found in re.findall(r"\.(\w+)\(", netlist[start:end])
+                 if found != pin and found not in OUTPUTS)
+    case_net = "spare_case_load"
+    loaded = reconnect(netlist, instance, other, case_net)
+    start, end = instance_statement(loaded, free)
+    statement = replace_once(loaded[start:end], rf"({re.escape(free)}\s*\()",
+                             lambda m: f"{m.group(1)}.Y({case_net}),\n    ", "free spare")
+    loaded = loaded[:start] + statement + loaded[end:]
+    connection = f" ( {instance} {other} )"
+    if definition.count(connection) != 1:
+        raise CaseError(f"{instance}/{other}: not one connection in the DEF")
+    loaded_def = definition.replace(connection, "")
+    count = int(re.search(r"^NETS (\d+) ;", loaded_def, re.M).group(1))
+    loaded_def = replace_once(loaded_def, r"^NETS \d+ ;", f"NETS {count + 1} ;", "NETS", re.M)
+    loaded_def = replace_once(loaded_def, r"^END NETS",
+                              f"    - {case_net} ( {free} Y ){connection} + USE SIGNAL ;\nEND NETS", "END NETS", re.M)
+    write_case(args.out, "loaded", loaded_def, loaded, spare_map, patch, flags)
+
+    # A used spare gate that lost dont_touch
+    untouched = replace_once(flags, rf"^(cell\s+{re.escape(name)}\s+)1\s*$", r"\g<1>0", f"flag of {name}", re.M)
+    write_case(args.out, "untouched", definition, netlist, spare_map, patch, untouched)
+    print(f"spare_cases: 4 ECO cases in {args.out}: retied {retied}, unmoved {unmoved}, "
+          f"loaded {free}/Y onto {instance}/{other}, untouched {name}")
 
 
 def main():
@@ -48,7 +135,11 @@ def main():
     parser.add_argument("--map", required=True)
     parser.add_argument("--limit", type=float, default=30.0)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--patch", help="patch record of a metal-only ECO")
+    parser.add_argument("--flags", help="dont_touch flags of a metal-only ECO")
     args = parser.parse_args()
+    if bool(args.patch) != bool(args.flags):
+        parser.error("--patch and --flags go together")
 
     try:
         definition = Path(args.definition).read_text()
@@ -63,6 +154,9 @@ def main():
         tie_net = re.search(rf"{re.escape(gate)}\s*\(\s*\.\w+\(\s*(\S+?)\s*\)", netlist).group(1)
         if args.out.exists():
             shutil.rmtree(args.out)
+        if args.patch:
+            eco_cases(args, definition, netlist, spare_map)
+            return 0
 
         # A group short of a cell
         start, end = instance_statement(netlist, gate)
