@@ -125,3 +125,23 @@ flat-timing-rev02:
 	$(MAKE) --no-print-directory flat-timing test-flat-timing FLAT_DIR=$(REV02_DIR)/flat_timing \
 	    FLAT_TOP_NETLIST=$(REV02_TOP)/final/peu.v FLAT_LANE_NETLIST=$(REV02_LANE)/final/peu_lane.v \
 	    flat_top_spef=$(REV02_TOP)/final/5_eco.spef flat_lane_spef=$(REV02_LANE)/final/5_eco.spef
+
+# ---------------------------------------------------------------
+# Failing case of the ECO's own checks
+# ---------------------------------------------------------------
+# The lane's patch must stop on a copy of release 1.2's database whose result term gate
+# (an OA21 made by synthesis) has become an AO21 with the same pins
+REV02_TEST := $(REV02_DIR)/test
+
+.PHONY: test-eco-rev02
+
+test-eco-rev02:
+	@mkdir -p $(REV02_TEST)
+	STAGE_DIR=$(REV02_TEST) INPUT=$(LANE_DIR)/final/5_finish.odb OUTPUT=$(REV02_TEST)/swapped.odb \
+	    SWAP_INST=_18673_ SWAP_MASTER=AO21x2_ASAP7_75t_R BLOCK_LEFS= \
+	    $(call layout_run,tests/eco/swap_master.tcl,$(REV02_TEST)/swap.log)
+	@if STAGE_DIR=$(REV02_TEST) INPUT=$(REV02_TEST)/swapped.odb PARASITICS=$(LANE_DIR)/final/5_finish.spef \
+	    SDC=$(LANE_SDC) BLOCK_LEFS= $(call layout_run,flow/eco/lane.tcl,$(REV02_TEST)/eco.log) > /dev/null 2>&1; then \
+	    echo "test-eco-rev02: the lane's patch ran on a changed gate"; exit 1; fi
+	@grep 'eco: result term: _18673_ is AO21x2_ASAP7_75t_R, not OA21x\*' $(REV02_TEST)/eco.log
+	@echo "test-eco-rev02: the lane's patch stops on the changed gate, as it must"
