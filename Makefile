@@ -79,3 +79,4 @@ include mk/wires.mk
 include mk/spares.mk
 include mk/rev02.mk
 include mk/rev02_checks.mk
+include mk/rev02_source.mk

@@ -302,9 +302,10 @@ wildcard character.
 -----------
 
 The descriptor's operation combines the result bit with the prior bit of the same
-row. Operation 0 and 3 write the result bit, 1 writes prior AND result, and 2
-writes prior OR result. The prior bit comes from the group's prior message when the
-descriptor selects a bank prior, and is the descriptor's constant otherwise.
+row. Operation 0 writes the result bit, 1 writes prior AND result, and 2 writes
+prior OR result. Operation 3 depends on the revision (section 12). The prior bit
+comes from the group's prior message when the descriptor selects a bank prior, and
+is the descriptor's constant otherwise.
 
 6 Queries and registers
 =======================
@@ -356,8 +357,8 @@ addresses return 0, and writes to them are ignored. Every access is acknowledged
    ==================  ======  ======================================================
    Address             Access  Contents
    ==================  ======  ======================================================
-   0x0000              RO      ID, 0x5045_5501: bits 31:8 device code 0x50_4555,
-                               bits 7:0 revision (0x01)
+   0x0000              RO      ID: bits 31:8 device code 0x50_4555, bits 7:0
+                               revision (section 12)
    0x0004              RO      STATUS: bit n lane n is busy, bit 8+n dispatch holds
                                a descriptor for lane n
    0x0010 + 4n         RO      GROUPS_DONE n: groups of lane n whose last word has
@@ -370,9 +371,9 @@ addresses return 0, and writes to them are ignored. Every access is acknowledged
                                lane n; reads return 0
    ==================  ======  ======================================================
 
-The revision in bits 7:0 of ID is 0x01 in this release. Each of its bits is a wire
-from a tie-high or a tie-low cell, so a later revision is set by a change of metal
-alone. The device code in bits 31:8 does not change.
+Each bit of the revision in bits 7:0 of ID is a wire from a tie-high or a tie-low
+cell, so a later revision is set by a change of metal alone. The device code in
+bits 31:8 does not change.
 
 A lane is busy from the push of a descriptor until the last word of that
 descriptor's last group has left on egress. STATUS and GROUPS_DONE follow an
@@ -500,3 +501,45 @@ at 10 ns. In capture the tester drives ``rst_n`` and ``reg_rst_n`` in step with
 ``clk`` and ``reg_clk``, and pulses one clock at a time. Chains 0 to 7 each thread one
 lane's four chains and part of the top's ``clk`` flops, and chain 8 holds the
 ``reg_clk`` flops. The scan chains are inserted by the layout flow.
+
+12 Revisions
+============
+
+Two revisions of the block are built from this repository. Revision 0x01 is release
+1.2. Revision 0x02 is made from it by a change of metal alone, and differs only in
+combine operation 3 and in the revision field of ID. Ports, messages, latency, rate,
+the register map and reset behaviour are the same in both.
+
+The combine operations of the two revisions are listed below, with P the prior bit
+and R the result bit of a row.
+
+.. table:: Combine operations by revision
+
+   ==========  ================  ================
+   Operation   Revision 0x01     Revision 0x02
+   ==========  ================  ================
+   0           R                 R
+   1           P AND R           P AND R
+   2           P OR R            P OR R
+   3           R                 P AND NOT R
+   ==========  ================  ================
+
+In revision 0x02, operation 3 combines a NOT LIKE with an earlier predicate's bitmap
+in one pass, using the program of the LIKE itself. With a constant prior of 1 it
+writes NOT R, and with a constant prior of 0 it writes 0.
+
+Software tells the revisions apart by reading ID, whose values are listed below.
+
+.. table:: ID values
+
+   ============  ===============  ============
+   Revision      ID               Bits 7:0
+   ============  ===============  ============
+   0x01          0x5045_5501      0x01
+   0x02          0x5045_5502      0x02
+   ============  ===============  ============
+
+Bits 31:8 are the same in both. Software reads ID once after reset and uses
+operation 3 as P AND NOT R only where bits 7:0 are 0x02 or above. On revision 0x01
+the same bitmap is written by operation 1 with a program whose negate bit is
+inverted, which takes a program slot of its own.
