@@ -693,6 +693,34 @@ wire from one of the two ties to a gate input of its own, so a later revision mo
 wires in metal alone. Such a change is an ECO of its own, because the testbench reads
 the ID (the design plan, section 11).
 
+12.1 Revision 0x02
+-----------------
+
+Revision 0x02 is made from release 1.2's layouts in metal alone (the revision 0x02
+ECO description). Software tells the revisions apart by bits 7:0 of the ID register:
+0x5045_5501 is revision 0x01 and 0x5045_5502 is revision 0x02. The two differ only in
+combine operation 3, as the interface specification's revision table gives, so a
+driver that issues operation 3 reads the ID first. Outline, pins, pin order, clock
+tree, supply pins, port budgets and the lane's abstract are those of release 1.2.
+
+The table gives the spares that revision 0x02 uses and those left for later fixes.
+
+.. table:: Spares of revision 0x02
+
+   =====  ==============================================  =================================
+   Level  Used                                            Left
+   =====  ==============================================  =================================
+   lane   group 10: ``spare_cell_10_3`` (NAND2x1),        217 gates in 22 groups (group 10
+          ``spare_cell_10_0`` (INVx2),                    keeps one NAND2x1, one INVx2, the
+          ``spare_cell_10_9`` (XOR2x1)                    BUFx2, both NOR2x1, the AOI22x1,
+                                                          the OAI22x1 and its flip-flop),
+                                                          and all 22 flip-flops
+   top    none (two tie load pins moved)                  every spare of the 45 groups
+   =====  ==============================================  =================================
+
+A later fix in group 10 of the lane counts on its tie-low net reaching the group's
+free cells alone, since ``spare_tie_10`` no longer reaches the three used cells.
+
 13 Open items
 =============
 

@@ -18,7 +18,8 @@ $(REV02_LANE)/%: override LAYOUT_THREADS = $(LANE_LAYOUT_THREADS)
 
 .PHONY: rev02 eco-lane-rev02 eco-top-rev02 gds-rev02 views-lane-rev02
 
-rev02: gds-rev02 views-lane-rev02
+# The patched copy, its design descriptions and netlists, then the ECO databases and their views
+rev02: rev02-source rev02-designs rev02-synth gds-rev02 views-lane-rev02
 
 eco-lane-rev02: $(REV02_LANE)/final/5_eco.odb
 eco-top-rev02:  $(REV02_TOP)/final/5_eco.odb
@@ -141,7 +142,43 @@ test-eco-rev02:
 	    SWAP_INST=_18673_ SWAP_MASTER=AO21x2_ASAP7_75t_R BLOCK_LEFS= \
 	    $(call layout_run,tests/eco/swap_master.tcl,$(REV02_TEST)/swap.log)
 	@if STAGE_DIR=$(REV02_TEST) INPUT=$(REV02_TEST)/swapped.odb PARASITICS=$(LANE_DIR)/final/5_finish.spef \
-	    SDC=$(LANE_SDC) BLOCK_LEFS= $(call layout_run,flow/eco/lane.tcl,$(REV02_TEST)/eco.log) > /dev/null 2>&1; then \
+	    SDC=$(LANE_SDC) BLOCK_LEFS= $(call layout_try,flow/eco/lane.tcl,$(REV02_TEST)/eco.log); then \
 	    echo "test-eco-rev02: the lane's patch ran on a changed gate"; exit 1; fi
 	@grep 'eco: result term: _18673_ is AO21x2_ASAP7_75t_R, not OA21x\*' $(REV02_TEST)/eco.log
 	@echo "test-eco-rev02: the lane's patch stops on the changed gate, as it must"
+
+# ---------------------------------------------------------------
+# Sign-off of revision 0x02
+# ---------------------------------------------------------------
+# Lane first, then the own checks, then the top, whose levels check reads the lane's report.
+# Release 1.2's databases are the start of both ECO stages, so 'make layout' runs first.
+REV02_SIGNOFF_LOG := $(BUILD)/signoff_rev02
+
+.PHONY: signoff-rev02 signoff-lane-rev02 signoff-checks-rev02 signoff-top-rev02
+
+signoff-rev02: signoff-lane-rev02 signoff-checks-rev02 signoff-top-rev02
+
+signoff-lane-rev02: designs
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory rev02
+	@mkdir -p $(REV02_SIGNOFF_LOG)
+	signoff run signoff/peu_lane_rev02.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(REV02_SIGNOFF_LOG)/peu_lane.log
+	@grep -q '^SIGNOFF PASS' $(REV02_SIGNOFF_LOG)/peu_lane.log
+
+# The project's own checks of the ECO databases and of the patched copy, each with its failing cases
+signoff-checks-rev02: signoff-lane-rev02
+	$(MAKE) --no-print-directory test-rev02-source check-cases-rev02 test-cases-rev02
+	$(MAKE) --no-print-directory check-spares-rev02 test-spares-rev02
+	$(MAKE) --no-print-directory check-revision-rev02 test-revision-rev02
+	$(MAKE) --no-print-directory check-masks-rev02 test-masks-rev02
+	$(MAKE) --no-print-directory check-cells-rev02 test-eco-rev02
+	$(MAKE) --no-print-directory scan-sim-rev02 reset-sim-rev02
+	$(MAKE) --no-print-directory flat-timing-rev02
+	$(MAKE) --no-print-directory sim-rev02 test-bench-rev02
+
+# Feed points follow the routed top's straps, which the ECO keeps
+signoff-top-rev02: signoff-lane-rev02
+	$(PYTHON) scripts/bump_sources.py $(REV02_TOP)/final/peu.def signoff/peu_bumps.toml
+	@mkdir -p $(REV02_SIGNOFF_LOG)
+	signoff run signoff/peu_rev02.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(REV02_SIGNOFF_LOG)/peu.log
+	@grep -q '^SIGNOFF PASS' $(REV02_SIGNOFF_LOG)/peu.log
