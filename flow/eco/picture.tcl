@@ -13,10 +13,12 @@ set nets   {}
 set cells  {}
 set stream [open $::env(PATCH)]
 foreach line [split [read $stream] \n] {
-    switch -- [lindex $line 0] {
-        net   { lappend nets  [lindex $line 1] }
-        spare { lappend cells [lindex $line 1] }
-        load  { lappend cells [lindex [split [lindex $line 1] /] 0] }
+    # Fields as written, so that the escapes of bus bits stay in the names
+    set fields [regexp -all -inline {\S+} $line]
+    switch -- [lindex $fields 0] {
+        net   { lappend nets  [lindex $fields 1] }
+        spare { lappend cells [lindex $fields 1] }
+        load  { lappend cells [lindex [split [lindex $fields 1] /] 0] }
     }
 }
 close $stream
@@ -24,11 +26,18 @@ if {![llength $nets]} {
     error "picture: no patched net in $::env(PATCH)"
 }
 
+# The viewer's selection takes a pattern in which ? stands for any one character; the
+# backslashes and brackets of escaped bus bits become ?, and each name must match
+proc select_named {type name group} {
+    if {[select -type $type -name [string map {\\ ? [ ? ] ?} $name] -highlight $group] < 1} {
+        error "picture: no [string tolower $type] named $name"
+    }
+}
 foreach name $nets {
-    select -type Net -name [string map {[ \\[ ] \\] . \\.} $name] -highlight 0
+    select_named Net $name 0
 }
 foreach name $cells {
-    select -type Inst -name [string map {[ \\[ ] \\] . \\.} $name] -highlight 1
+    select_named Inst $name 1
 }
 
 # A window of 40 um about the patch, then the whole layout
