@@ -182,3 +182,14 @@ signoff-top-rev02: signoff-lane-rev02
 	@mkdir -p $(REV02_SIGNOFF_LOG)
 	signoff run signoff/peu_rev02.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(REV02_SIGNOFF_LOG)/peu.log
 	@grep -q '^SIGNOFF PASS' $(REV02_SIGNOFF_LOG)/peu.log
+
+# ---------------------------------------------------------------
+# Pictures for the documents
+# ---------------------------------------------------------------
+# The ECO stages' pictures of the patch with its nets lit, 40 um about the patch at each
+# level, scaled down for the ECO's document
+.PHONY: rev02-pictures
+rev02-pictures: $(REV02_LANE)/final/5_eco.odb $(REV02_TOP)/final/5_eco.odb
+	@mkdir -p doc/images
+	convert $(REV02_LANE)/final/5_eco.patch_detail.png -resize 800x800 -colors 128 doc/images/eco_rev02_lane.png
+	convert $(REV02_TOP)/final/5_eco.patch_detail.png -resize 800x800 -colors 128 doc/images/eco_rev02_top.png
