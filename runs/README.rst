@@ -83,6 +83,9 @@ A dash marks a figure that the run did not reach or did not record.
    top-spares-7    top    GDS           -5.5      \-        +10.1  0         0        6891.6
    top-spares-8    top    GDS           -2.4      \-        +10.4  0         0        6892.7
    top-spares-9    top    GDS           +31.3     0         +10.8  0         0        6884.2
+   lane-rev02-1    lane   ECO, GDS,     +112.7    0         +14.7  \-        0        2904.8
+                          views
+   top-rev02-1     top    ECO, GDS      +31.3     0         +10.8  \-        0        6884.2
    ==============  =====  ============  ========  ========  =====  ========  =======  =======
 
 The first lane run was stopped at the tree and timed before repair. The placement
@@ -94,7 +97,9 @@ top-column-19 the router's own estimate after its ECO rounds. top-column-16r is
 top-column-16 rebuilt from its scripts, and top-column-22 and -24 give setup on
 repaired global routes. From lane-route-6 and top-spares-3 on, the overflow is the one
 left at the end of repair's incremental global route. top-spares-4 and -5 give setup
-on repaired global routes.
+on repaired global routes. The ECO runs lane-rev02-1 and top-rev02-1 route only the nets
+that the patch changed, by incremental global and detailed route, and record the
+router's markers but no overflow.
 
 Records:
 
@@ -118,8 +123,8 @@ Records:
 * ``timing_gap.rst``: why sign-off's top setup figure differs from the flow's.
 * ``layout_checks.rst``: the stages' own checks, each seen to fail once.
 * ``clean_build.rst``: the layouts and ``make signoff`` rebuilt from a clean clone.
-* ``release.rst``: releases 1.0, 1.1 and 1.2, ``make signoff`` and the release bars from
-  a clean clone.
+* ``release.rst``: releases 1.0 to 1.3, ``make signoff`` and the release bars from a
+  clean clone.
 * ``spares.rst``: lane-route-5, top-spares-1 and top-spares-2, spare cell groups at
   both levels.
 * ``capture.rst``: the scan capture mode timed on the layouts of release 1.1, with
@@ -128,6 +133,8 @@ Records:
   extraction, and repair on estimates made again after each step.
 * ``top_release12.rst``: lane-route-6 and top-spares-3 to top-spares-9, the layouts of
   release 1.2.
+* ``eco_rev02.rst``: lane-rev02-1 and top-rev02-1, the metal-only ECO of revision
+  0x02 on release 1.2's layouts, with its sign-off runs, DRC draws and own checks.
 
 Sign-off runs are recorded in ``signoff_lane.rst`` and ``signoff_top.rst``, flat
 timing in ``flat_timing.rst``, and the figures of the last whole run of each level

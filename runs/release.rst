@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------
-.. release.rst  Releases 1.0, 1.1 and 1.2 from a clean clone
+.. release.rst  Releases 1.0 to 1.3 from a clean clone
 .. ---------------------------------------------------------------
 
 ===========================
@@ -373,3 +373,87 @@ and at-speed capture is not claimed.
 The README's cell counts of the top before this record, 50,835 cells of the function
 and SLVT 16.6%, were not those of top-spares-9: the cell-list check of the release
 gives 50,747 cells and 16.5%, and the README now gives those.
+
+6 Release 1.3
+=============
+
+Release 1.3 is commit 6792e1a, tagged ``v1.3``: revision 0x02, the metal-only ECO of
+release 1.2 (the revision 0x02 ECO document; ``runs/eco_rev02.rst``). Its layouts are
+lane-rev02-1 and top-rev02-1, made by the ECO stages from lane-route-6 and
+top-spares-9; the design files of both ECO stages are those of commit 0ab596d, and
+3109190 changed only their picture step. Main's RTL, bench, cases, constraints and
+layout scripts are release 1.2's, so ``make signoff`` at 6792e1a builds and signs off
+release 1.2. The release was made in a fresh clone of 6792e1a beside the locked files,
+with no ``build/`` (its ``build`` a link to an empty folder of its own) and an empty
+home folder, on 10 sign-off cores, with a DRC draw of section 6.3 (4 threads) beside
+it for its first 20 minutes and the main checkout's ECO stages made again once.
+
+6.1 make signoff, then make signoff-rev02, with the release bars
+----------------------------------------------------------------
+
+``make signoff SIGNOFF_CORES=10 SIGNOFF_FLAGS=--release`` ran end to end in 32
+minutes (18:29 to 19:01) with the default thread counts (lane 6, top 8). It rebuilt
+lane-route-6 and top-spares-9 with their flow figures, every own check passed with
+its failing cases, and flat timing gave flat-8's figures (func setup +32.6 ps at SS,
+hold +10.8 ps at FF, capture hold +10.2 ps at FF). Both levels gave SIGNOFF PASS with
+the release bars, the lock check comparing the 17 locked files:
+
+.. code-block:: text
+
+   SIGNOFF PASS peu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS peu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Then ``make signoff-rev02 SIGNOFF_CORES=10 SIGNOFF_FLAGS=--release`` ran in 36 minutes
+(19:01 to 19:37): the patched copy with its cases and netlists, both ECO stages with
+their GDS and the lane's views, the lane's whole run with the release bars (5
+minutes), the project's own checks of the revision 0x02 databases, and the top's whole
+run with the release bars (21 minutes, DRC last). The ECO outputs were those of
+``runs/eco_rev02.rst``, section 1, and every own check passed with its failing cases
+(section 5 there).
+
+.. code-block:: text
+
+   SIGNOFF PASS peu_lane_rev02: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS peu_rev02: 31 passed; not applicable: antenna, rebuilt, faults
+
+.. table:: Main figures of revision 0x02's release runs
+
+   ================================  ======================  ======================
+   Figure                            ``peu_lane_rev02``      ``peu_rev02``
+   ================================  ======================  ======================
+   setup slack, worst (SS)           +117.3 ps               +24.7 ps
+   hold slack, worst                 +14.4 ps                +8.0 ps (capture)
+   static drop, VDD / VSS            0.53% / 0.50% of        1.94% / 1.92% of
+                                     0.75%                   2.25%
+   power, workload at SS             42.51 mW                346.0 mW
+   throughput                        \-                      8.4836 G values/s
+   frozen                            9 of 9                  17 of 17
+   goals                             5 of 5, nets rerouted   6 of 6, nets rerouted
+                                     7                       4
+   coverage, lines / branches        99.54% / 98.97%         99.72% / 99.32%
+   mutants, all / control            30 of 30, 20 of 20      29 of 30, 20 of 20
+   DRC                               PASS, 36 of 154         PASS, 310 of 1,550
+                                     windows                 windows
+   record                            16 of 16 figures        18 of 18 figures
+   ================================  ======================  ======================
+
+Both reports give ``release: true`` and nothing left out, and the top's levels check
+read the lane's revision 0x02 report of the same run. ``tb/pending`` holds only the
+locked row that names no check.
+
+6.2 Hand-off
+------------
+
+``make handoff-rev02 test-handoff-rev02`` then ran in the clone on the same build: the
+manifest lists 23 files from commit 6792e1a with a clean tree, and each hand-off check
+failed on its broken copies.
+
+6.3 DRC draws and CI
+--------------------
+
+The release draw of the top holds both windows of the top's patch; that of the lane
+holds neither of the lane's two. Further draws on the main checkout's build of the
+same layouts (lane seeds 1 to 4, top seed 2) passed, and seed 4 alone holds both lane
+windows (``runs/eco_rev02.rst``, section 4).
+
+CI of the landing is recorded with the stop that lands it.
