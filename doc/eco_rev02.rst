@@ -187,3 +187,64 @@ its two V4 cuts are removed. Nothing is added above M4. Keeping the span would n
 the net's wire cut at the moved pin by hand, since the router, when the wire is kept,
 splits the span between the two nets and still changes M5. The lane's frozen layers
 are M6 and V5.
+
+M1 is frozen at neither level. Its mask does not change: the report finds no M1
+polygon that differs. But the new V1 cuts on the moved and spare pins bring M1
+enclosures that lie over the cells' own pin metal (the lane's GDS holds two more M1
+shapes, all over existing metal), and sign-off's frozen check, tried with M1 in the
+list, reported M1 changed at both levels.
+
+7 Pictures
+==========
+
+Each ECO stage draws the layout 40 um about the patch with the patched nets lit in
+green and the used spares and moved cells in yellow (``make rev02-pictures`` copies
+them here).
+
+.. image:: images/eco_rev02_lane.png
+   :width: 500
+
+The lane: group 10's NAND2, inverter and XOR2 and the combine cell, with the seven
+patched nets.
+
+.. image:: images/eco_rev02_top.png
+   :width: 500
+
+The top: the two ID bits' gates and both revision tie nets after the trade of their
+pins.
+
+8 Sign-off
+==========
+
+``signoff/peu_lane_rev02.toml`` and ``signoff/peu_rev02.toml`` include each level's
+locked limits, read the patched copy for design, bench and synthesis, and the ECO
+outputs for the layout. Their ``[frozen]`` section starts at the level's release 1.2
+final DEF and keeps ports, clock tree, placement, base layers, pins, pin order and
+outline, and the layers above the changed ones (lane V5 and M6; top V4 to V8 and M5
+to M9). Goals bound the cells added, removed, moved and resized to 0, and
+``nets_rerouted`` is reported.
+
+.. table:: Frozen and goals, release run of each level
+
+   ==============================  =====================  =====================
+   Item                            Lane                   Top
+   ==============================  =====================  =====================
+   frozen items                    9 of 9, 0 changes      17 of 17, 0 changes
+                                   each                   each
+   cells added, removed, moved,    0, 0, 0, 0             0, 0, 0, 0
+   resized
+   nets rerouted                   7                      4
+   verdict                         SIGNOFF PASS, 30       SIGNOFF PASS, 31
+                                   checks                 checks
+   ==============================  =====================  =====================
+
+The lane's seven are the tie net of group 10, the two op bit nets and the B term that
+gained a spare input or lost a load, and the three new nets. The top's four count
+both revision tie nets; the ECO stage routed those two again. The run record of
+revision 0x02 (``runs/eco_rev02.rst``) gives the runs, figures and report lines.
+
+Sign-off's DRC checks a sample of windows at each run. Further draws with ``--seed``
+were made until the windows that hold every changed shape had been checked at each
+level: the lane's patch lies in two windows (x 103.6 to 114.3 um, y 46.0 to 65.9 um)
+and the top's in two (x 39.1 to 50.3 um, y 116.5 to 137.3 um), and each was checked
+with no marker in a judged rule (``runs/eco_rev02.rst``, section 4).
