@@ -456,4 +456,7 @@ holds neither of the lane's two. Further draws on the main checkout's build of t
 same layouts (lane seeds 1 to 4, top seed 2) passed, and seed 4 alone holds both lane
 windows (``runs/eco_rev02.rst``, section 4).
 
-CI of the landing is recorded with the stop that lands it.
+CI (``.ci/run``) ran on a fresh clone of 7bbc2db, whose files differ from 6792e1a's
+only in records, documents, pictures and the report script, with an empty ``HOME`` and
+``CI_THREADS=8``: 19 steps passed, 0 failed, in 16 minutes, the revision 0x02 steps
+(patched copy, cases, bench, lane and top function) among them.
