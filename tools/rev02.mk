@@ -13,7 +13,7 @@ REV02_RUNS        = $(PYTHON) -c 'import json; import sys; print("\n".join(json.
 # $(call layout_try,SCRIPT,LOG) runs a layout script whose failure the caller tests, for failing cases
 layout_try = laypnr -threads $(LAYOUT_THREADS) -no_splash -log $(2) -exit $(1) > /dev/null 2>&1
 
-.PHONY: rev02-synth sim-rev02 sim-rev02-verilator sim-rev02-poppy test-bench-rev02
+.PHONY: rev02-synth sim-rev02 sim-rev02-verilator sim-rev02-poppy test-bench-rev02 equiv-rev02 test-equiv-rev02
 
 # ---------------------------------------------------------------
 # Synthesis of the copy
@@ -116,3 +116,50 @@ test-bench-rev02: $(REV02_MADE)
 	@$(call rev02_mutant,not_prior_and,!prior_bit \&\& result)
 	@$(call rev02_must_fail,not_prior_and,$(REV02_BENCH_TEST)/not_prior_and/rtl)
 	@echo "test-bench-rev02: the patched bench fails on release 1.2's RTL and on the three mutants, as it must"
+
+# ---------------------------------------------------------------
+# Equivalence of the ECO netlists, eqcheck
+# ---------------------------------------------------------------
+# As the release's proofs, on the patched RTL: the lane's final ECO netlist against the
+# RTL with scan held off; the top in two steps, the RTL against its synthesized netlist
+# and that netlist against the ECO's final one register by register, the lanes as boxes.
+# Release 1.2's final netlists are the failing cases: each differs from revision 0x02.
+
+# $(1) netlist, $(2) job folder, $(3) expected exit status
+define rev02_lane_proof
+	$(call equiv_copy,$(1),$(2))
+	$(call equiv_reference,peu_lane,$(2),$(REV02_SYNTH_RTL),,scan_out)
+	$(PYTHON) scripts/scan_ports.py --port peu_lane.scan_out $(2)/as_built.v $(2)/peu_lane.v
+	$(call equiv_job,tools/eqcheck_lane.yaml,$(2),$(EQUIV_HELD))
+	$(call equiv_run,$(2),$(3))
+endef
+
+# $(1) job folder
+define rev02_top_rtl_proof
+	$(call equiv_copy,$(REV02_TOP_SYNTH)/peu.v,$(1))
+	$(call equiv_reference,peu,$(1),$(REV02_SYNTH_RTL),peu_lane,)
+	cp $(1)/as_built.v $(1)/peu.v
+	$(call equiv_job,tools/eqcheck_top.yaml,$(1),)
+	$(call equiv_run,$(1),0)
+endef
+
+# $(1) synthesized netlist, $(2) final netlist, $(3) job folder, $(4) expected exit status
+define rev02_top_gate_proof
+	$(call equiv_copy,$(2),$(3))
+	cp $(1) $(3)/synthesized.v
+	$(call equiv_reference,peu,$(3),$(REV02_SYNTH_RTL),peu_lane,scan_out)
+	$(PYTHON) scripts/scan_ports.py --port peu.scan_out $(3)/synthesized.v $(3)/synth.v
+	$(PYTHON) scripts/scan_ports.py --port peu.scan_out --tie "peu_lane.scan_in=4'h0" $(3)/as_built.v $(3)/peu.v
+	$(call equiv_job,tools/eqcheck_top_gates.yaml,$(3),$(EQUIV_HELD))
+	$(call equiv_run,$(3),$(4))
+endef
+
+equiv-rev02: $(REV02_TOP_SYNTH)/peu.v tools/eqcheck_lane.yaml tools/eqcheck_top.yaml tools/eqcheck_top_gates.yaml
+	$(call rev02_lane_proof,$(REV02_LANE)/final/peu_lane.v,$(REV02_LANE)/equiv_eco,0)
+	$(call rev02_top_rtl_proof,$(REV02_TOP)/equiv_synth)
+	$(call rev02_top_gate_proof,$(REV02_TOP)/equiv_synth/as_built.v,$(REV02_TOP)/final/peu.v,$(REV02_TOP)/equiv_eco,0)
+
+test-equiv-rev02: $(REV02_TOP_SYNTH)/peu.v tools/eqcheck_lane.yaml tools/eqcheck_top_gates.yaml
+	$(call rev02_lane_proof,$(LANE_DIR)/final/peu_lane.v,$(REV02_LANE)/equiv_test,1)
+	$(call rev02_top_gate_proof,$(REV02_TOP_SYNTH)/peu.v,$(TOP_DIR)/final/peu.v,$(REV02_TOP)/equiv_test,1)
+	@echo "test-equiv-rev02: release 1.2's final netlists differ from revision 0x02 at both levels, as they must"
