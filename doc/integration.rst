@@ -694,7 +694,7 @@ wires in metal alone. Such a change is an ECO of its own, because the testbench 
 the ID (the design plan, section 11).
 
 12.1 Revision 0x02
------------------
+------------------
 
 Revision 0x02 is made from release 1.2's layouts in metal alone (the revision 0x02
 ECO description). Software tells the revisions apart by bits 7:0 of the ID register:

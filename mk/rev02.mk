@@ -172,6 +172,7 @@ signoff-checks-rev02: signoff-lane-rev02
 	$(MAKE) --no-print-directory check-revision-rev02 test-revision-rev02
 	$(MAKE) --no-print-directory check-masks-rev02 test-masks-rev02
 	$(MAKE) --no-print-directory check-cells-rev02 test-eco-rev02
+	$(MAKE) --no-print-directory equiv-rev02 test-equiv-rev02
 	$(MAKE) --no-print-directory scan-sim-rev02 reset-sim-rev02
 	$(MAKE) --no-print-directory flat-timing-rev02
 	$(MAKE) --no-print-directory sim-rev02 test-bench-rev02

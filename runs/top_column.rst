@@ -208,7 +208,7 @@ release 1.0 again (top-finish-10, 2.22 to 1), the aspect stays an open item in
 holds those of top-column-16, and commit 6dd1c52 those of top-column-14.
 
 8 Second approach: top-column-16 again, top-column-21 to -25
-===========================================================
+============================================================
 
 The second approach is section 7 of the change plan. It starts from top-column-16
 and removes the two causes that its worst paths named.
