@@ -279,6 +279,14 @@ with its failing cases failing as they must:
   1.2's RTL and 6, 5 and 6 runs on the three hand mutants of operation 3 (the result
   alone, prior AND result, NOT prior AND result).
 
+After the release, ``make equiv-rev02 test-equiv-rev02`` joined the own checks of
+``make signoff-rev02`` (commit 1211539) and ran on main's build, whose ECO netlists
+equal the release clone's byte for byte: the lane's final ECO netlist is EQUIVALENT to
+the patched RTL (mode replace, scan held off), and the top's RTL is EQUIVALENT to the
+copy's synthesized top and that to the ECO's final top register by register, each job
+in under 10 s. On release 1.2's final netlists the lane's proof ends NOT-EQUIVALENT at
+the SRAMs' write data and the top's at ``core_rdata`` bits 0 and 1, as they must.
+
 ``make handoff-rev02 test-handoff-rev02`` then built revision 0x02's views in the
 clone: 23 files in the manifest, commit 6792e1a, clean tree, each hand-off check
 failing on its broken copies.
@@ -290,9 +298,5 @@ failing on its broken copies.
   is removed (ECO document, section 6), so the lane's frozen layers are V5 and M6
   only. M1 is frozen at neither level, since sign-off counts the VIA12 cuts of the
   moved and spare pins on M1, although the M1 mask does not change.
-* The project's own equivalence check, which release 1.2 runs on its placed netlists,
-  is not run on the ECO netlists: a trial of it on a final ECO netlist against the
-  patched RTL did not decide within its budget, and no make target holds it.
-  Sign-off's equiv and rtl checks, which passed at both levels, judge the netlists.
 * DRC away from the patch stays judged on samples (86 of the lane's 154 windows and
   447 of the top's 1,550 among these draws).
