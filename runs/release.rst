@@ -460,3 +460,5 @@ CI (``.ci/run``) ran on a fresh clone of 7bbc2db, whose files differ from 6792e1
 only in records, documents, pictures and the report script, with an empty ``HOME`` and
 ``CI_THREADS=8``: 19 steps passed, 0 failed, in 16 minutes, the revision 0x02 steps
 (patched copy, cases, bench, lane and top function) among them.
+Again on a fresh clone of 4906103, after the equivalence proofs of revision 0x02 joined
+the own checks: 19 passed, 0 failed, in 14 minutes.
