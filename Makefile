@@ -77,6 +77,4 @@ include mk/floorplan.mk
 include mk/handoff.mk
 include mk/wires.mk
 include mk/spares.mk
-include mk/rev02.mk
-include mk/rev02_checks.mk
-include mk/rev02_source.mk
+include mk/cases.mk

@@ -12,10 +12,9 @@ CI_LANE_PLACED  := $(BUILD)/peu_lane/place/2_place.def
 CI_TOP_NETLIST  := $(TOP_DIR)/synth/peu.v
 ci_comma        := ,
 
-CI_STEPS        := designs lane-function top-function libs synth-lane synth-top place-lane \
+CI_STEPS        := designs cases lane-function top-function libs synth-lane synth-top place-lane \
                    check-floorplan check-cells test-cell-check equiv-lane test-equiv-lane \
-                   lane-early top-early rev02-source rev02-cases rev02-bench rev02-lane-function \
-                   rev02-top-function
+                   lane-early top-early
 
 .PHONY: ci ci-summary designs $(addprefix ci-,$(CI_STEPS))
 
@@ -93,11 +92,15 @@ ci-summary:
 ci-designs:
 	$(call ci_command,designs,2,$(CI_MAKE) designs)
 
+# This revision's cases, checked against the locked ones, with the check's failing cases
+ci-cases:
+	$(call ci_command,cases,5,$(CI_MAKE) test-cases)
+
 # Coverage counts every bench run together: 90% of lines and of branches at each level
-ci-lane-function: ci-designs
+ci-lane-function: ci-designs ci-cases
 	$(call ci_signoff,lane-function,50,signoff/peu_lane.toml -j $(CI_THREADS) --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage$(ci_comma)mutants)
 
-ci-top-function:
+ci-top-function: ci-cases
 	$(call ci_signoff,top-function,50,signoff/peu.toml -j $(CI_THREADS) --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage$(ci_comma)mutants)
 
 # ---------------------------------------------------------------
@@ -143,25 +146,3 @@ ci-lane-early: ci-place-lane ci-designs
 
 ci-top-early: ci-synth-top
 	$(call ci_signoff,top-early,10,signoff/peu.toml --early $(CI_TOP_NETLIST))
-
-# ---------------------------------------------------------------
-# Revision 0x02: patched copy, its cases and its bench
-# ---------------------------------------------------------------
-# The function runs write to folders of their own, so that a whole run's reports stay.
-CI_REV02_ONLY   := --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage$(ci_comma)mutants
-
-ci-rev02-source:
-	$(call ci_command,rev02-source,5,$(CI_MAKE) rev02-source test-rev02-source rev02-designs)
-
-ci-rev02-cases: ci-rev02-source
-	$(call ci_command,rev02-cases,5,$(CI_MAKE) check-cases-rev02 test-cases-rev02)
-
-# The patched bench must fail on release 1.2's RTL and on the hand mutants
-ci-rev02-bench: ci-rev02-source
-	$(call ci_command,rev02-bench,10,$(CI_MAKE) test-bench-rev02 SIM_THREADS=$(CI_THREADS))
-
-ci-rev02-lane-function: ci-rev02-source
-	$(call ci_signoff,rev02-lane-function,50,signoff/peu_lane_rev02.toml -j $(CI_THREADS) $(CI_REV02_ONLY) --out $(CI_DIR)/signoff_rev02_lane)
-
-ci-rev02-top-function: ci-rev02-source
-	$(call ci_signoff,rev02-top-function,50,signoff/peu_rev02.toml -j $(CI_THREADS) $(CI_REV02_ONLY) --out $(CI_DIR)/signoff_rev02_top)

@@ -12,7 +12,7 @@ SIGNOFF_LOG     := $(BUILD)/signoff_all
 # Lane first: the top's levels check reads the lane's passing report
 signoff: signoff-lane signoff-checks signoff-top
 
-signoff-lane: designs
+signoff-lane: designs test-cases
 	$(MAKE) --no-print-directory layout
 	@mkdir -p $(SIGNOFF_LOG)
 	signoff run signoff/peu_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_LOG)/peu_lane.log

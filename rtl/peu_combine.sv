@@ -58,6 +58,8 @@ module peu_combine
   input  logic [1:0][63:0]       macro_read_data
 );
 
+  localparam logic [1:0] OP_AND_NOT = 2'd3;
+
   logic checks_armed;
 
   peu_check_arm u_check_arm (
@@ -235,9 +237,10 @@ module peu_combine
 
   always_comb begin
     case (info_op[row8_bank])
-      OP_AND:  combined = prior_bit && result;
-      OP_OR:   combined = prior_bit || result;
-      default: combined = result;
+      OP_AND:     combined = prior_bit && result;
+      OP_OR:      combined = prior_bit || result;
+      OP_AND_NOT: combined = prior_bit && !result;
+      default:    combined = result;
     endcase
   end
 

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------
 
 module peu_revision #(
-  parameter logic [7:0] REVISION = 8'h01
+  parameter logic [7:0] REVISION = 8'h03
 ) (
   output logic [7:0] revision
 );

@@ -520,10 +520,14 @@ class Block(unittest.TestCase):
             send(self.peu, 0, model.TYPE_CODES, model.codes_message([0, 3] * 4, 2))
         result = [row % 2 == 0 for row in range(8)]
         expected = {0: result, 1: [a and b for a, b in zip(prior, result)],
-                    2: [a or b for a, b in zip(prior, result)], 3: result}
+                    2: [a or b for a, b in zip(prior, result)], 3: [a and not b for a, b in zip(prior, result)]}
         words = words_of(self.peu, 0)
         for op in range(4):
             self.assertEqual(words[op][2], sum(int(bit) << row for row, bit in enumerate(expected[op])))
+        for prior_bit in (0, 1):
+            for result_bit in (0, 1):
+                self.assertEqual(model.combine(model.OP_AND_NOT, prior_bit, result_bit), prior_bit & (1 - result_bit))
+                self.assertEqual(model.combine(model.OP_AND_NOT, prior_bit, result_bit, 0x01), result_bit)
         push(self.peu, 0, model.Descriptor(width=2, slot=5, op=model.OP_OR, prior_value=1, rows=8))
         send(self.peu, 0, model.TYPE_CODES, model.codes_message([3] * 8, 2))
         self.assertEqual(words_of(self.peu, 0)[0][2], 0xFF)
@@ -581,6 +585,8 @@ class Block(unittest.TestCase):
 
     def test_registers(self):
         peu = self.peu
+        self.assertEqual(model.ID_VALUE, 0x50455503)
+        self.assertEqual(model.Peu(revision=0x01).read(0x0000), 0x50455501)
         self.assertEqual(peu.read(0x0000), model.ID_VALUE)
         self.assertEqual(peu.read(0x0003), model.ID_VALUE)
         peu.write(0x0000, 0)
