@@ -167,22 +167,23 @@ module peu (
     .STREAM_BEATS (STREAM_BEATS),
     .PRIOR_BEATS  (PRIOR_BEATS)
   ) u_ingress (
-    .clk          (clk),
-    .rst_n        (ingress_reset_n),
-    .scan_en      (scan_en),
-    .in_valid     (in_valid),
-    .in_ready     (in_ready),
-    .in_data      (in_data),
-    .in_lane      (in_lane),
-    .in_type      (in_type),
-    .in_last      (in_last),
-    .beat_data    (beat_data),
-    .beat_type    (beat_type),
-    .beat_last    (beat_last),
-    .write_stream (write_stream),
-    .write_prior  (write_prior),
-    .free_stream  (free_stream),
-    .free_prior   (free_prior)
+    .clk           (clk),
+    .rst_n         (ingress_reset_n),
+    .reset_ahead_n (core_reset_n),
+    .scan_en       (scan_en),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .in_lane       (in_lane),
+    .in_type       (in_type),
+    .in_last       (in_last),
+    .beat_data     (beat_data),
+    .beat_type     (beat_type),
+    .beat_last     (beat_last),
+    .write_stream  (write_stream),
+    .write_prior   (write_prior),
+    .free_stream   (free_stream),
+    .free_prior    (free_prior)
   );
 
   // ---------------------------------------------------------------

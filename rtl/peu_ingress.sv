@@ -8,6 +8,7 @@ module peu_ingress #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         reset_ahead_n,
   input  logic         scan_en,
 
   // Ingress port
@@ -44,6 +45,7 @@ module peu_ingress #(
   localparam logic [1:0] TYPE_PRIOR = 2'd1;
 
   logic                   take;
+  logic                   open_next;
   logic                   head_open;
   logic                   pop;
   logic                   held;
@@ -133,6 +135,11 @@ module peu_ingress #(
     end
   end
 
+  // reset_ahead_n is the core reset one edge ahead of rst_n, so in_ready
+  // is already low at the edge at which the head takes its reset and no
+  // beat is taken there
+  assign open_next = reset_ahead_n && (take ? |{take_stream, take_prior} : !held || |{hold_stream, hold_prior});
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid      <= 1'b0;
@@ -148,8 +155,8 @@ module peu_ingress #(
       end
     end else begin
       head_valid      <= take || held;
-      in_ready        <= take ? |{take_stream, take_prior} : !held || |{hold_stream, hold_prior};
-      head_open       <= take ? |{take_stream, take_prior} : !held || |{hold_stream, hold_prior};
+      in_ready        <= open_next;
+      head_open       <= open_next;
       write_stream    <= take ? take_stream : hold_stream;
       write_prior     <= take ? take_prior : hold_prior;
       returned_stream <= free_stream;

@@ -49,6 +49,9 @@ module peu_reg_file (
   logic [7:0]  active_seen;
   logic [7:0]  done_seen;
   logic        request_seen;
+  logic [2:0]  request_history;
+  logic        reset_seen;
+  logic        request_stale;
   logic        port_seen;
   logic [5:0]  settle;
   logic        settled;
@@ -66,7 +69,9 @@ module peu_reg_file (
   logic        done_access;
   logic [2:0]  done_lane;
   logic        push_access;
-  logic        push_wait;
+  logic        push_full;
+  logic        push_taken;
+  logic [7:0]  refused;
   logic [31:0] stage_data;
   logic [31:0] read_value;
   logic [31:0] done_count;
@@ -104,9 +109,10 @@ module peu_reg_file (
   // status is registered before use. holding_seen and active_seen sample
   // all eight dispatch slices and stand at the middle of the band, with
   // the push bus. The request sequence reads holding through a second
-  // register, holding_late, in the column: a push that waits sees the
-  // lane free one cycle later than through holding_seen. Seeing the rise
-  // a cycle late is safe, because only this register file sets holding
+  // register, holding_late, in the column: a push sees the lane free
+  // one cycle later than through holding_seen, and one in that cycle is
+  // refused. Seeing the rise a cycle late is safe, because only this
+  // register file sets holding
   // and a second push to the same lane takes a whole request handshake
   // through both synchronizers; each dispatch asserts that a push finds
   // its register empty. The STATUS read takes holding_seen and
@@ -145,12 +151,35 @@ module peu_reg_file (
   end
 
   // ---------------------------------------------------------------
+  // Requests raised before a core reset
+  // ---------------------------------------------------------------
+  // A request that the front end held before rst_n fell may have been
+  // performed already, with its acknowledge lost to the reset, and the
+  // staging registers it would push are cleared. At the first edge of
+  // the reset the core marks a request seen at least three edges before
+  // it, so that one raised after rst_n fell is never marked. The mark
+  // clears when the request falls, so a marked push is acknowledged and
+  // pushes nothing.
+  always_ff @(posedge clk) begin
+    request_history <= {request_history[1:0], request_seen};
+    reset_seen      <= !rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && !reset_seen) begin
+      request_stale <= request_history[2] && request_seen;
+    end else begin
+      request_stale <= request_stale && request_seen;
+    end
+  end
+
+  // ---------------------------------------------------------------
   // Request sequence
   // ---------------------------------------------------------------
   // done stays set until the port's reg_req is seen low, so a request
   // presented again after a front-end reset is answered, not repeated
   assign start   = request_seen && !done && !busy && settled;
-  assign perform = busy && request_seen && !push_wait;
+  assign perform = busy && request_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,7 +230,8 @@ module peu_reg_file (
   assign done_access  = address >= ADDRESS_DONE && address < ADDRESS_DONE + 14'd8;
   assign done_lane    = 3'(address - ADDRESS_DONE);
   assign push_access  = write && query_access && query_field == FIELD_PUSH;
-  assign push_wait    = push_access && holding_late[query_lane];
+  assign push_full    = holding_late[query_lane];
+  assign push_taken   = perform && push_access && !push_full && !request_stale;
 
   always_comb begin
     read_value = 32'd0;
@@ -209,7 +239,7 @@ module peu_reg_file (
       read_value = {ID_DEVICE, revision};
     end
     if (address == ADDRESS_STATUS) begin
-      read_value = {16'd0, holding_seen, active_seen};
+      read_value = {8'd0, refused, holding_seen, active_seen};
     end
     if (done_access) begin
       read_value = groups_done[done_lane];
@@ -303,7 +333,7 @@ module peu_reg_file (
   // register sees; only the addressed lane's push strobe is set
   peu_clock_gate u_push_gate (
     .clk         (clk),
-    .enable      (perform && push_access),
+    .enable      (push_taken),
     .test_enable (scan_en),
     .gated_clk   (push_clk)
   );
@@ -318,7 +348,19 @@ module peu_reg_file (
     if (!rst_n) begin
       push <= '0;
     end else begin
-      push <= perform && push_access ? 8'(1) << query_lane : 8'd0;
+      push <= push_taken ? 8'(1) << query_lane : 8'd0;
+    end
+  end
+
+  // A push to a lane whose three places are full is acknowledged and
+  // refused, so that a waiting push cannot hold the register port while
+  // the lane's codes wait at ingress behind a beat that needs the next
+  // push. The lane's refused bit stays set until a push to it is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused <= '0;
+    end else if (perform && push_access && !request_stale) begin
+      refused[query_lane] <= push_full;
     end
   end
 

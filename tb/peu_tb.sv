@@ -23,7 +23,7 @@ module peu_tb;
   localparam logic [15:0] ADDR_STATUS      = 16'h0004;
   localparam logic [15:0] ADDR_GROUPS_DONE = 16'h0010;
   localparam logic [15:0] ADDR_QUERY       = 16'h0100;
-  localparam logic [31:0] ID_VALUE         = 32'h5045_5501;
+  localparam logic [31:0] ID_VALUE         = 32'h5045_5503;
 
   localparam logic [1:0] TYPE_CODES   = 2'd0;
   localparam logic [1:0] TYPE_PRIOR   = 2'd1;
@@ -119,6 +119,7 @@ module peu_tb;
   // ===============================================================
 
   string       test_name     = "";
+  string       case_folder   = "build/cases";
   string       case_path     = "";
   int          errors        = 0;
   longint      cycle         = 0;
@@ -443,8 +444,10 @@ module peu_tb;
   // Register-port master
   // ===============================================================
 
-  int register_done = 0;
-  int ack_edges     = 0;
+  int register_done  = 0;
+  int case_done      = 0;
+  int pushes_refused = 0;
+  int ack_edges      = 0;
 
   task automatic register_raise(input bit write, input logic [15:0] address, input logic [31:0] wdata);
     reg_write = write;
@@ -499,6 +502,28 @@ module peu_tb;
 
   task automatic register_read(input logic [15:0] address, output logic [31:0] rdata);
     register_access(1'b0, address, 32'($urandom), rdata);
+  endtask
+
+  function automatic bit is_push_address(input logic [15:0] address);
+    return address >= ADDR_QUERY && address < ADDR_QUERY + 16'h0080 && address[3:2] == 2'd3;
+  endfunction
+
+  // A push to a lane whose three places are full is refused, as STATUS
+  // bit 16+n shows, so the case's push is made again once the lane's
+  // dispatch place is free, as software does
+  task automatic push_until_taken(input logic [15:0] address, input logic [31:0] wdata);
+    int          lane = int'((address - ADDR_QUERY) >> 4);
+    logic [31:0] status;
+    register_write(address, wdata);
+    register_read(ADDR_STATUS, status);
+    while (status[16 + lane] === 1'b1) begin
+      pushes_refused++;
+      do
+        register_read(ADDR_STATUS, status);
+      while (status[8 + lane] === 1'b1);
+      register_write(address, wdata);
+      register_read(ADDR_STATUS, status);
+    end
   endtask
 
   // ===============================================================
@@ -680,7 +705,7 @@ module peu_tb;
         "G": post_gap(ingress_ops[i].a);
         "T": begin
           ingress_drain();
-          while (register_done < int'(ingress_ops[i].a))
+          while (case_done < int'(ingress_ops[i].a))
             clk_step();
         end
         "X": begin
@@ -704,12 +729,19 @@ module peu_tb;
     reg_step();
     foreach (register_ops[i]) begin
       case (register_ops[i].kind)
-        "W": register_write(16'(register_ops[i].a), register_ops[i].b);
+        "W": begin
+          if (is_push_address(16'(register_ops[i].a)))
+            push_until_taken(16'(register_ops[i].a), register_ops[i].b);
+          else
+            register_write(16'(register_ops[i].a), register_ops[i].b);
+          case_done++;
+        end
         "R": begin
           register_read(16'(register_ops[i].a), rdata);
           if (rdata !== register_ops[i].b)
             fail($sformatf("case line %0d: read of %h gave %h, expected %h",
                            register_ops[i].line, 16'(register_ops[i].a), rdata, register_ops[i].b));
+          case_done++;
         end
         "S": begin
           while (beats_accepted < int'(register_ops[i].a))
@@ -1390,7 +1422,8 @@ module peu_tb;
     end
 
     if (test_name != "handshake_reset") begin
-      case_path = {"tests/cases/", test_name, ".vec"};
+      void'($value$plusargs("cases=%s", case_folder));
+      case_path = {case_folder, "/", test_name, ".vec"};
       read_case(case_path);
       if (settings.exists("out_ready_percent"))
         out_ready_percent = settings["out_ready_percent"];
@@ -1422,7 +1455,8 @@ module peu_tb;
 
     if (words_dropped > 0)
       $display("%0d expected words were dropped by core resets", words_dropped);
-    $display("%0d egress words checked, %0d beats sent, %0d register operations", words_seen, beats_accepted, register_done);
+    $display("%0d egress words checked, %0d beats sent, %0d register operations, %0d pushes refused and made again",
+             words_seen, beats_accepted, register_done, pushes_refused);
     if (test_name == "workload")
       report_throughput();
     $display("FIGURE cycles %0d", cycle - start_cycle);
