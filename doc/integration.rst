@@ -247,9 +247,10 @@ how these arcs moved from the views of release 1.0.
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register front end. Both are
 asynchronous and active low, and may be asserted at any time for at least two cycles
 of their own clock. Each passes a two-flop synchronizer in its own domain and then
-acts synchronously. The ports of a domain are quiet from the fourth edge of its clock
-after its reset input falls, and the domain works from the fourth edge after the input
-rises.
+acts synchronously. The interface specification, section 2, gives the edge at which
+each port is first sampled low after a reset input falls and the first edge at which
+each domain works after it rises. ``in_ready`` is low at the edge at which ingress
+takes its reset, so no beat is taken into logic that is being reset.
 
 What each reset does alone is listed below, from the interface specification,
 sections 2 and 10.
@@ -260,11 +261,13 @@ Reset          Outcome when asserted alone
 ``rst_n``      Ingress, gearboxes, dispatch, lanes, merger and registers return to
                reset, and ``in_ready`` and ``out_valid`` are low. The register front
                end keeps running. A request that the core has not acknowledged waits
-               without ``reg_ack`` and is performed after the reset. A request that
-               the core has acknowledged completes with the read data captured at the
-               acknowledge, and a write's effect is cleared with the rest of the core.
-               The core takes no register request for 63 core cycles after the reset
-               ends. The dictionary, program and bank memories are not cleared, so the
+               without ``reg_ack`` and is performed after the reset, except that a
+               push raised before the reset pushes nothing (the interface
+               specification, section 10). A request that the core has acknowledged
+               completes with the read data captured at the acknowledge, and a
+               write's effect is cleared with the rest of the core. The core takes no
+               register request for 63 core cycles from the first edge at which it
+               works. The dictionary, program and bank memories are not cleared, so the
                source reloads what it uses.
 ``reg_rst_n``  ``reg_ack`` is low and the core sees no request. The core and its
                traffic keep running. A request that the master holds across the reset
@@ -587,7 +590,8 @@ confirm that their output keeps it.
 
 * Each lane's codes beats come in proportion to its code width, about one beat every
   256/W cycles, in bursts of at most two beats.
-* The prior message of group g+1 comes during the second half of group g.
+* The prior message of group g+1 comes during the second half of group g, with its
+  beats spread evenly over that half.
 * Groups have at least 16 rows and are no shorter than the drain of the bank that
   they reuse.
 * A query's descriptor is pushed, and its program loaded, before its first group is
@@ -603,8 +607,9 @@ rate condition. A lane's prior message for group g must come after the last code
 beat of group g-2 and before the first codes beat of group g. A source that breaks it
 can fill the shared ingress queue and hang ingress for every lane.
 
-On egress, one lane alone drains one word every three cycles, and three or more lanes
-keep egress at one word per cycle (the interface specification, section 7).
+On egress, one lane alone drains one word every three cycles, and after back-pressure
+the up to three words held ahead of its bank leave on consecutive cycles. Three or
+more lanes keep egress at one word per cycle (the interface specification, section 7).
 
 11 Hand-off views
 =================

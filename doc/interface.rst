@@ -45,12 +45,32 @@ their own clock. Each passes a two-flop synchronizer in its own domain and then 
 synchronously. The synchronized core reset reaches every unit and lane through one
 registered stage.
 
-The ports of a domain are quiet from the fourth edge of its clock after its reset
-input falls, and the first edge at which the domain works is the fourth after the
-input rises. A reset of one domain alone returns that domain to its reset state and
-leaves the other running. After a core reset the core takes no register request
-for 63 core cycles, which covers an acknowledge still in flight while ``reg_clk``
-is no slower than 15 ns. Section 10 gives the outcome of each reset on traffic in flight.
+The edges at which a reset is seen at the ports are listed below. Edges are counted
+from the change of the reset input, which is made between two edges of the domain's
+clock, and an edge is the one at which the port is sampled.
+
+.. table:: Reset edges
+
+   ================================================  ===============  ===============
+   Event                                             ``test_mode`` 0  ``test_mode`` 1
+   ================================================  ===============  ===============
+   ``in_ready`` first sampled low after ``rst_n``    4                2
+   falls, the edge at which ingress takes its reset
+   ``out_valid`` first sampled low after ``rst_n``   5                3
+   falls
+   first edge at which the core works after          4                2
+   ``rst_n`` rises
+   ``reg_ack`` first sampled low after               4                2
+   ``reg_rst_n`` falls
+   first edge at which the front end works after     3                1
+   ``reg_rst_n`` rises
+   ================================================  ===============  ===============
+
+A reset of one domain alone returns that domain to its reset state and leaves the
+other running. After a core reset the core takes no register request for 63 core
+cycles from the first edge at which it works, which covers an acknowledge still in
+flight while ``reg_clk`` is no slower than 15 ns. Section 10 gives the outcome of
+each reset on traffic in flight.
 
 3 Ports
 =======
@@ -333,10 +353,14 @@ in registers and pushed to a lane through the register port.
 
 Each lane holds an active descriptor and a pending one, and dispatch holds one more
 that waits for the lane's pending slot. A push is acknowledged on the register port
-once dispatch has taken it, so a push to a lane with all three places full waits
-for the active descriptor to end. A waiting push is performed at the third ``clk``
-edge after the lane's dispatch register empties (the second in release 1.0, whose
-register file read the dispatch's state through one register in place of two). The groups of a descriptor are numbered first,
+once the core has performed it. A push to a lane whose three places are full is
+refused: it is acknowledged, pushes nothing and sets the lane's refused bit in STATUS
+(section 6.2), which stays set until a push to that lane is taken. A push performed at
+or before the second ``clk`` edge after the lane's dispatch register empties is
+refused as well. STATUS bit 8+n is set while the lane's three places are full, so
+software pushes to lane n while that bit reads 0, or reads bit 16+n after the push
+and pushes again once bit 8+n has fallen. A refused push leaves the staging registers
+as they are. The groups of a descriptor are numbered first,
 first+1, and so on, modulo 65,536. A lane starts a group only when a descriptor
 covers it. Until then it takes no codes of that group. A descriptor ends when the
 lane takes its last group's last code.
@@ -360,7 +384,8 @@ addresses return 0, and writes to them are ignored. Every access is acknowledged
    0x0000              RO      ID: bits 31:8 device code 0x50_4555, bits 7:0
                                revision (section 12)
    0x0004              RO      STATUS: bit n lane n is busy, bit 8+n dispatch holds
-                               a descriptor for lane n
+                               a descriptor for lane n (its three places are full),
+                               bit 16+n the last push to lane n was refused
    0x0010 + 4n         RO      GROUPS_DONE n: groups of lane n whose last word has
                                left on egress, modulo 2^32
    0x0100 + 16n        RW      QUERY_CTRL n: bits 3:0 width, 8:4 slot, 10:9 op,
@@ -393,8 +418,9 @@ at 0. A group of R rows gives ceil(R/64) words.
 Within a lane, groups leave in group order and words in row order. Words of
 different lanes may interleave in any order. When several lanes have words, the
 merger serves them in turn, starting above the lane it served last. One lane alone
-drains at one word every three cycles, and three or more lanes keep egress at one
-word per cycle.
+drains at one word every three cycles, and after back-pressure the up to three words
+held ahead of its bank leave on consecutive cycles. Three or more lanes keep egress at
+one word per cycle.
 
 8 Ordering where requests meet
 ==============================
@@ -409,8 +435,9 @@ below.
    =========================================  ===========================================================
    descriptor pushed during a group           The lane holds it as pending and starts it at the first
                                               group boundary after the active descriptor ends, with no
-                                              lost cycle. Pushed after the group's codes have run out,
-                                              the lane stalls until it arrives and loses no row.
+                                              lost cycle where the groups have at least 16 rows. Pushed
+                                              after the group's codes have run out, the lane stalls until
+                                              it arrives and loses no row.
    dictionary page after codes                The page is written after every earlier code has read the
                                               dictionary, so earlier rows see the old entries.
    codes after a dictionary page              Stream order holds: later codes wait until the page has
@@ -426,7 +453,9 @@ below.
                                               both banks are waiting.
    ingress back-pressure                      ``in_ready`` falls when the beat being steered finds its
                                               gearbox queue full, for every lane.
-   register push to a full lane               The push waits without ``reg_ack`` until dispatch is free.
+   register push to a full lane               The push is acknowledged and refused. Nothing is pushed,
+                                              and STATUS bit 16+n stays set until a push to lane n is
+                                              taken (section 6.1).
    =========================================  ===========================================================
 
 A lane's prior message for group g (counting all the lane's groups from reset,
@@ -444,7 +473,8 @@ rate holds when the source keeps this order.
 
 * Each lane's codes beats are sent in proportion to its code width, about one beat
   every 256/W cycles, in bursts of at most two beats.
-* The prior message of group g+1 is sent during the second half of group g.
+* The prior message of group g+1 is sent during the second half of group g, with its
+  beats spread evenly over that half.
 * Groups have at least 16 rows, and are no shorter than the drain of the bank
   that they reuse.
 * A query's descriptor is pushed, and its program loaded, before its first group
@@ -473,7 +503,13 @@ core's synchronized acknowledge.
    Case                                                Outcome
    ==================================================  ====================================================
    ``rst_n`` before the core acknowledged a request    The request waits without ``reg_ack`` and is performed
-                                                       after the core leaves reset.
+                                                       after the core leaves reset. A push that the master
+                                                       raised at least one ``reg_clk`` period and two ``clk``
+                                                       periods before ``rst_n`` fell is acknowledged after the
+                                                       reset and pushes nothing. A push raised after ``rst_n``
+                                                       fell is performed after the reset. In between, either
+                                                       outcome can happen. With ``test_mode`` at 1 the first
+                                                       bound is one ``reg_clk`` period and four ``clk`` periods.
    ``rst_n`` after the core acknowledged a request     The request completes with the read data captured at
                                                        the acknowledge. A write's effect is cleared with the
                                                        rest of the core.
@@ -505,28 +541,42 @@ lane's four chains and part of the top's ``clk`` flops, and chain 8 holds the
 12 Revisions
 ============
 
-Two revisions of the block are built from this repository. Revision 0x01 is release
-1.2. Revision 0x02 is made from it by a change of metal alone, and differs only in
-combine operation 3 and in the revision field of ID. Ports, messages, latency, rate,
-the register map and reset behaviour are the same in both.
+This repository builds revision 0x03. Revision 0x01 is release 1.2, and revision 0x02
+(release 1.3) was made from it by a change of metal alone, differing only in combine
+operation 3 and in the revision field of ID. Revision 0x03 keeps the function of
+revision 0x02 and differs from it in the items listed below. Messages, latency, rate,
+ports and the register addresses are the same in all three.
 
-The combine operations of the two revisions are listed below, with P the prior bit
-and R the result bit of a row.
+.. table:: Changes of revision 0x03
+
+   ==========================================  ========================================
+   Item                                        Section
+   ==========================================  ========================================
+   a push to a full lane is refused, where     6.1, 6.2, 8
+   it waited for the lane
+   a push raised before a core reset pushes    10
+   nothing after the reset
+   ``in_ready`` is low at the edge at which    2
+   ingress takes its reset
+   ==========================================  ========================================
+
+The combine operations of the revisions are listed below, with P the prior bit and R
+the result bit of a row.
 
 .. table:: Combine operations by revision
 
-   ==========  ================  ================
-   Operation   Revision 0x01     Revision 0x02
-   ==========  ================  ================
+   ==========  ================  ======================
+   Operation   Revision 0x01     Revisions 0x02, 0x03
+   ==========  ================  ======================
    0           R                 R
    1           P AND R           P AND R
    2           P OR R            P OR R
    3           R                 P AND NOT R
-   ==========  ================  ================
+   ==========  ================  ======================
 
-In revision 0x02, operation 3 combines a NOT LIKE with an earlier predicate's bitmap
-in one pass, using the program of the LIKE itself. With a constant prior of 1 it
-writes NOT R, and with a constant prior of 0 it writes 0.
+From revision 0x02 on, operation 3 combines a NOT LIKE with an earlier predicate's
+bitmap in one pass, using the program of the LIKE itself. With a constant prior of 1
+it writes NOT R, and with a constant prior of 0 it writes 0.
 
 Software tells the revisions apart by reading ID, whose values are listed below.
 
@@ -537,9 +587,12 @@ Software tells the revisions apart by reading ID, whose values are listed below.
    ============  ===============  ============
    0x01          0x5045_5501      0x01
    0x02          0x5045_5502      0x02
+   0x03          0x5045_5503      0x03
    ============  ===============  ============
 
-Bits 31:8 are the same in both. Software reads ID once after reset and uses
-operation 3 as P AND NOT R only where bits 7:0 are 0x02 or above. On revision 0x01
-the same bitmap is written by operation 1 with a program whose negate bit is
-inverted, which takes a program slot of its own.
+Bits 31:8 are the same in all. Software reads ID once after reset. It uses operation 3
+as P AND NOT R only where bits 7:0 are 0x02 or above, and reads STATUS bits 23:16 only
+where they are 0x03 or above. On revision 0x01 the bitmap of operation 3 is written by
+operation 1 with a program whose negate bit is inverted, which takes a program slot of
+its own. On revisions 0x01 and 0x02 a push to a full lane waits without ``reg_ack``
+until the lane's dispatch register empties.
