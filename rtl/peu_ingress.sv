@@ -45,6 +45,7 @@ module peu_ingress #(
   localparam logic [1:0] TYPE_PRIOR = 2'd1;
 
   logic                   take;
+  logic                   head_free;
   logic                   open_next;
   logic                   head_open;
   logic                   pop;
@@ -111,8 +112,8 @@ module peu_ingress #(
       prior_credit_next[lane]  = prior_credit[lane]
                                - PRIOR_BITS'(write_prior[lane])
                                + PRIOR_BITS'(returned_prior[lane]);
-      stream_open[lane]        = stream_credit_next[lane] != '0;
-      prior_open[lane]         = prior_credit_next[lane] != '0;
+      stream_open[lane]        = reset_ahead_n && stream_credit_next[lane] != '0;
+      prior_open[lane]         = reset_ahead_n && prior_credit_next[lane] != '0;
     end
   end
 
@@ -135,10 +136,12 @@ module peu_ingress #(
     end
   end
 
-  // reset_ahead_n is the core reset one edge ahead of rst_n, so in_ready
-  // is already low at the edge at which the head takes its reset and no
-  // beat is taken there
-  assign open_next = reset_ahead_n && (take ? |{take_stream, take_prior} : !held || |{hold_stream, hold_prior});
+  // reset_ahead_n is the core reset one edge ahead of rst_n. It clears the
+  // credits and the head's free state, so in_ready is already low at the
+  // edge at which the head takes its reset, and it stays off the late
+  // in_valid and in_type inputs.
+  assign head_free = reset_ahead_n && !held;
+  assign open_next = take ? |{take_stream, take_prior} : head_free || |{hold_stream, hold_prior};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
