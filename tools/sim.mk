@@ -191,8 +191,8 @@ reset-sim-gates: tb/reset_check_tb.sv $(SCAN_TOP_NET) $(SCAN_LANE_NET) $(SCAN_CE
 
 reset-sim-test: tb/reset_check_tb.sv $(RESET_RTL)
 	@mkdir -p $(RESET_DIR)/bad
-	@awk '/in_ready *<= *1.b0;/ && !done { done = 1; next } { print }' rtl/peu_ingress.sv > $(RESET_DIR)/bad/peu_ingress.sv
-	@! cmp -s rtl/peu_ingress.sv $(RESET_DIR)/bad/peu_ingress.sv || { echo "reset-sim-test: no in_ready reset to remove"; exit 1; }
+	@awk '/head_valid *<= *1.b0;/ && !done { done = 1; next } { print }' rtl/peu_ingress.sv > $(RESET_DIR)/bad/peu_ingress.sv
+	@! cmp -s rtl/peu_ingress.sv $(RESET_DIR)/bad/peu_ingress.sv || { echo "reset-sim-test: no head_valid reset to remove"; exit 1; }
 	@if $(call reset_run,$(subst rtl/peu_ingress.sv,$(RESET_DIR)/bad/peu_ingress.sv,$(RESET_RTL)),-v $(SIM_CELLS),$(RESET_DIR)/bad/rtl.log,reset-sim-test); \
-	then echo "reset-sim-test: the check passed an unreset in_ready"; exit 1; \
-	else echo "reset-sim-test: fails on the copy without in_ready's reset, as it must"; fi
+	then echo "reset-sim-test: the check passed an unreset head_valid"; exit 1; \
+	else echo "reset-sim-test: fails on the copy without the head's reset, as it must"; fi
