@@ -274,7 +274,7 @@ below, with the run times seen on the current netlists.
    ``scan-sim-test``       trace and flush of two broken lane copies, must fail   9 s
    ``reset-sim-rtl``       reset from X, RTL of ``peu``                           1 s
    ``reset-sim-gates``     reset from X, final netlists of ``peu`` and the lanes  3 s
-   ``reset-sim-test``      RTL copy without ``in_ready``'s reset, must fail       1 s
+   ``reset-sim-test``      RTL copy without ``head_valid``'s reset, must fail     1 s
    ======================  =====================================================  =======
 
 ``scan-sim`` runs both levels and ``reset-sim`` both reset runs. The reset runs hold
@@ -354,9 +354,14 @@ known at its end. In both runs they stayed unknown, and no control output was
 unknown from the fourth edge on.
 
 ``reset-sim-test`` copies ``rtl/peu_ingress.sv`` under the build folder without
-the reset of ``in_ready``'s register and runs the RTL check on it. ``in_ready`` is
-unknown from the fourth edge until the first edge after the reset ends, 12
-samples, and the target fails unless the check does.
+the reset of the head's valid register, ``head_valid``, and runs the RTL check on it.
+``in_ready`` is then unknown after the reset ends, and the target fails unless the
+check does. A copy without the reset of ``in_ready``'s own register is not a failing
+case of this check. The synchronized reset ahead of ingress's stage clears
+``in_ready``'s next value, and while the stage's output is still unknown at power-on
+the simulator takes the branch that loads that cleared value, so ``in_ready`` reads 0
+through the reset. The check cannot see that fault, which the netlist would show as a
+register holding its power-up value.
 
 8 Mutants, coverage and their gaps
 ==================================
