@@ -49,7 +49,7 @@ module peu_reg_file (
   logic [7:0]  active_seen;
   logic [7:0]  done_seen;
   logic        request_seen;
-  logic [2:0]  request_history;
+  logic [2:0]  port_history;
   logic        reset_seen;
   logic        request_stale;
   logic        port_seen;
@@ -153,23 +153,25 @@ module peu_reg_file (
   // ---------------------------------------------------------------
   // Requests raised before a core reset
   // ---------------------------------------------------------------
-  // A request that the front end held before rst_n fell may have been
+  // A request that the master raised before rst_n fell may have been
   // performed already, with its acknowledge lost to the reset, and the
   // staging registers it would push are cleared. At the first edge of
-  // the reset the core marks a request seen at least three edges before
-  // it, so that one raised after rst_n fell is never marked. The mark
-  // clears when the request falls, so a marked push is acknowledged and
-  // pushes nothing.
+  // the reset the core marks a request that the port showed at least
+  // three edges before it, so that one raised after rst_n fell is never
+  // marked. The mark follows the port's registered reg_req, which no
+  // reset clears, so a reset of the front end does not undo it, and it
+  // clears when the master lowers reg_req. A marked push is acknowledged
+  // and pushes nothing.
   always_ff @(posedge clk) begin
-    request_history <= {request_history[1:0], request_seen};
-    reset_seen      <= !rst_n;
+    port_history <= {port_history[1:0], port_seen};
+    reset_seen   <= !rst_n;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n && !reset_seen) begin
-      request_stale <= request_history[2] && request_seen;
+      request_stale <= port_history[2] && port_seen;
     end else begin
-      request_stale <= request_stale && request_seen;
+      request_stale <= request_stale && port_seen;
     end
   end
 
