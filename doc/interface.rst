@@ -360,7 +360,9 @@ or before the second ``clk`` edge after the lane's dispatch register empties is
 refused as well. STATUS bit 8+n is set while the lane's three places are full, so
 software pushes to lane n while that bit reads 0, or reads bit 16+n after the push
 and pushes again once bit 8+n has fallen. A refused push leaves the staging registers
-as they are. The groups of a descriptor are numbered first,
+as they are. While software waits to push again to a lane, it must go on with its
+pushes to other lanes, because the waiting lane's codes can stand at ingress behind a
+beat of another lane that waits for its descriptor. The groups of a descriptor are numbered first,
 first+1, and so on, modulo 65,536. A lane starts a group only when a descriptor
 covers it. Until then it takes no codes of that group. A descriptor ends when the
 lane takes its last group's last code.
@@ -493,26 +495,30 @@ register from cycle LAT = 9 on, for every code.
 10 Resets in flight
 ===================
 
-The outcome of each reset on requests in flight is listed below. A request is
-acknowledged by the core at the ``reg_clk`` edge at which the front end captures the
-core's synchronized acknowledge.
+The outcome of each reset on requests in flight is listed below. The core performs a
+request at the ``clk`` edge at which it takes the request's effect (the push, the
+register write or the read data).
 
 .. table:: Reset outcomes
 
    ==================================================  ====================================================
    Case                                                Outcome
    ==================================================  ====================================================
-   ``rst_n`` before the core acknowledged a request    The request waits without ``reg_ack`` and is performed
+   ``rst_n`` before the core performed a request       The request waits without ``reg_ack`` and is performed
                                                        after the core leaves reset. A push that the master
-                                                       raised at least one ``reg_clk`` period and two ``clk``
+                                                       raised at least one ``reg_clk`` period and three ``clk``
                                                        periods before ``rst_n`` fell is acknowledged after the
                                                        reset and pushes nothing. A push raised after ``rst_n``
                                                        fell is performed after the reset. In between, either
                                                        outcome can happen. With ``test_mode`` at 1 the first
-                                                       bound is one ``reg_clk`` period and four ``clk`` periods.
-   ``rst_n`` after the core acknowledged a request     The request completes with the read data captured at
-                                                       the acknowledge. A write's effect is cleared with the
-                                                       rest of the core.
+                                                       bound is one ``reg_clk`` period and five ``clk`` periods.
+   ``rst_n`` after the core performed a request        The request completes with the read data captured when
+                                                       it was performed, and ``reg_ack`` may rise while the
+                                                       core is in reset. If the reset clears the core's
+                                                       acknowledge before the front end has captured it, the
+                                                       request waits and is performed again after the reset,
+                                                       except that a push then pushes nothing. A write's effect
+                                                       is cleared with the rest of the core.
    ``rst_n`` during traffic                            Ingress, egress, queues, lanes and registers return to
                                                        reset. ``in_ready`` and ``out_valid`` are low in reset.
    ``reg_rst_n`` with no request                       ``reg_ack`` is low and the core sees no request.
@@ -524,7 +530,11 @@ core's synchronized acknowledge.
 
 The core tracks the port's ``reg_req`` through a synchronizer of its own. It keeps a
 performed request's done flag and read data until it sees ``reg_req`` low, so a
-request is performed exactly once across a reset of the register front end.
+request is performed exactly once across a reset of the register front end. The mark
+that makes a push raised before a core reset push nothing also follows that
+synchronizer, so a reset of the front end near a core reset does not undo it. A
+request that the master holds before ``clk`` first runs may have either outcome, so
+``reg_req`` must stay low until the core has left its first reset.
 
 11 Test
 =======
