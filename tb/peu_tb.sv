@@ -173,6 +173,12 @@ module peu_tb;
   wire core_calm = core_reset_acted && (&core_reset_history) && rst_n;
   wire reg_calm  = reg_reset_acted && (&reg_reset_history) && reg_rst_n;
 
+  // Ingress takes its reset at the fourth edge after rst_n falls, the
+  // second with test_mode 1, and in_ready is sampled low from that edge
+  // on: at a sampling edge, rst_n was low at the three
+  // edges before it, or at the one edge before it, and still is.
+  wire ingress_held = !rst_n && (test_mode ? core_reset_history[0] == 1'b0 : core_reset_history[2:0] == 3'b000);
+
   always @(posedge clk) begin
     core_reset_history <= {core_reset_history[2:0], rst_n};
     if (core_held)
@@ -200,6 +206,12 @@ module peu_tb;
     if (core_calm && (out_valid !== 1'b0 && out_valid !== 1'b1))
       fail("out_valid is unknown outside reset");
   end
+
+  // no beat is taken at the edge at which ingress takes its reset, or later in reset
+  always @(posedge clk)
+    if (ingress_held && in_ready !== 1'b0)
+      fail($sformatf("in_ready is sampled %b at or after the edge at which ingress takes its reset (test_mode %b, rst_n low)",
+                     in_ready, test_mode));
 
   always @(posedge reg_clk)
     if (reg_held && reg_ack !== 1'b0)
@@ -957,17 +969,49 @@ module peu_tb;
   // Core reset in each phase of the handshake
   // ---------------------------------------------------------------
 
+  // A query on a lane that a core reset left empty: a descriptor that
+  // software did not push after the reset would take the query's first
+  // codes message as its own group and send a word that no group expects
+  localparam logic [15:0] EMPTY_PROBE_GROUP = 16'h0C00;
+
+  task automatic probe_lane_empty(input int lane, input string what);
+    logic [15:0] group = EMPTY_PROBE_GROUP + 16'(lane);
+    post_probe_loads(lane);
+    stage_descriptor(lane, 2, PROBE_SLOT, 64, 1, group);
+    push_descriptor(lane);
+    post_probe_group(lane, 2, 64, group);
+    wait_lane_done(lane);
+    register_check(ADDR_STATUS, 32'h0, {what, ", after a query on the lane"});
+    register_check(ADDR_GROUPS_DONE + 16'(4 * lane), 32'h1, {what, ", GROUPS_DONE after a query on the lane"});
+  endtask
+
   // Phases: 0 reset before the request rises, 1 a set delay after it rises
   // and before reg_ack, 2 with reg_ack high, 3 after the request falls,
-  // 4 after the handshake ends.
+  // 4 after the handshake ends, 5 reset just before a reg_clk edge and the
+  // request raised after it and before that edge, so that the core sees
+  // the request at the edge at which it takes the reset.
+  //
+  // A push raised at least one reg_clk period and three clk periods before
+  // rst_n falls is acknowledged after the reset and pushes nothing; one
+  // raised after rst_n fell is performed after the reset, with the reset
+  // staging values (width 1, slot 0, op 0, constant prior 0, one row,
+  // group 0); in between either outcome is allowed, and STATUS must show
+  // the one the core took.
   task automatic core_reset_in_phase(input bit push, input int phase, input int lane, input real delay_ns);
     logic [15:0] address      = push ? query_address(lane, 3) : query_address(lane, 1);
     logic [31:0] value        = 32'($urandom);
     logic [31:0] rdata;
+    logic [31:0] status;
     bit          reset_on     = 1'b0;
     bit          released     = 1'b0;
     bit          access_done  = 1'b0;
     bit          ack_after    = 1'b0;
+    bit          ack_in_reset = 1'b0;
+    bit          either       = 1'b0;
+    real         raised_ns    = 0.0;
+    real         fell_ns      = 0.0;
+    real         lead_ns;
+    real         bound_ns     = REG_PERIOD_NS + 3.0 * period_ns;
     bit          performed_after;
     string       access       = push ? "QUERY_PUSH" : "QUERY_ROWS write";
     string       what         = $sformatf("core reset in phase %0d (%0.1f ns) of a %s on lane %0d",
@@ -984,10 +1028,15 @@ module peu_tb;
           end
           2: wait (reg_ack === 1'b1);
           3: wait (reg_req === 1'b0 && reg_ack === 1'b1);
-          default: wait (access_done);
+          4: wait (access_done);
+          default: begin
+            @(posedge reg_clk);
+            #(REG_PERIOD_NS - 2.2);
+          end
         endcase
         #1.0;
         core_reset_assert();
+        fell_ns  = $realtime;
         reset_on = 1'b1;
         repeat (40) @(posedge clk);
         #(period_ns * 0.29);
@@ -999,27 +1048,38 @@ module peu_tb;
         if (phase == 0) begin
           wait (reset_on);
           reg_step();
+        end else if (phase == 5) begin
+          wait (reset_on);
+          #(SKEW_NS);
         end
         register_raise(1'b1, address, value);
+        raised_ns = $realtime;
         register_wait_ack(rdata, ack_edges);
-        ack_after = released;
+        ack_after    = released;
+        ack_in_reset = reset_on && !released;
         if (phase == 2)
           repeat (2) reg_step();
         register_release();
         access_done = 1'b1;
       end
     join
+    lead_ns = fell_ns - raised_ns;
 
     // a request acknowledged before the reset ended is cleared with the core
     case (phase)
-      0:       performed_after = 1'b1;
-      1:       performed_after = ack_after;
+      0, 5:    performed_after = 1'b1;
+      1: begin
+        performed_after = push ? 1'b0 : ack_after;
+        either          = push && lead_ns < bound_ns;
+      end
       default: performed_after = 1'b0;
     endcase
-    if (phase == 0 && !ack_after)
+    if ((phase == 0 || phase == 5) && !ack_after)
       fail($sformatf("%s: reg_ack rose before the core left reset", what));
-    if (phase == 1)
-      $display("%s: acknowledged %s", what, ack_after ? string'("after the reset") : string'("before the reset ended"));
+    if (phase == 1 || phase == 5)
+      $display("%s: raised %0.3f ns %s rst_n fell, acknowledged %s", what, lead_ns < 0.0 ? -lead_ns : lead_ns,
+               lead_ns < 0.0 ? string'("after") : string'("before"),
+               ack_after ? string'("after the reset") : ack_in_reset ? string'("in the reset") : string'("before the reset"));
 
     // first access after the reset, then the effect
     if (!released)
@@ -1028,7 +1088,17 @@ module peu_tb;
     if (!push) begin
       register_check(address, performed_after ? value & 32'h3FFF : 32'h0, what);
     end else begin
-      register_check(ADDR_STATUS, performed_after ? 32'(1) << lane : 32'h0, what);
+      register_read(ADDR_STATUS, status);
+      if (either) begin
+        performed_after = status[lane] === 1'b1;
+        $display("%s: raised %0.3f ns before rst_n fell, under %0.3f ns, %s", what, lead_ns, bound_ns,
+                 performed_after ? string'("performed after the reset") : string'("pushed nothing"));
+      end
+      if (status !== (performed_after ? 32'(1) << lane : 32'h0))
+        fail($sformatf("%s: STATUS after the reset %h, expected %h (%s)", what, status,
+                       performed_after ? 32'(1) << lane : 32'h0,
+                       performed_after ? string'("the push performed after the reset") : string'("nothing pushed")));
+      // the reset staging values: one row of width 1, program slot 0, op 0, constant prior 0, group 0
       if (performed_after) begin
         post_probe_loads(lane);
         post_probe_group(lane, 1, 1, 16'h0000);
@@ -1036,7 +1106,123 @@ module peu_tb;
         register_check(ADDR_STATUS, 32'h0, {what, ", after its group"});
       end
       register_check(ADDR_GROUPS_DONE + 16'(4 * lane), 32'(performed_after), what);
+      if (!performed_after)
+        probe_lane_empty(lane, what);
     end
+  endtask
+
+  // A lane holds three descriptors whose codes are not sent, the master
+  // pushes a fourth, and rst_n falls while that push may still be open.
+  // After the reset no lane holds a descriptor that software did not push
+  // after it.
+  task automatic core_reset_full_push(input int lane, input int cycles, input real delay_ns);
+    logic [15:0] first    = 16'h4400 + 16'(16 * lane);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    real         raised_ns;
+    real         fell_ns;
+    string       what     = $sformatf("core reset of %0d cycles %0.1f ns after a fourth push to lane %0d", cycles, delay_ns, lane);
+
+    // three places full, no codes sent
+    for (int k = 0; k < 3; k++) begin
+      stage_descriptor(lane, 4, PROBE_SLOT, 100 + k, 1, first + 16'(k));
+      push_descriptor(lane);
+    end
+    register_read(ADDR_STATUS, status);
+    if (status !== (32'(1) << lane | 32'(1) << (8 + lane)))
+      fail($sformatf("%s: STATUS with three descriptors pushed %h, expected %h", what, status,
+                     32'(1) << lane | 32'(1) << (8 + lane)));
+    stage_descriptor(lane, 6, PROBE_SLOT, 120, 1, first + 16'd3);
+
+    fork
+      // reset
+      begin
+        wait (reg_req === 1'b1);
+        #(delay_ns);
+        core_reset_assert();
+        fell_ns = $realtime;
+        repeat (cycles) @(posedge clk);
+        #(period_ns * 0.29);
+        core_reset_release();
+      end
+      // the fourth push
+      begin
+        register_raise(1'b1, query_address(lane, 3), 32'($urandom));
+        raised_ns = $realtime;
+        register_wait_ack(rdata, ack_edges);
+        register_release();
+      end
+    join
+    $display("%s: raised %0.3f ns before rst_n fell", what, fell_ns - raised_ns);
+
+    reg_step();
+    register_check(ADDR_STATUS, 32'h0, {what, ": STATUS after the reset"});
+    register_check(ADDR_GROUPS_DONE + 16'(4 * lane), 32'h0, {what, ": GROUPS_DONE after the reset"});
+    probe_lane_empty(lane, what);
+  endtask
+
+  // A push held by the master across a core reset while reg_rst_n is
+  // pulsed: before rst_n falls (when 0), during the core reset (1) or after
+  // it, while the core settles (2). rst_n falls 45 ns after the push rises
+  // in the first case, with the front end in reset, and 13 ns after it in
+  // the others, where the core reset clears the acknowledge before the
+  // front end captures it. The mark of a push raised before a core reset
+  // follows the port's reg_req, so a reset of the front end does not undo
+  // it: the push pushes nothing.
+  task automatic core_reset_push_reg_reset(input int lane, input int when);
+    logic [31:0] rdata;
+    bit          released = 1'b0;
+    real         raised_ns;
+    real         fell_ns;
+    string       what     = $sformatf("QUERY_PUSH on lane %0d held across a core reset, reg_rst_n pulsed %s", lane,
+                                      when == 0 ? string'("before rst_n fell") :
+                                      when == 1 ? string'("in the core reset") : string'("after the core reset"));
+
+    fork
+      // core reset
+      begin
+        wait (reg_req === 1'b1);
+        #(when == 0 ? 45.0 : 13.0);
+        core_reset_assert();
+        fell_ns = $realtime;
+        repeat (40) @(posedge clk);
+        #(period_ns * 0.29);
+        core_reset_release();
+        released = 1'b1;
+      end
+      // register-port reset
+      begin
+        wait (reg_req === 1'b1);
+        case (when)
+          0: #(12.0);
+          1: begin
+            wait (rst_n === 1'b0);
+            #(10.0);
+          end
+          default: begin
+            wait (released);
+            #(5.0);
+          end
+        endcase
+        reg_reset_assert();
+        repeat (3) @(posedge reg_clk);
+        #(REG_PERIOD_NS * 0.23);
+        reg_reset_release();
+      end
+      // the push
+      begin
+        register_raise(1'b1, query_address(lane, 3), 32'($urandom));
+        raised_ns = $realtime;
+        register_wait_ack(rdata, ack_edges);
+        register_release();
+      end
+    join
+    $display("%s: raised %0.3f ns before rst_n fell, acknowledged %0.3f ns after it", what, fell_ns - raised_ns, $realtime - fell_ns);
+
+    reg_step();
+    register_check(ADDR_STATUS, 32'h0, {what, ": STATUS after the resets"});
+    register_check(ADDR_GROUPS_DONE + 16'(4 * lane), 32'h0, {what, ": GROUPS_DONE after the resets"});
+    probe_lane_empty(lane, what);
   endtask
 
   // ---------------------------------------------------------------
@@ -1186,17 +1372,22 @@ module peu_tb;
   // Resets with and without test_mode
   // ---------------------------------------------------------------
 
-  // Edges are counted from the change of a reset input, made between
-  // edges, to the first edge after which the ports show it. The ports are
-  // quiet from the fourth edge after the fall and the domain works from the
-  // fourth after the rise; with test_mode 1 the synchronizers are bypassed,
-  // so both happen at the second.
+  // The reset edges, counted from the change of a reset
+  // input, made between edges. A port's value after an edge is the one
+  // that the next edge samples, so a port first sampled low at edge N is
+  // low after edge N-1. The first edge at which a domain works is the one
+  // after which an output shows it: in_ready rises at the core's first
+  // edge with ingress idle, and the front end takes a held request at its
+  // first edge.
   task automatic core_reset_edges(input bit test, input int lane);
-    int          limit   = test ? 2 : 4;
-    int          quiet   = 0;
-    int          working = 0;
-    logic [15:0] group   = 16'h7E00 + 16'(test);
-    string       mode    = test ? "with test_mode 1" : "with test_mode 0";
+    int          ready_edge = test ? 2 : 4;
+    int          valid_edge = test ? 3 : 5;
+    int          work_edge  = test ? 2 : 4;
+    int          ready_low  = 0;
+    int          valid_low  = 0;
+    int          working    = 0;
+    logic [15:0] group      = 16'h7E00 + 16'(test);
+    string       mode       = test ? "with test_mode 1" : "with test_mode 0";
 
     // a word held at egress, ingress idle
     egress_hold = 1'b1;
@@ -1213,11 +1404,14 @@ module peu_tb;
     if (in_ready !== 1'b1)
       fail($sformatf("%s: in_ready is not high with ingress idle before the reset", mode));
 
+    // the value held before each edge is the one it samples
     core_reset_assert();
     for (int edges = 1; edges <= 8; edges++) begin
+      if (ready_low == 0 && in_ready === 1'b0)
+        ready_low = edges;
+      if (valid_low == 0 && out_valid === 1'b0)
+        valid_low = edges;
       clk_step();
-      if (quiet == 0 && in_ready === 1'b0 && out_valid === 1'b0)
-        quiet = edges;
     end
     @(negedge clk);
     core_reset_release();
@@ -1226,13 +1420,15 @@ module peu_tb;
       if (in_ready === 1'b1)
         working = edges;
     end
-    $display("%s: ports quiet at edge %0d after rst_n fell, in_ready high at edge %0d after it rose",
-             mode, quiet, working);
-    if (quiet == 0 || quiet > limit)
-      fail($sformatf("%s: in_ready and out_valid are quiet at edge %0d after rst_n fell, at the latest %0d expected",
-                     mode, quiet, limit));
-    if (working != limit)
-      fail($sformatf("%s: in_ready rose at edge %0d after rst_n, at edge %0d expected", mode, working, limit));
+    $display("%s: in_ready first sampled low at edge %0d and out_valid at edge %0d after rst_n fell, the core works from edge %0d after it rose",
+             mode, ready_low, valid_low, working);
+    if (ready_low != ready_edge)
+      fail($sformatf("%s: in_ready first sampled low at edge %0d after rst_n fell, at edge %0d expected", mode, ready_low, ready_edge));
+    if (valid_low != valid_edge)
+      fail($sformatf("%s: out_valid first sampled low at edge %0d after rst_n fell, at edge %0d expected", mode, valid_low, valid_edge));
+    if (working != work_edge)
+      fail($sformatf("%s: the core works from edge %0d after rst_n rose (in_ready rose), from edge %0d expected",
+                     mode, working, work_edge));
 
     // an access and a beat in the first cycle after the reset
     egress_hold = 1'b0;
@@ -1249,31 +1445,44 @@ module peu_tb;
     register_check(ADDR_GROUPS_DONE + 16'(4 * lane), 32'h1, {"GROUPS_DONE after the group that follows a core reset ", mode});
   endtask
 
-  // reg_rst_n falls while the master holds a read with reg_ack high
+  // reg_rst_n falls while the master holds a read with reg_ack high. An
+  // idle port takes a request raised just after an edge at the next edge,
+  // and the core's answer to it and to a held request it has performed
+  // both cross in one reg_clk period, so the held read's answer after the
+  // reset comes as many edges after the front end's first working edge
+  // as the idle read's after the edge that took it.
   task automatic reg_reset_edges(input bit test);
-    int          limit = test ? 2 : 4;
-    int          quiet = 0;
+    int          ack_edge  = test ? 2 : 4;
+    int          work_edge = test ? 1 : 3;
+    int          ack_low   = 0;
+    int          answer    = 0;
+    int          working;
     logic [31:0] rdata;
-    string       mode  = test ? "with test_mode 1" : "with test_mode 0";
+    string       mode      = test ? "with test_mode 1" : "with test_mode 0";
 
     test_mode = test;
-    reg_step();
+    repeat (4) reg_step();
     register_raise(1'b0, ADDR_ID, 32'($urandom));
-    register_wait_ack(rdata, ack_edges);
+    register_wait_ack(rdata, answer);
     #(REG_PERIOD_NS * 0.37);
     reg_reset_assert();
     for (int edges = 1; edges <= 6; edges++) begin
+      if (ack_low == 0 && reg_ack === 1'b0)
+        ack_low = edges;
       reg_step();
-      if (quiet == 0 && reg_ack === 1'b0)
-        quiet = edges;
     end
     reg_reset_release();
-    $display("%s: reg_ack low at edge %0d after reg_rst_n fell", mode, quiet);
-    if (quiet == 0 || quiet > limit)
-      fail($sformatf("%s: reg_ack fell at edge %0d after reg_rst_n, at the latest %0d expected", mode, quiet, limit));
 
     // the held read is answered again after the reset
     register_wait_ack(rdata, ack_edges);
+    working = ack_edges - (answer - 1);
+    $display("%s: reg_ack first sampled low at edge %0d after reg_rst_n fell; the held read answered after edge %0d after it rose, an idle read after edge %0d, so the front end works from edge %0d",
+             mode, ack_low, ack_edges, answer, working);
+    if (ack_low != ack_edge)
+      fail($sformatf("%s: reg_ack first sampled low at edge %0d after reg_rst_n fell, at edge %0d expected", mode, ack_low, ack_edge));
+    if (working != work_edge)
+      fail($sformatf("%s: the front end works from edge %0d after reg_rst_n rose (the held read answered after edge %0d), from edge %0d expected",
+                     mode, working, ack_edges, work_edge));
     if (rdata !== ID_VALUE)
       fail($sformatf("%s: read held through a register-port reset gave %h", mode, rdata));
     register_release();
@@ -1363,6 +1572,167 @@ module peu_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Core reset while ingress takes beats
+  // ---------------------------------------------------------------
+
+  // One-beat messages, dictionary pages without entries and prior bitmaps
+  // of one beat, spread over the lanes so that ingress takes them on most
+  // cycles, with rst_n falling among them. in_ready must be sampled low
+  // from the edge at which ingress takes its reset, whether a beat is
+  // taken at the edge before it or not (port assertion on ingress_held).
+  // Beats still queued are dropped; the one the source holds goes in
+  // after the reset as a whole message.
+  task automatic core_reset_in_ingress(input int offset);
+    int    base  = beats_accepted;
+    string taken = "";
+
+    for (int i = 0; i < 40; i++)
+      post_beat((i + offset) % LANES, (i + offset) % 3 == 1 ? TYPE_PRIOR : TYPE_PAGE, 1'b1, random_beat());
+    while (beats_accepted < base + 12 + offset)
+      clk_step();
+    core_reset_assert();
+    // the beat class each edge takes, sampled between edges
+    for (int edges = 1; edges <= 5; edges++) begin
+      taken = {taken, in_valid === 1'b1 && in_ready === 1'b1 ? (in_type == TYPE_PRIOR ? "P" : "S") : "-"};
+      @(negedge clk);
+    end
+    ingress_queue.delete();
+    repeat (16) @(posedge clk);
+    #(period_ns * 0.29);
+    core_reset_release();
+    $display("core reset %0d beats into ingress traffic: beats taken at edges 1 to 5 after rst_n fell %s", 12 + offset, taken);
+    ingress_drain();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Push to a full lane
+  // ---------------------------------------------------------------
+
+  // A push to a lane whose three places are full is acknowledged at once,
+  // pushes nothing and sets STATUS bit 16+n until a push to lane n is
+  // taken. Here the full lane's codes
+  // wait at ingress behind another lane's codes, which wait for that
+  // lane's descriptor, so a push that waited for the full lane would hold
+  // the register port that the other descriptor needs.
+  localparam int HELD_ROWS    = 1000;
+  localparam int STALL_CYCLES = 200;
+  localparam int REFUSE_LIMIT = 400;
+  localparam int POLL_LIMIT   = 500;
+
+  task automatic push_to_full_lane(input int lane, input int other);
+    logic [15:0] first        = 16'h3A00;
+    logic [15:0] held_first   = 16'h7A00;
+    logic [7:0]  lanes        = 8'(1) << lane | 8'(1) << other;
+    logic [31:0] mask         = {8'h00, lanes, lanes, lanes};
+    logic [31:0] done_before;
+    logic [31:0] other_before;
+    logic [31:0] status;
+    int          percent      = out_ready_percent;
+    bit          bursts       = out_ready_bursts;
+    int          held_posted;
+    int          stalled      = 0;
+    int          polls        = 0;
+    bit          acked        = 1'b0;
+
+    // egress always ready
+    out_ready_percent = 100;
+    out_ready_bursts  = 1'b0;
+    register_read(ADDR_GROUPS_DONE + 16'(4 * lane), done_before);
+    register_read(ADDR_GROUPS_DONE + 16'(4 * other), other_before);
+
+    // both lanes loaded, then three descriptors fill the lane's three places
+    post_probe_loads(lane);
+    post_probe_loads(other);
+    ingress_drain();
+    for (int k = 0; k < 3; k++) begin
+      stage_descriptor(lane, 9, PROBE_SLOT, 300, 1, first + 16'(k));
+      push_descriptor(lane);
+    end
+    register_read(ADDR_STATUS, status);
+    if ((status & mask) !== (32'(1) << lane | 32'(1) << (8 + lane)))
+      fail($sformatf("push to a full lane: STATUS with three descriptors on lane %0d is %h, expected %h",
+                     lane, status & mask, 32'(1) << lane | 32'(1) << (8 + lane)));
+
+    // the other lane's codes before its descriptor, and the lane's codes behind them
+    for (int k = 0; k < 3; k++)
+      pace_probe_group(other, 9, HELD_ROWS, held_first + 16'(k));
+    post_paced();
+    held_posted = beats_posted;
+    for (int k = 0; k < 3; k++)
+      pace_probe_group(lane, 9, 300, first + 16'(k));
+    post_paced();
+    for (int i = 0; i < 20 * STALL_CYCLES && stalled < STALL_CYCLES; i++) begin
+      clk_step();
+      stalled = in_ready === 1'b0 ? stalled + 1 : 0;
+    end
+    register_read(ADDR_STATUS, status);
+    $display("push to a full lane: in_ready %b for %0d cycles with %0d of %0d beats taken, the last %0d lane %0d's, STATUS %h",
+             in_ready, stalled, beats_accepted, beats_posted, beats_posted - held_posted, lane, status);
+    if (stalled < STALL_CYCLES || beats_accepted >= held_posted)
+      fail($sformatf("push to a full lane: ingress did not stop on lane %0d's codes (in_ready low for %0d cycles, %0d beats taken, lane %0d's from beat %0d)",
+                     other, stalled, beats_accepted, lane, held_posted));
+
+    // staging writes to the full lane refuse nothing, and the fourth push is acknowledged and refused
+    stage_descriptor(lane, 5, PROBE_SLOT, 200, 1, first + 16'd3);
+    register_read(ADDR_STATUS, status);
+    if ((status & mask) !== (32'(1) << lane | 32'(1) << (8 + lane)))
+      fail($sformatf("push to a full lane: STATUS after staging writes to lane %0d is %h, expected %h",
+                     lane, status & mask, 32'(1) << lane | 32'(1) << (8 + lane)));
+    fork
+      begin
+        push_descriptor(lane);
+        acked = 1'b1;
+      end
+      begin
+        for (int i = 0; i < REFUSE_LIMIT && !acked; i++)
+          reg_step();
+        if (!acked)
+          fail($sformatf("push to a full lane: QUERY_PUSH %0d is not acknowledged %0d reg_clk cycles after it was raised, with lane %0d's three places full",
+                         lane, REFUSE_LIMIT, lane));
+      end
+    join
+    register_read(ADDR_STATUS, status);
+    $display("push to a full lane: in_ready %b after the refused push, STATUS %h", in_ready, status);
+    if ((status & mask) !== (32'(1) << lane | 32'(1) << (8 + lane) | 32'(1) << (16 + lane)))
+      fail($sformatf("push to a full lane: STATUS after the refused push %h, expected %h (bit %0d refused, bit %0d dispatch holds lane %0d)",
+                     status & mask, 32'(1) << lane | 32'(1) << (8 + lane) | 32'(1) << (16 + lane), 16 + lane, 8 + lane, lane));
+    register_check(query_address(lane, 0), 32'(5) | 32'(PROBE_SLOT) << 4, "QUERY_CTRL after a refused push");
+    register_check(query_address(lane, 1), 32'(199), "QUERY_ROWS after a refused push");
+    register_check(query_address(lane, 2), 32'(first + 16'd3), "QUERY_GROUPS after a refused push");
+
+    // the other lane's descriptor lets ingress go on
+    stage_descriptor(other, 9, PROBE_SLOT, HELD_ROWS, 3, held_first);
+    push_descriptor(other);
+
+    // the refused push made again once dispatch no longer holds the lane
+    do begin
+      register_read(ADDR_STATUS, status);
+      polls++;
+      if (status[16 + lane] !== 1'b1)
+        fail($sformatf("push to a full lane: STATUS %h lost bit %0d before a push to lane %0d was taken", status, 16 + lane, lane));
+    end while (status[8 + lane] !== 1'b0 && status[16 + lane] === 1'b1 && polls < POLL_LIMIT);
+    if (status[8 + lane] !== 1'b0 && status[16 + lane] === 1'b1)
+      fail($sformatf("push to a full lane: STATUS %h keeps bit %0d after %0d reads, with lane %0d's descriptor pushed",
+                     status, 8 + lane, polls, other));
+    push_descriptor(lane);
+    register_read(ADDR_STATUS, status);
+    if (status[16 + lane] !== 1'b0)
+      fail($sformatf("push to a full lane: STATUS %h keeps bit %0d after the push to lane %0d was taken", status, 16 + lane, lane));
+    post_probe_group(lane, 5, 200, first + 16'd3);
+
+    // every row of both lanes
+    wait_lane_done(other);
+    wait_lane_done(lane);
+    register_read(ADDR_STATUS, status);
+    if ((status & mask) !== 32'h0)
+      fail($sformatf("push to a full lane: STATUS after all groups %h", status & mask));
+    register_check(ADDR_GROUPS_DONE + 16'(4 * lane), done_before + 4, "push to a full lane: GROUPS_DONE of the full lane");
+    register_check(ADDR_GROUPS_DONE + 16'(4 * other), other_before + 3, "push to a full lane: GROUPS_DONE of the other lane");
+    out_ready_percent = percent;
+    out_ready_bursts  = bursts;
+  endtask
+
+  // ---------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------
 
@@ -1383,9 +1753,18 @@ module peu_tb;
       core_reset_in_phase(push, 0, lane++ % LANES, 0.0);
       for (int step = 0; step < ack_latency; step++)
         core_reset_in_phase(push, 1, lane++ % LANES, step * REG_PERIOD_NS + (push ? 2.5 : 7.5));
-      for (int phase = 2; phase < 5; phase++)
+      for (int phase = 2; phase < 6; phase++)
         core_reset_in_phase(push, phase, lane++ % LANES, 0.0);
     end
+    $display("%s: cycle %0d, core resets after a fourth push to a full lane", now(), cycle);
+    for (int cycles = 2; cycles <= 7; cycles++)
+      core_reset_full_push(lane++ % LANES, cycles, 12.5 + 10.0 * (cycles - 2));
+    for (int when = 0; when < 3; when++)
+      core_reset_push_reg_reset(lane++ % LANES, when);
+    $display("%s: cycle %0d, core resets while ingress takes beats", now(), cycle);
+    for (int offset = 0; offset < 8; offset++)
+      core_reset_in_ingress(offset);
+    core_reset_pulse(8);
     $display("%s: cycle %0d, core reset in mid-traffic", now(), cycle);
     core_reset_mid_traffic();
     $display("%s: cycle %0d, register-port resets in mid-traffic", now(), cycle);
@@ -1397,6 +1776,8 @@ module peu_tb;
     end
     $display("%s: cycle %0d, codes messages of the wrong length", now(), cycle);
     codes_length_errors(0, 1);
+    $display("%s: cycle %0d, a push to a full lane whose codes wait behind another lane's", now(), cycle);
+    push_to_full_lane(3, 7);
   endtask
 
   // ===============================================================
