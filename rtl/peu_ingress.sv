@@ -46,6 +46,8 @@ module peu_ingress #(
 
   logic                   take;
   logic                   head_free;
+  logic                   take_open;
+  logic                   hold_open;
   logic                   open_next;
   logic                   head_open;
   logic                   pop;
@@ -140,8 +142,12 @@ module peu_ingress #(
   // credits and the head's free state, so in_ready is already low at the
   // edge at which the head takes its reset, and it stays off the late
   // in_valid and in_type inputs.
+  // The port's lane selects its credit flags, which are early, so in_lane
+  // and in_type pass a select alone on the way to in_ready
+  assign take_open = in_prior ? prior_open[in_lane] : stream_open[in_lane];
+  assign hold_open = held && (head_prior ? prior_open[head_lane] : stream_open[head_lane]);
   assign head_free = reset_ahead_n && !held;
-  assign open_next = take ? |{take_stream, take_prior} : head_free || |{hold_stream, hold_prior};
+  assign open_next = take ? take_open : head_free || hold_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
