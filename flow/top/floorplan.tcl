@@ -439,6 +439,80 @@ foreach inst [$block getInsts] {
         $group addInst $inst
     }
 }
+
+# Left movable, the buffers drifted in the strip up to 119 um from their pins, and the
+# pin's wire into the farthest broke the slew limit (in_data[53] and [58], top-rev03-4).
+# Each stands fixed on the first strip row that is free at its pin's x, with the taps kept.
+set strip_rows {}
+foreach row [$block getRows] {
+    set origin [$row getOrigin]
+    set row_y  [expr {[lindex $origin 1] / double($dbu)}]
+    if {$row_y >= $low - 0.001 && $row_y < $high - 0.001} {
+        lappend strip_rows [list $row_y [lindex $origin 0] [$row getOrient] [[$row getSite] getWidth]]
+    }
+}
+set strip_rows [lsort -real -index 0 $strip_rows]
+if {[llength $strip_rows] != $beat_rows} {
+    error "floorplan: [llength $strip_rows] rows in the beat strip, $beat_rows expected"
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_cell} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set pin_buffers {}
+foreach bterm [$block getBTerms] {
+    if {![string match $ingress_pins [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set box [$bterm getBBox]
+    foreach iterm [[$bterm getNet] getITerms] {
+        lappend pin_buffers [list [expr {([$box xMin] + [$box xMax]) / 2}] [$iterm getInst]]
+    }
+}
+set strip_low  [tcl::mathfunc::min {*}$pin_low]
+set strip_high [tcl::mathfunc::max {*}$pin_high]
+set fixed 0
+foreach entry [lsort -integer -index 0 $pin_buffers] {
+    lassign $entry pin_x inst
+    set width [[$inst getMaster] getWidth]
+    set placed 0
+    foreach row $strip_rows {
+        lassign $row row_y row_x orient site
+        set y  [expr {round($row_y * $dbu)}]
+        set x  [expr {$row_x + round(($pin_x - $width / 2 - $row_x) / double($site)) * $site}]
+        while {$x < $strip_low} {
+            incr x $site
+        }
+        while {$x + $width > $strip_high} {
+            incr x -$site
+        }
+        set x2 [expr {$x + $width}]
+        set free 1
+        foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+            if {$x < [lindex $span 1] && $x2 > [lindex $span 0]} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            dict lappend taken $y [list $x $x2]
+            set placed 1
+            incr fixed
+            break
+        }
+    }
+    if {!$placed} {
+        error "floorplan: no free strip site above [$inst getName]"
+    }
+}
+puts "floorplan: $fixed ingress pin buffers fixed above their pins"
 # The wire from each pin to its buffer is kept from repair, which otherwise buffered some of
 # them again at the column's edge (in_data[75] in top-column-23, over the slew limit in
 # sign-off)
