@@ -163,7 +163,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Macro power pins are M4 bars across the macro, tied by M5 straps laid out on the macro
 define_pdn_grid -name macros -macro -default -voltage_domains CORE \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_grid_top_halo]
 add_pdn_stripe -grid macros -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
     -pitch $m5_strap_pitch -offset $m5_macro_offset
 add_pdn_connect -grid macros -layers {M4 M5}

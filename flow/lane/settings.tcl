@@ -18,6 +18,10 @@ set placement_growth    0.05
 
 # Macros and keep-outs
 set macro_halo          1.08
+# The core grid's M2 to M5 stack on the first VSS rail above the upper bank reached into the
+# macro grid's halo and was dropped, so that rail's east 22.6 um had no feed and drew 6.25 mV
+# (lane sign-off on lane-rev03-1). The macro grid keeps three rows above a macro.
+set macro_grid_top_halo 0.81
 set bank_column         7.56
 set combiner_column     7.02
 # Four M4 tracks between the stacked banks, which keeps the upper bank's pins on the tracks
