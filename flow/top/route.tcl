@@ -130,9 +130,11 @@ global_route -start_incremental
 # buffers of in_valid and in_lane[2] were pushed out of the regions as far as the channel
 # east of lane 0, and those nets became chains of some 35 buffers (-1560 ps, top-spares-5).
 # Their nets keep the tree stage's buffering through design repair, and timing repair is
-# free to change them.
+# free to change them. in_ready crosses lane 0 the other way, and design repair sent its
+# wire round the lane through the column in a chain of 14 buffers (-383.6 ps after design
+# repair, -283.0 ps final, top-rev03-6), so its chain back to the register is held too.
 set held_inputs {}
-foreach port [get_ports $held_control_inputs] {
+foreach port [get_ports $held_control_ports] {
     set nets [list [$block findNet [get_full_name $port]]]
     while {[llength $nets] > 0} {
         set net  [lindex $nets 0]
@@ -144,17 +146,22 @@ foreach port [get_ports $held_control_inputs] {
         lappend held_inputs $net
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [is_buffer_master [$inst getMaster] 0]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
+            if {![is_buffer_master [$inst getMaster] 0]} {
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {[$other getNet] eq "NULL" || [$other getNet] eq $net} {
+                    continue
+                }
+                if {([$iterm isInputSignal] && [$other isOutputSignal])
+                        || ([$iterm isOutputSignal] && [$other isInputSignal])} {
+                    lappend nets [$other getNet]
                 }
             }
         }
     }
 }
-puts "route: [llength $held_inputs] control input nets held through design repair"
+puts "route: [llength $held_inputs] control port nets held through design repair"
 repair_design_all
 foreach net $held_inputs {
     $net setDoNotTouch 0
