@@ -84,10 +84,11 @@ set_output_delay {*}$register_reference -min 0                    $register_test
 set crossing_bound 943
 
 # The clocks are asynchronous and every path between them ends in a synchronizer or in data held
-# while a request is open, so each path is bounded in place of a clocked check
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# while a request is open, so each path is bounded in place of a clocked check. Each mode sets
+# where the bound starts.
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_crossing_start -to [get_clocks reg_clk]
 # The same bound from the register port to the core
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $register_crossing_start -to [get_clocks clk]
 # Hold has no meaning between asynchronous clocks, and the synchronizers absorb any early change
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # The same for the register port to the core

@@ -29,6 +29,12 @@ set register_output  4500
 # Scan ports carry no data while scan_en is 0, so they keep the shift budget of half a period each way
 set test_share       0.5
 
+# ---------------------------------------------------------------
+# Crossing starts
+# ---------------------------------------------------------------
+set core_crossing_start      [get_clocks clk]
+set register_crossing_start  [get_clocks reg_clk]
+
 source [file join [file dirname [info script]] peu_common.sdc]
 
 # ---------------------------------------------------------------

@@ -12,9 +12,10 @@ create_clock -name clk -period $clock_period [get_ports clk]
 # ---------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------
-# Capture holds every scan mux and clock-gate test enable on its functional input, as the
-# tester's capture pulse finds them
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free in capture, because it falls after the last shift pulse and rises
+# again after the capture pulse. Its paths to the scan-enable pins and clock-gate test
+# enables are timed with the test inputs' budget of peu_lane_common.sdc.
+
 # Test mode is static and on for every scan test, as at the top
 set_case_analysis 1 [get_ports test_mode]
 

@@ -28,6 +28,12 @@ set register_input   5000
 set register_output  5000
 set test_share       0.5
 
+# ---------------------------------------------------------------
+# Crossing starts
+# ---------------------------------------------------------------
+set core_crossing_start      [get_clocks clk]
+set register_crossing_start  [get_clocks reg_clk]
+
 source [file join [file dirname [info script]] peu_common.sdc]
 
 # ---------------------------------------------------------------

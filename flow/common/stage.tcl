@@ -115,6 +115,52 @@ proc restore_case_analysis {held} {
     }
 }
 
+# A delay cell between an input port's own buffer and the tree behind it, so that every path
+# from the port gains the same delay. Where the port drives several cells, the cell stands on
+# the port's net ahead of all of them. It joins its buffer's group and is kept from repair, so
+# that repair buffers behind it rather than resizing it. Returns the new instance.
+proc delay_port_tree {port cell} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "delay: no port $port"
+    }
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$loads eq {}} {
+        error "delay: $port meets no cell"
+    }
+    set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+    if {$buffer ne "NULL" && ![regexp {^(BUF|INV)} [[$buffer getMaster] getName]]} {
+        set buffer "NULL"
+    }
+    set root [$bterm getNet]
+    if {$buffer ne "NULL"} {
+        set root "NULL"
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set root [$iterm getNet]
+            }
+        }
+        if {$root eq "NULL"} {
+            error "delay: the buffer of $port drives no net"
+        }
+    }
+
+    set inserted [insert_buffer -buffer_cell $cell -net [$root getName] \
+        -buffer_name ${port}_delay -net_name ${port}_delay_net]
+    set delay [$block findInst [get_full_name $inserted]]
+    if {$buffer ne "NULL" && [$buffer getGroup] ne "NULL"} {
+        [$buffer getGroup] addInst $delay
+    }
+    $delay setDoNotTouch 1
+    return $delay
+}
+
 proc repair_design_all {} {
     set held [lift_case_analysis]
     repair_design

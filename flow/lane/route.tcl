@@ -14,6 +14,19 @@ set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---------------------------------------------------------------
+# Scan enable in capture
+# ---------------------------------------------------------------
+# In capture scan_en is a clocked input with no minimum delay into every scan flop's enable and
+# every clock gate's test enable, but repair times functional mode alone, where it is a constant.
+# Without a delay its hold at FF in capture was +13.6 ps, into the query registers, on the
+# layouts of the revision 0x03 sources. One delay cell ahead of its whole tree delays every
+# such path alike.
+set scan_delay [delay_port_tree scan_en $scan_enable_delay_cell]
+detailed_placement
+check_placement
+puts "route: scan_en tree behind [$scan_delay getName]"
+
+# ---------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------
 global_route -congestion_report_file $::env(STAGE_DIR)/4_route.congestion.rpt -verbose

@@ -130,6 +130,9 @@ set clock_max_slew      45
 set setup_margin        0
 set hold_margin         16
 
+# Delay between scan_en's port buffer and its tree, for hold in capture
+set scan_enable_delay_cell  HB1xp67_ASAP7_75t_R
+
 # ---------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------

@@ -260,6 +260,9 @@ set reset_delay_pins    {u_core_reset_sync.capture*/D u_front_reset_sync.capture
                          u_core_reset_select.u_cell_pin/B u_front_reset_select.u_cell_pin/B}
 set reset_delay_cell    HB4xp67_ASAP7_75t_R
 
+# Delay between scan_en's port buffer and its tree, for hold in capture
+set scan_enable_delay_cell  HB1xp67_ASAP7_75t_R
+
 # Control ports whose buffer chains keep their tree-stage form through design repair on
 # global routes
 set held_control_ports {in_valid in_lane[*] in_type[*] in_last out_ready in_ready}
