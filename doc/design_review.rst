@@ -376,3 +376,65 @@ How the fixes were carried out:
   at SS, and the lane's worst slack is unchanged (the revision 0x02 ECO description,
   section 5).
 
+
+7 Revision 0x03
+===============
+
+The change of revision 0x03 (the refused push, the push across a core reset,
+``in_ready`` at the edge at which ingress takes its reset, and ``scan_en`` timed in
+capture) was reviewed by one reviewer with the requirements, the plans, the change's
+description, the specification and the RTL, before the layout was signed off. Its
+cases were worked by reading and arithmetic, by simulation of the RTL with the
+reviewer's own bench cases, and with the open timer on a two-flop netlist. The
+findings continue from R37.
+
+.. table:: Revision 0x03 review findings
+
+   =====  ======================================================  ========  =================================================  ==================================
+   No.    Failing case                                            Severity  Fix                                                Covered by
+   =====  ======================================================  ========  =================================================  ==================================
+   R38    The mark of a request raised before a core reset        high      The mark follows ``port_seen``, the synchronized   ``core_reset_push_reg_reset`` in
+          followed the front end's held request, which a reset              registered ``reg_req``, which no reset clears      ``handshake_reset``, failing on
+          of the front end clears while the master holds                    (interface specification, section 10).             the register file before the fix;
+          ``reg_req``. A push held across ``rst_n`` and then a                                                                 both whole sign-off runs.
+          ``reg_rst_n`` pulse (after the core reset, with it, or
+          before it) was passed on unmarked and pushed the reset
+          staging registers.
+   R39    With ``scan_en`` free in capture, its paths into the    high      In capture the crossing bounds start at the        Sign-off's timing of both levels
+          top's other clock's flops fall under the 943 ps                   registers, so ``scan_en``'s budget against each    in the three modes, whole runs on
+          crossing bound, which the 5,000 ps input delay breaks             clock is timed for setup into the other clock's    lane-rev03-3 and top-rev03-8; flat
+          by about 4.1 ns.                                                  flops, and hold there stays cut with the           timing in capture.
+                                                                            crossings' (capture constraints).
+   R40    Refusal frees the register port, but software that      medium    The specification asks software to go on with      ``push_to_full_lane`` in
+          polls one lane before it pushes another still hangs               other lanes' pushes while it waits to push again   ``handshake_reset``: lane 7's
+          the block when that lane's codes wait behind another              to a lane (section 6.1).                           descriptor goes ahead of lane 3's
+          lane's beat.                                                                                                         refused push.
+   R41    The bench's run ``handshake_reset`` expected the old    medium    The phase 1 expectation is taken from section 10,  ``handshake_reset`` on the RTL and
+          outcome of a push across a core reset and failed on               with either outcome inside its window.             the netlists in both whole sign-
+          the repaired RTL.                                                                                                    off runs.
+   R42    The flow repairs hold in functional mode alone, where   low       A delay cell between ``scan_en``'s port buffer     ``scan_en`` hold at FF on the
+          ``scan_en`` is held at 0, so capture hold from                    and its tree at each level, put in by the route    final layouts: +30.3 and +27.7 ps
+          ``scan_en`` was repaired nowhere.                                 stage.                                             at the top, +68.5 ps in the lane
+                                                                                                                               (run record "Layouts of revision
+                                                                                                                               0x03", section 2.5).
+   R43    The bound for a push raised before ``rst_n`` fell had   low       One ``reg_clk`` period and three ``clk`` periods   ``core_reset_in_phase`` in
+          no margin for the front end's clock-to-output delay               (five with ``test_mode`` at 1), section 10.        ``handshake_reset``, whose phase 1
+          and the synchronizer's setup.                                                                                        walk checks each push against that
+                                                                                                                               bound.
+   R44    An acknowledge in flight when ``rst_n`` falls reaches   low       Section 10's rows are split by whether the core    ``core_reset_in_phase``, phase 1,
+          ``reg_ack`` during the reset, and the write is lost,              performed the request.                             whose pushes raised 24 to 34 ns
+          where section 10 said it waits and is performed after                                                                before the fall are acknowledged
+          the reset.                                                                                                           during the reset.
+   R45    The mark's registers have no reset, so a push held      low       Section 10 states that such a request may have     Reading only; no run covers it.
+          before ``clk`` first runs may push nothing.                       either outcome and that ``reg_req`` stays low
+                                                                            until the core has left its first reset.
+   =====  ======================================================  ========  =================================================  ==================================
+
+The reviewer found no fault in the reset edges of section 2 for both ``test_mode``
+values, a core reset alone with a push raised 12.9 ns before it, the refused pushes
+that the bench makes again in ``registers`` and ``short``, the refusal window (a push
+at the first or second edge after the dispatch register empties refused, at the third
+taken), STATUS against the read, several refused pushes to different lanes, the mark
+with reads and non-push writes, with a two-cycle reset and with ``test_mode`` at 1,
+and the new ``in_ready`` path from the west column in the three modes. The edges were
+worked by simulation, the rest by reading and arithmetic.

@@ -34,9 +34,16 @@ neither changes a port's timing:
 * The ingress head's registers load in every cycle in which ``in_ready`` is high,
   whether or not ``in_valid`` is high, and no beat field is used without a transfer,
   so ``in_data`` may be unknown while ``in_valid`` is low.
-* A register push that waits for a full lane is performed at the third ``clk`` edge
-  after the lane's dispatch register empties, one edge later than in release 1.0 (the
-  interface specification, section 6.1).
+* A register push to a full lane saw the lane's dispatch register through two
+  registers, one edge later than in release 1.0. From revision 0x03 on such a push is
+  refused (the interface specification, section 6.1).
+
+This repository now builds revision 0x03, whose final layouts are lane-rev03-3 and
+top-rev03-8 on the outline, pins and grid of release 1.1. For the chip, revision 0x03
+changes the refused push and STATUS bits 23:16, the outcome of a push across a core
+reset, ``in_ready`` at the edge at which ingress takes its reset, and the capture
+timing of ``scan_en`` (sections 5, 6 and 9). The figures of the other sections name
+the layouts that they were measured on.
 
 2 Outline and orientation
 =========================
@@ -306,23 +313,28 @@ the block's port registers. For an input it is the time that the chip takes befo
 the pin, and for an output the time that the chip needs after the pin. The maximum
 delays are listed below in ps, and every minimum delay is 0 ps.
 
-==================  ================================================  ===========  ======  ======  =======
-Interface           Ports                                             Clock        func    shift   capture
-==================  ================================================  ===========  ======  ======  =======
-ingress in          ``in_valid in_data in_lane in_type in_last``,     ``clk``      380     5000    5000
+==================  ================================================  ===========  =========  =========  =========
+Interface           Ports                                             Clock        func       shift      capture
+==================  ================================================  ===========  =========  =========  =========
+ingress in          ``in_valid in_data in_lane in_type in_last``,     ``clk``      380        5000       5000
                     ``out_ready``
-egress out          ``in_ready out_valid out_data out_lane``,         ``clk``      470     5000    5000
+egress out          ``in_ready out_valid out_data out_lane``,         ``clk``      470        5000       5000
                     ``out_group out_last``
-register port in    ``reg_req reg_write reg_addr reg_wdata``          ``reg_clk``  4500    5000    5000
-register port out   ``reg_ack reg_rdata``                             ``reg_clk``  4500    5000    5000
-test, chains 0-7    ``test_mode scan_en scan_in[7:0] scan_out[7:0]``  ``clk``      471.5   5000    5000
-test, chain 8       ``scan_in[8] scan_out[8]``                        ``reg_clk``  5000    5000    5000
-core reset          ``rst_n``                                         ``clk``      \-      \-      5000
-register reset      ``reg_rst_n``                                     ``reg_clk``  \-      \-      5000
-==================  ================================================  ===========  ======  ======  =======
+register port in    ``reg_req reg_write reg_addr reg_wdata``          ``reg_clk``  4500       5000       5000
+register port out   ``reg_ack reg_rdata``                             ``reg_clk``  4500       5000       5000
+scan, chains 0-7    ``scan_in[7:0] scan_out[7:0]``                    ``clk``      471.5      5000       5000
+scan, chain 8       ``scan_in[8] scan_out[8]``                        ``reg_clk``  5000       5000       5000
+scan enable         ``scan_en``                                       ``clk``      not timed  not timed  5000
+scan enable         ``scan_en``                                       ``reg_clk``  not timed  not timed  5000
+test mode           ``test_mode``                                     ``clk``      not timed  not timed  not timed
+core reset          ``rst_n``                                         ``clk``      \-         \-         5000
+register reset      ``reg_rst_n``                                     ``reg_clk``  \-         \-         5000
+==================  ================================================  ===========  =========  =========  =========
 
-The resets are asynchronous in the functional and shift modes and have no budget
-there (section 5).
+A port marked not timed is held constant by case analysis in that mode, so no path
+from it is timed there. ``test_mode`` is held in every mode, and ``scan_en`` in the
+functional and shift modes (section 9). The resets are asynchronous in the functional
+and shift modes and have no budget there (section 5).
 
 The scan ports carry no data in functional mode and keep half a period each way. The
 constraints drive every input as by a BUFx2_ASAP7_75t_R and load every port with
@@ -333,11 +345,21 @@ bounded at 943 ps each way with the clock latency ignored, and have no hold chec
 No path inside one clock has a multicycle or false path. The design plan, section 9,
 gives the constraints and their reasons.
 
-The flow's timing of top-column-25 meets every budget in the functional and shift
-modes, for setup at SS and hold at SS and FF, and in capture every budget but the
-resets' hold (section 5). Its worst setup path at SS is itself a budget path, from
-``in_type[1]`` into ``head_open``, the register copy of ``in_ready`` that enables the
-ingress head, with +25.8 ps.
+In capture ``scan_en`` reaches the scan flops and clock gates of both clock domains,
+so it has a budget against each clock, and the tester must change it in step with both
+clocks. In capture the crossing bound starts at the registers and leaves ``scan_en``
+out, so its budget against each clock is also timed for setup into the flops of the
+other clock, on their common 10 ns edges. Its hold into those flops is not checked, as for the
+crossings, because a capture procedure pulses one clock at a time (the interface
+specification, section 11).
+
+The flow's timing of top-column-25 meets every budget that it timed in the functional
+and shift modes, for setup at SS and hold at SS and FF, and in capture every such
+budget but the resets' hold (section 5). Its constraints held ``scan_en`` in every
+mode, so its capture budget is timed only from the layouts of section 9 on. The worst
+setup path at SS of top-column-25 is itself a budget path, from ``in_type[1]`` into
+``head_open``, the register copy of ``in_ready`` that enables the ingress head, with
++25.8 ps.
 
 7 Timing views and flat timing
 ==============================
@@ -562,9 +584,14 @@ Mode     ``scan_en``  ``test_mode``  Timed
 func     0            0              functional paths, ``clk`` at 943 ps
 shift    1            1              scan chains at 100 MHz on both clocks, resets
                                      from the tester
-capture  0            1              functional paths at 100 MHz on both clocks,
-                                     resets clocked from the tester
+capture  free         1              functional paths and ``scan_en`` at 100 MHz on
+                                     both clocks, resets clocked from the tester
 =======  ===========  =============  ==============================================
+
+In the functional and shift modes the constraints hold both test pins at the values
+listed. In capture ``scan_en`` is 0 at the capture pulse, and the constraints leave
+it free, so that its fall after the last shift pulse and its rise after the capture
+pulse are timed with the budgets of section 6.
 
 ``scan_en`` selects the scan input of every flop and opens every clock gate. Shift
 holds +279.5 ps of setup at SS and +10.8 ps of hold at FF, both in the flow's shift
@@ -573,12 +600,41 @@ section 5.
 
 A capture procedure pulses one clock domain at a time. The clocks are asynchronous to
 each other in capture as in functional operation, and only the bound of section 6
-covers the paths between them, so a pulse of ``clk`` and one of ``reg_clk`` must not
-fall in the same capture cycle. Capture is timed at the tester's 10 ns alone, and
-at-speed capture at the functional period of 943 ps is not claimed. On the final
-layouts of release 1.2 capture holds +618.4 ps of setup at SS and +10.2 ps of hold at
-FF (flat-8). On the layouts of release 1.1 hold missed on the two reset pins of
-section 5 (run record "Scan capture mode on the layouts of release 1.1").
+covers the paths between them, apart from those from ``scan_en`` (section 6), so a
+pulse of ``clk`` and one of ``reg_clk`` must not fall in the same capture cycle.
+Capture is timed at the tester's 10 ns alone, and at-speed capture at the functional
+period of 943 ps is not claimed. On the final layouts of release 1.2 capture holds
++618.4 ps of setup at SS and +10.2 ps of hold at FF (flat-8), with ``scan_en`` held at
+0, so that no path from it was timed. On the layouts of release 1.1 hold missed on the
+two reset pins of section 5 (run record "Scan capture mode on the layouts of release
+1.1").
+
+``scan_en`` has no minimum delay, and the flow repairs hold against the functional
+constraints alone, where it is a constant. A delay cell (HB1xp67_ASAP7_75t_R)
+therefore stands between its port buffer and its tree at each level, put in by the
+route stage. The worst ``scan_en`` paths in capture are listed below in ps by the
+clock of the flops that they reach, on the flow's extraction. The rows without the
+delay cell are lane-rev03-1 and top-rev03-2, timed with the capture constraints that
+leave ``scan_en`` free. The rows with it are the final layouts, lane-rev03-3 and
+top-rev03-8.
+
+==========  ===========  ==============  =========  ========  ========
+Level       Flops        Layout          Setup, SS  Hold, SS  Hold, FF
+==========  ===========  ==============  =========  ========  ========
+``peu``     ``clk``      top-rev03-2     +3690.5    +68.4     +18.9
+``peu``     ``clk``      top-rev03-8     +3619.7    +84.3     +30.3
+``peu``     ``reg_clk``  top-rev03-2     +3990.9    +34.0     +6.8
+``peu``     ``reg_clk``  top-rev03-8     +4072.0    +75.4     +27.7
+lane        ``clk``      lane-rev03-1    +6289.5    +47.9     +13.6
+lane        ``clk``      lane-rev03-3    +6331.8    +158.8    +68.5
+==========  ===========  ==============  =========  ========  ========
+
+Without the delay cell the worst hold at FF was into ``u_reg_front.reg_rdata[26]``,
+which the port buffer drives directly. On top-rev03-8 the worst are
+``u_reg_file.g_stage[7].groups_register[6]`` on ``clk`` and
+``u_reg_front.reg_rdata[27]`` on ``reg_clk``, and in lane-rev03-3
+``u_compare.equal[441]``. The worst setup into the ``reg_clk`` flops is the budget
+against ``clk``.
 
 10 Source order and rate
 ========================

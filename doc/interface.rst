@@ -544,7 +544,8 @@ follow ``rst_n`` and ``reg_rst_n`` directly, so a tester controls them. ``scan_e
 shifts the scan chains and opens every clock gate. A scan test holds ``test_mode`` at
 1, shifts with ``scan_en`` at 1 and captures with ``scan_en`` at 0, with both clocks
 at 10 ns. In capture the tester drives ``rst_n`` and ``reg_rst_n`` in step with
-``clk`` and ``reg_clk``, and pulses one clock at a time. Chains 0 to 7 each thread one
+``clk`` and ``reg_clk``, changes ``scan_en`` in step with both clocks, and pulses one
+clock at a time. Chains 0 to 7 each thread one
 lane's four chains and part of the top's ``clk`` flops, and chain 8 holds the
 ``reg_clk`` flops. The scan chains are inserted by the layout flow.
 

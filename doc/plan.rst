@@ -501,9 +501,9 @@ to a slice is about 283 um: the push bus and its clock gate, ``holding_seen``,
 of the column. The register file's storage, read select and front end stay in the
 column, so one cycle carries the selected descriptor to the middle and the next to the
 dispatch slice. The column reads ``holding`` through a second register,
-``holding_late``, so that a waiting push is performed at the third ``clk`` edge after
-the lane's dispatch register empties, one edge later than in release 1.0, as the
-specification now states; ``active`` gains no stage, so STATUS follows an egress word
+``holding_late``, so that a push sees the lane's dispatch register empty two ``clk``
+edges after it empties, as the specification states for the refused push; ``active``
+gains no stage, so STATUS follows an egress word
 within the specification's three cycles. No pipeline register on the push bus was
 needed.
 
@@ -563,6 +563,31 @@ final layouts as signed off and signed them off with the release bars
 count. Sign-off reads the top's setup at +24.7 ps, 7.9 ps below flat-8: its extraction
 reads the ingress port nets and the clock trunk heavier than the flow's, and flat
 timing on sign-off's extraction gives +26.4 ps (flat-9 in ``runs/flat_timing.rst``).
+
+7.11 Revision 0x03
+------------------
+
+Revision 0x03 keeps the outline, pins, macros, top grid and flow of release 1.2 and is
+laid out again from main's sources, which hold revision 0x02's combine operation and
+three repairs of the register file and ingress (the interface specification, sections
+2, 6.1, 10 and 12). The register file refuses a push to a full lane and marks a request
+that the port showed before a core reset, from ``port_seen`` and a three-stage history
+in the column. Ingress clears its credit flags and the head's free state from the
+synchronized reset ahead of its registered stage, a wire from the column's reset select
+to the ingress control at the band's west end, timed in one cycle like the stage's own
+input.
+
+Four changes to the layout followed from its runs (run record "Layouts of revision
+0x03"). The port's lane selects its early credit flags for ``in_ready``'s next value,
+so the control inputs pass a select alone. Each ``in_data`` pin buffer is fixed at the
+floorplan on the first free strip row above its pin, where it had drifted up to 119 um
+and broken the slew limit. The lane's macro grid keeps three rows above a macro in
+place of four, so that the first rail above the upper bank keeps its stacks to the
+straps. ``in_ready``'s buffer chain is held through design repair with the control
+inputs'. Capture leaves ``scan_en`` free, with a delay cell ahead of its tree at each
+level (section 9.2).
+
+The final layouts are lane-rev03-3 and top-rev03-8.
 
 8 Power
 =======
@@ -714,7 +739,8 @@ Every file can be read any number of times in one session.
 9.2 Modes
 ---------
 
-Each mode holds the test pins by case analysis, as listed below.
+The functional and shift modes hold both test pins by case analysis, and capture holds
+``test_mode`` alone, as listed below.
 
 .. table:: Modes
 
@@ -723,8 +749,9 @@ Each mode holds the test pins by case analysis, as listed below.
    =======  ===========  =============  ===================================================
    func     0            0              functional paths at 943 ps
    shift    1            1              scan chains at 10 ns, resets from the tester
-   capture  0            1              functional paths at 10 ns, as a capture pulse drives
-                                        them, with both resets clocked from the tester
+   capture  free         1              functional paths at 10 ns, as a capture pulse drives
+                                        them, with both resets and ``scan_en`` clocked from
+                                        the tester
    =======  ===========  =============  ===================================================
 
 In the test modes ``test_mode`` is 1 because it is a static pin that is set for every
@@ -743,6 +770,16 @@ set or reset, so no recovery or removal check applies in any mode. The clocks st
 asynchronous to each other in capture, and a capture procedure pulses one clock
 domain at a time. Capture is timed at the tester's 10 ns, and at-speed capture at
 the functional period of 943 ps is not claimed.
+
+``scan_en`` falls after the last shift pulse and rises after the capture pulse, so
+capture leaves it free, with the test inputs' budget of half a period each way from
+the mean arrival. It reaches the scan flops and clock gates of both domains, so at the
+top it has a budget against each clock. In capture the crossing bounds start at the
+registers, so that ``scan_en``'s budget against each clock is also timed for setup
+into the other clock's flops on their common 10 ns edges, and its hold there is cut
+with the crossings'. The flow repairs hold against the functional constraints alone,
+where ``scan_en`` is a constant, so a delay cell stands between its port buffer and
+its tree at each level.
 
 9.3 Environment
 ---------------
@@ -766,20 +803,23 @@ bounds them instead.
 
 .. table:: Top port budgets
 
-   ==================  ================================================  ===========  ======  ======  =======
-   Interface           Ports                                             Clock        func    shift   capture
-   ==================  ================================================  ===========  ======  ======  =======
-   ingress in          ``in_valid in_data in_lane in_type in_last``,     ``clk``      380     5000    5000
+   ==================  ================================================  ===========  =========  =========  =========
+   Interface           Ports                                             Clock        func       shift      capture
+   ==================  ================================================  ===========  =========  =========  =========
+   ingress in          ``in_valid in_data in_lane in_type in_last``,     ``clk``      380        5000       5000
                        ``out_ready``
-   egress out          ``in_ready out_valid out_data out_lane``,         ``clk``      470     5000    5000
+   egress out          ``in_ready out_valid out_data out_lane``,         ``clk``      470        5000       5000
                        ``out_group out_last``
-   register port in    ``reg_req reg_write reg_addr reg_wdata``          ``reg_clk``  4500    5000    5000
-   register port out   ``reg_ack reg_rdata``                             ``reg_clk``  4500    5000    5000
-   test, chains 0-7    ``test_mode scan_en scan_in[7:0] scan_out[7:0]``  ``clk``      471.5   5000    5000
-   test, chain 8       ``scan_in[8] scan_out[8]``                        ``reg_clk``  5000    5000    5000
-   core reset          ``rst_n``                                         ``clk``      \-      \-      5000
-   register reset      ``reg_rst_n``                                     ``reg_clk``  \-      \-      5000
-   ==================  ================================================  ===========  ======  ======  =======
+   register port in    ``reg_req reg_write reg_addr reg_wdata``          ``reg_clk``  4500       5000       5000
+   register port out   ``reg_ack reg_rdata``                             ``reg_clk``  4500       5000       5000
+   scan, chains 0-7    ``scan_in[7:0] scan_out[7:0]``                    ``clk``      471.5      5000       5000
+   scan, chain 8       ``scan_in[8] scan_out[8]``                        ``reg_clk``  5000       5000       5000
+   scan enable         ``scan_en``                                       ``clk``      not timed  not timed  5000
+   scan enable         ``scan_en``                                       ``reg_clk``  not timed  not timed  5000
+   test mode           ``test_mode``                                     ``clk``      not timed  not timed  not timed
+   core reset          ``rst_n``                                         ``clk``      \-         \-         5000
+   register reset      ``reg_rst_n``                                     ``reg_clk``  \-         \-         5000
+   ==================  ================================================  ===========  =========  =========  =========
 
 The specification gives no functional budget for the scan ports. They carry no data
 while ``scan_en`` is 0, and keep the shift budget of half a period each way so that
@@ -812,16 +852,17 @@ with its reason in a comment right above it.
                                                              its functional input.
    case analysis ``scan_en`` 1, ``test_mode`` 1     shift    Every scan mux takes its scan input, every clock
                                                              gate is open, and the tester drives both resets.
-   case analysis ``scan_en`` 0, ``test_mode`` 1     capture  Every scan mux and clock-gate test enable is on
-                                                             its functional input, and the reset selects pass
-                                                             both reset pins past their synchronizers.
+   case analysis ``test_mode`` 1                    capture  The reset selects pass both reset pins past their
+                                                             synchronizers, as in every scan test.
    ``set_max_delay 943 -ignore_clock_latency``      func,    Asynchronous resets into two-flop synchronizers
    from ``rst_n`` and ``reg_rst_n``                 shift    keep a bound of one core period.
    ``set_false_path -hold`` from ``rst_n`` and      func,    A synchronizer's first stage may go metastable,
    ``reg_rst_n``                                    shift    so hold has no meaning there.
    ``set_max_delay 943 -ignore_clock_latency``      every    Every path between the clocks ends in a
    between ``clk`` and ``reg_clk``, both ways                synchronizer or in data held while a request is
-                                                             open, and keeps a bound of one core period.
+                                                             open, and keeps a bound of one core period. In
+                                                             capture it starts at the registers, which leaves
+                                                             ``scan_en`` to its budgets against each clock.
    ``set_false_path -hold`` between ``clk`` and     every    The clocks are asynchronous.
    ``reg_clk``, both ways
    ===============================================  =======  ================================================

@@ -132,12 +132,40 @@ after each descriptor.
 
 The run ``test=handshake_reset`` is driven by the bench without a case file. It
 resets the core in each phase of a register access and in mid-traffic, and the
-register port in mid-traffic. It then checks the reset timing of the interface
-specification, sections 2 and 11, with ``test_mode`` at 0 and at 1. The ports
-must be quiet from the fourth edge after the reset input falls, and the core
-must raise ``in_ready`` at the fourth edge after ``rst_n`` rises. With
-``test_mode`` at 1 both happen at the second edge. A word held at egress shows
-``out_valid`` falling, and a read held through ``reg_rst_n`` shows ``reg_ack``.
+register port in mid-traffic. A push raised at least one ``reg_clk`` period and
+three ``clk`` periods before ``rst_n`` falls must push nothing, one raised after the
+fall must be performed with the reset staging values, and in between the outcome
+that STATUS shows must be the one that the next probe query finds. A probe query
+after each reset shows any descriptor that software did not push after it as a
+word that no group expects. ``core_reset_full_push`` resets the core for 2 to 7
+cycles while a fourth push to a full lane is open, and
+``core_reset_push_reg_reset`` pulses ``reg_rst_n`` before, during and after a core
+reset while the master holds a push. ``core_reset_in_ingress`` resets the core eight
+times while ingress takes a beat nearly every cycle.
+
+The run then checks every edge of the reset table of the interface specification,
+section 2, with ``test_mode`` at 0 and at 1: ``in_ready`` and ``out_valid`` first
+sampled low, the core's first working edge, ``reg_ack`` first sampled low and the
+front end's first working edge (4, 5, 4, 4 and 3, and 2, 3, 2, 2 and 1 with
+``test_mode`` at 1). A port assertion in every run fails when ``in_ready`` is
+sampled high at or after the edge at which ingress takes its reset. A word held at
+egress shows ``out_valid`` falling, and a read held through ``reg_rst_n`` shows
+``reg_ack``.
+
+``push_to_full_lane`` fills lane 3's three places, then sends lane 7's codes for
+three groups ahead of lane 7's descriptor, so that ``in_ready`` stays low with lane
+3's codes behind them. The fourth push to lane 3 must be acknowledged and refused
+(STATUS 0x00080808), lane 7's descriptor is pushed next, and lane 3's push is made
+again once STATUS bit 11 falls, after which bit 19 must clear. Every group of both
+lanes is checked. For the case files the bench's register master makes a refused push
+again once bit 8+n reads 0, and their order never holds another lane's descriptor
+behind it.
+
+On release 1.2's register file and ingress each of these checks fails: the
+assertion at 45 of 48 core resets, the edges with ``in_ready`` low at 5 and 3, the
+pushes across a reset with a lane left busy and a word of group 0, and the push to
+the full lane with no acknowledge in 400 ``reg_clk`` cycles and the watchdog. The
+run takes 47,995 cycles.
 
 The same run ends with codes messages of the wrong length on lane 0, whose
 outcome the interface specification gives in section 4.1. The bench predicts
@@ -150,8 +178,7 @@ two, followed by the second group's codes. Neither group has expected words,
 so any word of them fails the run. While lane 0 is stopped, a group on lane 1
 must complete, and 2,000 cycles later lane 0 must still be busy in STATUS, its
 GROUPS_DONE unchanged and ``in_ready`` high. After a core reset a fresh query on
-lane 0 must be evaluated and counted. The run takes 22,576 cycles, against
-18,207 before these cases were added.
+lane 0 must be evaluated and counted.
 
 4 Findings and cover
 ====================

@@ -86,6 +86,17 @@ A dash marks a figure that the run did not reach or did not record.
    lane-rev02-1    lane   ECO, GDS,     +112.7    0         +14.7  \-        0        2904.8
                           views
    top-rev02-1     top    ECO, GDS      +31.3     0         +10.8  \-        0        6884.2
+   lane-rev03-1    lane   GDS, views    +72.4     0         +14.4  0         0        2906.7
+   top-rev03-1     top    GDS           -8.2      \-        +10.2  \-        \-       \-
+   top-rev03-2     top    GDS           +34.1     0         +10.5  0         0        6743.5
+   top-rev03-3     top    GDS           -18.6     \-        +11.3  \-        \-       6861.3
+   top-rev03-4     top    GDS           +7.0      0         +11.5  \-        \-       6844.9
+   top-rev03-5     top    GDS           +34.4     0         +10.2  0         0        6708.9
+   lane-rev03-2    lane   GDS, views    +98.3     0         +13.5  0         0        2891.1
+   top-rev03-6     top    GDS           -283.0    \-        +10.5  0         0        6961.7
+   top-rev03-7     top    GDS           +19.3     0         +10.2  0         0        6825.1
+   lane-rev03-3    lane   GDS, views    +97.6     0         +12.8  0         0        2893.4
+   top-rev03-8     top    GDS           +31.4     0         +10.2  0         0        6823.8
    ==============  =====  ============  ========  ========  =====  ========  =======  =======
 
 The first lane run was stopped at the tree and timed before repair. The placement
@@ -135,6 +146,8 @@ Records:
   release 1.2.
 * ``eco_rev02.rst``: lane-rev02-1 and top-rev02-1, the metal-only ECO of revision
   0x02 on release 1.2's layouts, with its sign-off runs, DRC draws and own checks.
+* ``rev03.rst``: lane-rev03-1 to -3 and top-rev03-1 to -8, the layouts of revision
+  0x03 from main's sources.
 
 Sign-off runs are recorded in ``signoff_lane.rst`` and ``signoff_top.rst``, flat
 timing in ``flat_timing.rst``, and the figures of the last whole run of each level
