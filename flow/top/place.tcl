@@ -28,6 +28,29 @@ foreach net $word_selects {
 }
 puts "place: [llength $word_selects] word selects held for their trees"
 
+# The word registers' D pins are where the select's late path and the queues' early data
+# meet, so a hold buffer there costs setup. Their nets are kept from repair, and hold is
+# padded on the early data's own nets. The merger's credit counter is alike (top-column-13).
+# They are held before the first placement, whose timing-driven buffering put delay cells
+# on 11 of gearbox 0's word_data D pins in top-rev03-8.
+set held 0
+foreach inst [$block getInsts] {
+    foreach pattern $hold_clean_registers {
+        if {[string match $pattern [$inst getName]]} {
+            set net [[$inst findITerm D] getNet]
+            if {$net ne "NULL"} {
+                $net setDoNotTouch 1
+                incr held
+            }
+            break
+        }
+    }
+}
+if {$held == 0} {
+    error "place: no register matches $hold_clean_registers"
+}
+puts "place: D nets of $held registers kept from repair"
+
 global_placement -timing_driven -density $place_density
 
 # ---------------------------------------------------------------
@@ -58,27 +81,6 @@ foreach net $tree_nets {
 }
 global_connect
 puts "place: $tree_index select trees, [expr {[llength $tree_nets] - $tree_index}] leaf buffers"
-
-# The word registers' D pins are where the select's late path and the queues' early data
-# meet, so a hold buffer there costs setup. Their nets are kept from repair, and hold is
-# padded on the early data's own nets. The merger's credit counter is alike (top-column-13).
-set held 0
-foreach inst [$block getInsts] {
-    foreach pattern $hold_clean_registers {
-        if {[string match $pattern [$inst getName]]} {
-            set net [[$inst findITerm D] getNet]
-            if {$net ne "NULL"} {
-                $net setDoNotTouch 1
-                incr held
-            }
-            break
-        }
-    }
-}
-if {$held == 0} {
-    error "place: no register matches $hold_clean_registers"
-}
-puts "place: D nets of $held registers kept from repair"
 
 # The credit counter's own loop reaches its D logic one gate earlier, through the adder's sum
 # that out_ready's late path shares, and hold repair padded that sum with 87 ps of delay
