@@ -402,7 +402,7 @@ findings continue from R37.
           staging registers.
    R39    With ``scan_en`` free in capture, its paths into the    high      In capture the crossing bounds start at the        Sign-off's timing of both levels
           top's other clock's flops fall under the 943 ps                   registers, so ``scan_en``'s budget against each    in the three modes, whole runs on
-          crossing bound, which the 5,000 ps input delay breaks             clock is timed for setup into the other clock's    lane-rev03-3 and top-rev03-8; flat
+          crossing bound, which the 5,000 ps input delay breaks             clock is timed for setup into the other clock's    lane-rev03-3 and top-rev03-9; flat
           by about 4.1 ns.                                                  flops, and hold there stays cut with the           timing in capture.
                                                                             crossings' (capture constraints).
    R40    Refusal frees the register port, but software that      medium    The specification asks software to go on with      ``push_to_full_lane`` in

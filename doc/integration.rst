@@ -39,7 +39,7 @@ neither changes a port's timing:
   refused (the interface specification, section 6.1).
 
 This repository now builds revision 0x03, whose final layouts are lane-rev03-3 and
-top-rev03-8 on the outline, pins and grid of release 1.1. For the chip, revision 0x03
+top-rev03-9 on the outline, pins and grid of release 1.1. For the chip, revision 0x03
 changes the refused push and STATUS bits 23:16, the outcome of a push across a core
 reset, ``in_ready`` at the edge at which ingress takes its reset, and the capture
 timing of ``scan_en`` (sections 5, 6 and 9). The figures of the other sections name
@@ -616,23 +616,23 @@ route stage. The worst ``scan_en`` paths in capture are listed below in ps by th
 clock of the flops that they reach, on the flow's extraction. The rows without the
 delay cell are lane-rev03-1 and top-rev03-2, timed with the capture constraints that
 leave ``scan_en`` free. The rows with it are the final layouts, lane-rev03-3 and
-top-rev03-8.
+top-rev03-9.
 
 ==========  ===========  ==============  =========  ========  ========
 Level       Flops        Layout          Setup, SS  Hold, SS  Hold, FF
 ==========  ===========  ==============  =========  ========  ========
 ``peu``     ``clk``      top-rev03-2     +3690.5    +68.4     +18.9
-``peu``     ``clk``      top-rev03-8     +3619.7    +84.3     +30.3
+``peu``     ``clk``      top-rev03-9     +3536.4    +65.2     +16.7
 ``peu``     ``reg_clk``  top-rev03-2     +3990.9    +34.0     +6.8
-``peu``     ``reg_clk``  top-rev03-8     +4072.0    +75.4     +27.7
+``peu``     ``reg_clk``  top-rev03-9     +4053.6    +115.2    +48.1
 lane        ``clk``      lane-rev03-1    +6289.5    +47.9     +13.6
 lane        ``clk``      lane-rev03-3    +6331.8    +158.8    +68.5
 ==========  ===========  ==============  =========  ========  ========
 
 Without the delay cell the worst hold at FF was into ``u_reg_front.reg_rdata[26]``,
-which the port buffer drives directly. On top-rev03-8 the worst are
-``u_reg_file.g_stage[7].groups_register[6]`` on ``clk`` and
-``u_reg_front.reg_rdata[27]`` on ``reg_clk``, and in lane-rev03-3
+which the port buffer drives directly. On top-rev03-9 the worst are
+``u_reg_file.g_stage[7].groups_register[27]`` on ``clk`` and
+``u_reg_front.reg_rdata[26]`` on ``reg_clk``, and in lane-rev03-3
 ``u_compare.equal[441]``. The worst setup into the ``reg_clk`` flops is the budget
 against ``clk``.
 
@@ -790,9 +790,10 @@ What is open at the block is listed below, with the run behind each figure.
 ======================  =========================================================================
 Item                    State
 ======================  =========================================================================
-setup margin            +32.6 ps flat at SS (flat-8), above release 1.1's +22.3 ps. The final
-                        slack moved by up to 45 ps between top runs whose changes lay far from
-                        the worst paths (run record "Layouts of release 1.2", section 4).
+setup margin            +5.9 ps flat at SS on the layouts of revision 0x03 (flat-10), +9.0 ps in
+                        top sign-off run 10, against release 1.2's +32.6 ps (flat-8). The final
+                        slack moved by tens of ps between top runs whose changes lay far from the
+                        worst path (run record "Layouts of revision 0x03").
 gearbox word selects    The word selects are held from the placer's buffering for their select
                         trees, with no RTL change (the design plan, section 7.9). Lane 1's
                         ``word_ready[0]`` into gearbox 1's ``word_data`` is 9.1 ps behind the worst
@@ -820,7 +821,8 @@ mutants and coverage    Top mutant 25 survives and is equivalent, also in top si
 ingress equivalence     The head gate's change of release 1.1 is covered by assertions in the
                         RTL and by the locked testbench, and no equivalence proof against
                         release 1.0's ingress module was made (Plan review findings, R25).
-capture hold            Met on the layouts of release 1.2 (+10.2 ps at FF flat) by delay cells
-                        ahead of the reset pins' loads; on the layouts of release 1.1 it misses
-                        by 24.3 ps (section 5).
+capture hold            Met on the layouts of revision 0x03 (+9.1 ps at FF flat, flat-10; +3.5 ps
+                        in top sign-off run 10, on ``rst_n`` into the core's synchronizer) by
+                        delay cells ahead of the reset pins' loads and ahead of ``scan_en``'s
+                        tree; on the layouts of release 1.1 it misses by 24.3 ps (section 5).
 ======================  =========================================================================

@@ -587,7 +587,8 @@ straps. ``in_ready``'s buffer chain is held through design repair with the contr
 inputs'. Capture leaves ``scan_en`` free, with a delay cell ahead of its tree at each
 level (section 9.2).
 
-The final layouts are lane-rev03-3 and top-rev03-8.
+The word registers' D nets are held from before the first placement. The final layouts
+are lane-rev03-3 and top-rev03-9.
 
 8 Power
 =======

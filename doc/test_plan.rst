@@ -442,3 +442,18 @@ the lane, with no exclusion. Two lines and two branches are not reached:
   so within ``peu`` the lane sees widths 1 to 9 alone. Both levels' coverage comes
   from the top's bench, so the lane's clamp is reached by no run. It stays as the
   lane's guard on its own port.
+
+In top sign-off run 10 and lane sign-off run 7 on revision 0x03 the benches catch 29 of
+30 and 20 of 20 at the top, with mutant 25 the only survivor, and 30 of 30 and 20 of 20
+in the lane. Sign-off's draw held one mutant of the new register-file logic
+(``reset_seen`` stuck at 1), which ``test=handshake_reset`` catches, and none of the
+refused bit, the push's full test or the reset ahead of ingress. Twelve single-line
+hand mutants of that logic were run on the bench in scratch copies, among them the
+terms of the mark of a request raised before a core reset, its history and
+``reset_seen`` stuck at 0 or 1, the mark taking ``request_seen`` in place of
+``port_seen``, the refused bit's lost reset, ``push_full`` stuck at 0, and each
+``reset_ahead_n`` term of ingress dropped. All twelve are caught, the two on the
+credit flags only by ``core_reset_in_ingress``. One survives: the refused
+bit written on a marked push. After a core reset ``holding_late`` is 0, so the write
+stores the same 0, and no test can see it. The hand mutants are not a committed
+check.

@@ -97,6 +97,7 @@ A dash marks a figure that the run did not reach or did not record.
    top-rev03-7     top    GDS           +19.3     0         +10.2  0         0        6825.1
    lane-rev03-3    lane   GDS, views    +97.6     0         +12.8  0         0        2893.4
    top-rev03-8     top    GDS           +31.4     0         +10.2  0         0        6823.8
+   top-rev03-9     top    GDS           +8.0      0         +10.1  0         0        6815.3
    ==============  =====  ============  ========  ========  =====  ========  =======  =======
 
 The first lane run was stopped at the tree and timed before repair. The placement
@@ -146,7 +147,7 @@ Records:
   release 1.2.
 * ``eco_rev02.rst``: lane-rev02-1 and top-rev02-1, the metal-only ECO of revision
   0x02 on release 1.2's layouts, with its sign-off runs, DRC draws and own checks.
-* ``rev03.rst``: lane-rev03-1 to -3 and top-rev03-1 to -8, the layouts of revision
+* ``rev03.rst``: lane-rev03-1 to -3 and top-rev03-1 to -9, the layouts of revision
   0x03 from main's sources.
 
 Sign-off runs are recorded in ``signoff_lane.rst`` and ``signoff_top.rst``, flat

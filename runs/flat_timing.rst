@@ -606,3 +606,39 @@ again on release 1.2's layouts, and flat-9's ten worst endpoints were read only 
 functional mode at SS, where the ingress decode into ``head_open`` and ``in_ready``
 leads (+26.4 and +38.0 ps), then ``out_ready`` into the merger's output gate (+56.8
 ps) and ``u_merge.out_lane[0]`` to its port (+57.3 ps).
+
+14 Run flat-10
+==============
+
+Flat-10 times the final layouts of revision 0x03 (lane-rev03-3 and top-rev03-9) in the
+functional, shift and capture modes, as part of ``make signoff`` at commit
+733f4b9, in 45 s. Capture now leaves ``scan_en`` free. Every session passes, with
+no unannotated net and no unconstrained endpoint. The table gives the worst slack of
+each mode and corner in ps, as for flat-8.
+
+.. table:: Flat-10
+
+   =======  =====  ======  =======  =====  ========  ======
+   Mode     Check  Corner  WNS      TNS    Cross     Inner
+   =======  =====  ======  =======  =====  ========  ======
+   func     setup  SS      +5.9     0      +34.9     +97.6
+   func     hold   SS      +31.8    0      +105.3    +38.8
+   func     hold   TT      +20.7    0      +66.6     +22.5
+   func     hold   FF      +10.1    0      +41.4     +12.8
+   shift    setup  SS      +265.3   0      +4688.5   +9154.6
+   shift    hold   FF      +10.1    0      +41.4     +12.8
+   capture  setup  SS      +747.5   0      +2762.9   \-
+   capture  hold   SS      +31.8    0      +105.3    +38.8
+   capture  hold   TT      +20.7    0      +66.6     +22.5
+   capture  hold   FF      +9.1     0      +41.4     +12.8
+   =======  =====  ======  =======  =====  ========  ======
+
+Setup at SS is 26.7 ps below flat-8 of release 1.2. The worst path is again a control
+input into ``head_open``, here ``in_lane[0]``, whose chain of long-wire buffers from
+the pin holds two HB1xp67 cells, and whose capture register is clocked about 80 ps
+before the port budgets' reference register (top-rev03-9's report). The capture
+session reports no inner worst path, and its cross figure is ``scan_en``'s setup into
+the test enable of lane 3's ``u_compare.u_gate``.
+
+Not checked: flat-10's ten worst endpoints were not listed, and the split between the
+two extractions was not made again on these layouts.

@@ -42,11 +42,13 @@ in um2.
    lane-rev03-3    ``scan_en`` delay cell, capture         +97.6 / +12.8   0       2893.4
                    constraints with ``scan_en`` free
    top-rev03-8     the same at the top                     +31.4 / +10.2   0       6823.8
+   top-rev03-9     word registers' D nets held before      +8.0 / +10.1    0       6815.3
+                   the first placement
    ==============  ======================================  ==============  ======  =======
 
 Every run left no overflow after repair's incremental global route and no router
 marker, except that top-rev03-1, -3 and -4 were not read for them. lane-rev03-3 and
-top-rev03-8 are the final layouts.
+top-rev03-9 are the final layouts.
 
 2 Causes and fixes
 ==================
@@ -118,10 +120,33 @@ top-rev03-2, into ``u_reg_front.reg_rdata[26]``, which its port buffer drives
 directly, and +13.6 ps in lane-rev03-1. The flow repairs hold in functional mode alone,
 where ``scan_en`` is a constant, so the route stage of each level puts a delay cell
 between its port buffer and its tree. On the final layouts its worst hold at FF is
-+30.3 ps into ``clk`` flops and +27.7 ps into ``reg_clk`` flops at the top, and
++16.7 ps into ``clk`` flops and +48.1 ps into ``reg_clk`` flops at the top, and
 +68.5 ps in the lane (the integration notes, section 9).
 
-3 Not done or not checked
+2.6 Word registers' D nets
+--------------------------
+
+``make signoff`` on top-rev03-8 stopped at the hold-pin check::
+
+   FAIL  u_gearbox*.word_data*    512 registers; D driven by a buffer or delay cell: 11
+         (u_gearbox0.word_data[0]$_DFF_P_ by rebuffer6041 (HB1xp67_ASAP7_75t_R), ...)
+
+The first timing-driven placement had buffered 11 of gearbox 0's ``word_data`` D nets
+with delay cells before the placement stage held those nets. They are now held before
+the first placement, and the check passes on top-rev03-9. That run's setup is +8.0 ps,
+23.4 ps below top-rev03-8, on ``in_lane[0]`` into ``head_open``: the control input's
+long-wire chain from its pin holds two HB1xp67 cells, and ``head_open`` is clocked
+about 80 ps before the port budgets' reference register.
+
+3 Sign-off
+==========
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=10`` at commit 733f4b9 rebuilt the
+layouts (lane-rev03-3 and top-rev03-9, unchanged), ran lane sign-off run 7, the
+project's own checks with flat-10, and top sign-off run 10, in 29 minutes. Both levels
+give SIGNOFF PASS (``runs/signoff_lane.rst``, ``runs/signoff_top.rst``).
+
+4 Not done or not checked
 =========================
 
 * top-rev03-1 to -8 show the final setup moving by tens of ps between runs whose

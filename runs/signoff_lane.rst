@@ -176,3 +176,43 @@ The worst setup path is ``u_query.pending_rows[1]`` into ``pending_high[17]``. T
 structure and equivalence checks passed with the spares in the netlist, and the
 capture mode's slack items passed at every corner. The drop is estimated on the
 SRAMs' stated power.
+
+Run 7
+=====
+
+Run 7, ``signoff run signoff/peu_lane.toml -j 10 --record`` from ``make signoff`` at
+commit 733f4b9, judged lane-rev03-3, the lane of revision 0x03 (run record
+"Layouts of revision 0x03"). Its lines from the report:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 58 s
+   PASS  ir           2 of 2 items passed, 320 s
+   PASS  drc          3 of 3 items passed, 324 s
+   PASS  mutants      2 of 2 items passed, 348 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS peu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The table compares it with run 6 on lane-route-6.
+
+.. table:: Lane sign-off, run 7 against run 6
+
+   ================================  ======================  ======================
+   Figure                            Run 7 (revision 0x03)   Run 6 (release 1.2)
+   ================================  ======================  ======================
+   setup slack, worst (func, SS)     +102.9 ps               +117.3 ps
+   hold slack, worst                 +12.3 ps                +14.4 ps
+   static drop, VDD / VSS            0.68% / 0.69% of 0.75%  0.53% / 0.50% of 0.75%
+   power, workload at SS             42.5 mW                 42.5 mW
+   cell area                         2,813.2 um2             2,824.7 um2
+   coverage, lines / branches        99.54% / 98.97%         99.54% / 98.96%
+   mutants, all / control            30 of 30, 20 of 20      30 of 30, 20 of 20
+   ================================  ======================  ======================
+
+The worst setup path is ``u_query.pending_rows[0]`` into ``pending_low[15]``. Capture
+now times ``scan_en``, whose slack items passed at every corner. The drop is estimated
+on the SRAMs' stated power, and its worst points, VDD at ``clkbuf_leaf_23_clk`` and
+VSS at ``clkbuf_leaf_25_clk``, stand on the rows just above the dictionary macros. The
+first sign-off of this lane's layouts, on lane-rev03-1, failed the drop on VSS with
+0.99%, and the grid was mended for it (run record "Layouts of revision 0x03", section
+2.3).

@@ -627,3 +627,50 @@ two extractions, with 1.7 ps from the port budget's reference register
 check searched the functional and capture modes and passed. The structure and
 equivalence checks passed with the 585 spare cells and the revision ties in the
 netlist. The only mutant survivor is mutant 25, equivalent as before.
+
+Run 10
+======
+
+Run 10, ``signoff run signoff/peu.toml -j 10 --record`` from ``make signoff`` at commit
+733f4b9, judged top-rev03-9, the top of revision 0x03, with lane sign-off run 7's
+report for the levels check (run record "Layouts of revision 0x03"). Its lines from
+the report:
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed, 94 s
+   PASS  slack        54 of 54 items passed, 152 s
+   PASS  ir           2 of 2 items passed, 680 s
+   PASS  mutants      2 of 2 items passed, 1058 s
+   PASS  drc          3 of 3 items passed, 1289 s
+   SIGNOFF PASS peu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. table:: Main figures of run 10 against release 1.2's run 9
+
+   ================================  ======================  ======================
+   Figure                            Run 10 (revision 0x03)  Run 9 (release 1.2)
+   ================================  ======================  ======================
+   setup slack, worst (func, SS)     +9.0 ps                 +24.7 ps
+   hold slack, worst                 +3.5 ps (capture, FF)   +8.0 ps (capture, FF)
+   hold slack, worst (func, FF)      +13.5 ps                +12.8 ps
+   setup slack, capture (SS)         +748.5 ps               +620.9 ps
+   port skew at SS, ``clk``          17.8 ps                 15.1 ps
+   static drop, VDD / VSS            1.94% / 1.92% of 2.25%  1.94% / 1.92% of 2.25%
+   power, workload at SS             345.9 mW                345.7 mW
+   throughput                        8.4836 G values/s       8.4836 G values/s
+   cells at synthesis                20,343                  20,368
+   cell area                         6,716 um2               6,785 um2
+   coverage, lines / branches        99.72% / 99.33%         99.72% / 99.32%
+   mutants, all / control            29 of 30, 20 of 20      29 of 30, 20 of 20
+   ================================  ======================  ======================
+
+The worst setup path is ``in_lane[0]`` into ``u_ingress.head_open`` (+9.0 ps at SS,
++8.0 ps in the flow's report and +5.9 ps in flat-10). The worst hold is capture's
+``rst_n`` into the core's reset synchronizer at FF (+3.5 ps), behind its delay cell.
+Capture now times ``scan_en`` against both clocks, and its slack items passed at every
+corner; the constraints check found every endpoint bounded and the exceptions check
+every exception matched. The crossings check searched the functional and capture modes
+and passed. The only mutant survivor is mutant 25 (``rtl/peu_unpack.sv:246``,
+``u_lane2.u_unpack.code_set`` inverted), the equivalent survivor of earlier runs;
+sign-off's draw held no mutant of the refused bit or of the reset ahead of ingress.
+DRC ran the sample of windows, with no marker in a judged rule.
