@@ -20,10 +20,12 @@ of both revisions.
 The change is made in metal alone on release 1.2's routed databases (lane-route-6 and
 top-spares-9, as make rebuilds them). No cell is added, removed, moved or resized at
 either level, fill and taps included. Only pins of spare cells, and the input pins of
-the loads that the patch takes over, change nets. Release 1.2's RTL, bench, cases,
-constraints and layout scripts are not edited, so ``make signoff`` still builds and
-signs off release 1.2. The RTL, model, case generator and bench of revision 0x02 are
-patches in ``eco/rev02/``, which make applies to a copy in ``build/rev02/source/``.
+the loads that the patch takes over, change nets. The RTL, model, case generator and
+bench of revision 0x02 are patches in ``eco/rev02/``, which make applies to a copy in
+``build/rev02/source/``. The ECO and its make targets run at commit 6792e1a (release
+1.3), where ``make signoff`` builds release 1.2 and ``make signoff-rev02`` the ECO.
+Main's sources now hold revision 0x02's function and build revision 0x03, so main's
+Makefile does not include the ECO's make files.
 
 2 Lane patch
 ============
