@@ -146,6 +146,9 @@ layouts (lane-rev03-3 and top-rev03-9, unchanged), ran lane sign-off run 7, the
 project's own checks with flat-10, and top sign-off run 10, in 29 minutes. Both levels
 give SIGNOFF PASS (``runs/signoff_lane.rst``, ``runs/signoff_top.rst``).
 
+CI, ``.ci/run`` on a fresh clone of 8ff55e7 with an empty home folder and
+``CI_THREADS=8``, passed 15 steps of 15 in 8 minutes 46 seconds.
+
 4 Not done or not checked
 =========================
 
