@@ -267,15 +267,11 @@ Reset          Outcome when asserted alone
 =============  ======================================================================
 ``rst_n``      Ingress, gearboxes, dispatch, lanes, merger and registers return to
                reset, and ``in_ready`` and ``out_valid`` are low. The register front
-               end keeps running. A request that the core has not acknowledged waits
-               without ``reg_ack`` and is performed after the reset, except that a
-               push raised before the reset pushes nothing (the interface
-               specification, section 10). A request that the core has acknowledged
-               completes with the read data captured at the acknowledge, and a
-               write's effect is cleared with the rest of the core. The core takes no
-               register request for 63 core cycles from the first edge at which it
-               works. The dictionary, program and bank memories are not cleared, so the
-               source reloads what it uses.
+               end keeps running. Requests in flight have the outcomes of the
+               interface specification, section 10. The core takes no register
+               request for 63 core cycles from the first edge at which it works. The
+               dictionary, program and bank memories are not cleared, so the source
+               reloads what it uses.
 ``reg_rst_n``  ``reg_ack`` is low and the core sees no request. The core and its
                traffic keep running. A request that the master holds across the reset
                is passed on after it and performed once. If the core has already
