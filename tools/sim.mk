@@ -30,7 +30,7 @@ sim_verdict     = status=$${PIPESTATUS[0]}; \
 # Source list
 # ---------------------------------------------------------------
 
-sim-list-check: cases
+sim-list-check:
 	@missing="$(filter-out $(SIM_LISTED),$(wildcard rtl/*.sv tb/models/*.v))"; \
 	if [ -n "$$missing" ]; then echo "$(SIM_LIST) lacks: $$missing"; exit 1; fi
 	@if [ -z "$(SIM_TESTS)" ]; then echo "no bench runs found in designs/peu.json"; exit 1; fi
