@@ -14,7 +14,7 @@
     "top": "peu_tb",
     "files": ["tb/models/*.v", "tb/peu_tb.sv"],
     "inc": [],
-    "data": ["build/cases"],
+    "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=likes", "+test=patterns", "+test=loads", "+test=descriptors",
                  "+test=short", "+test=stall", "+test=counters", "+test=core_reset", "+test=reg_reset",

@@ -10,7 +10,7 @@
     "top": "peu_tb",
     "files": ["rtl/*.sv", "tb/models/*.v", "tb/peu_tb.sv"],
     "inc": [],
-    "data": ["build/cases"],
+    "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": ["+test=workload", "+test=likes", "+test=patterns", "+test=loads", "+test=descriptors",

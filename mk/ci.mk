@@ -92,15 +92,15 @@ ci-summary:
 ci-designs:
 	$(call ci_command,designs,2,$(CI_MAKE) designs)
 
-# This revision's cases, checked against the locked ones, with the check's failing cases
+# The generator's cases against tests/cases, with the check's failing cases
 ci-cases:
 	$(call ci_command,cases,5,$(CI_MAKE) test-cases)
 
 # Coverage counts every bench run together: 90% of lines and of branches at each level
-ci-lane-function: ci-designs ci-cases
+ci-lane-function: ci-designs
 	$(call ci_signoff,lane-function,50,signoff/peu_lane.toml -j $(CI_THREADS) --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage$(ci_comma)mutants)
 
-ci-top-function: ci-cases
+ci-top-function:
 	$(call ci_signoff,top-function,50,signoff/peu.toml -j $(CI_THREADS) --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage$(ci_comma)mutants)
 
 # ---------------------------------------------------------------

@@ -12,7 +12,7 @@ SIGNOFF_LOG     := $(BUILD)/signoff_all
 # Lane first: the top's levels check reads the lane's passing report
 signoff: signoff-lane signoff-checks signoff-top
 
-signoff-lane: designs test-cases
+signoff-lane: designs
 	$(MAKE) --no-print-directory layout
 	@mkdir -p $(SIGNOFF_LOG)
 	signoff run signoff/peu_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(SIGNOFF_LOG)/peu_lane.log
@@ -20,6 +20,7 @@ signoff-lane: designs test-cases
 
 # The project's own checks of what the command does not judge
 signoff-checks: signoff-lane
+	$(MAKE) --no-print-directory test-cases
 	$(MAKE) --no-print-directory check-cells \
 	    CELL_CHECK_LANE="$(LANE_DIR)/final/peu_lane.v $(LANE_DIR)/final/peu_lane.def" \
 	    CELL_CHECK_TOP="$(TOP_DIR)/final/peu.v $(TOP_DIR)/final/peu.def"

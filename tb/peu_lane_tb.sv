@@ -448,6 +448,7 @@ module peu_lane_tb;
       case (op)
         1:       value_bit = prior_bit & result;
         2:       value_bit = prior_bit | result;
+        3:       value_bit = prior_bit & ~result;
         default: value_bit = result;
       endcase
       word[r % 64] = value_bit;

@@ -119,7 +119,7 @@ module peu_tb;
   // ===============================================================
 
   string       test_name     = "";
-  string       case_folder   = "build/cases";
+  string       case_folder   = "tests/cases";
   string       case_path     = "";
   int          errors        = 0;
   longint      cycle         = 0;

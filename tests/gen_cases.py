@@ -28,13 +28,11 @@ ALPHABET        = b"abcd"
 # ---------------------------------------------------------------
 
 class Case:
-    revision = model.REVISION
-
     def __init__(self, name, seed, summary, pattern_chars):
         self.name = name
         self.summary = summary
         self.rng = random.Random(seed)
-        self.model = model.Peu(pattern_chars, self.revision)
+        self.model = model.Peu(pattern_chars)
         self.pattern_chars = pattern_chars
         self.figures = []
         self.lines = []
@@ -320,11 +318,11 @@ def pace_lane(schedule, lane, origin, groups):
 
 
 # ---------------------------------------------------------------
-# Directed blocks of revision 0x02
+# Directed blocks of operation 3
 # ---------------------------------------------------------------
 # A directed block adds operation 3 groups to a case. It draws from its own seed and
-# writes the staging registers back at its end, and its expected words are marked
-# too, so that every line outside the blocks is the one that revision 0x01 gives.
+# writes the staging registers back at its end, so that the lines outside the blocks
+# do not depend on them.
 
 DIRECTED_BEGIN    = "# begin directed %s"
 DIRECTED_END      = "# end directed %s"
@@ -1500,9 +1498,7 @@ def main(arguments=None):
     parser.add_argument("cases", nargs="*", default=sorted(CASES))
     parser.add_argument("--out", required=True)
     parser.add_argument("--pattern-chars", type=int, default=model.PATTERN_CHARS)
-    parser.add_argument("--revision", type=lambda text: int(text, 0), default=model.REVISION)
     options = parser.parse_args(arguments)
-    Case.revision = options.revision
 
     os.makedirs(options.out, exist_ok=True)
     print("%-12s %8s %7s %6s %6s %10s" % ("case", "lines", "beats", "access", "words", "cycles"))
