@@ -149,7 +149,44 @@ give SIGNOFF PASS (``runs/signoff_lane.rst``, ``runs/signoff_top.rst``).
 CI, ``.ci/run`` on a fresh clone of 8ff55e7 with an empty home folder and
 ``CI_THREADS=8``, passed 15 steps of 15 in 8 minutes 46 seconds.
 
-4 Not done or not checked
+4 Cases and lane testbench
+==========================
+
+At commit 237bca2 the cases in ``tests/cases`` and the lane testbench are revision
+0x03's locked ones, and the bench reads ``tests/cases`` again. The RTL, constraints
+and layouts are those of section 3, so no layout or sign-off run was made. The runs
+below were made at 237bca2 on the RTL.
+
+.. table:: Bench runs on tests/cases
+
+   ==================================  ==========================================
+   Run                                 Result
+   ==================================  ==========================================
+   ``make test-cases``                 11 of 11 case files equal to the
+                                       generator's output; fails on its three
+                                       copies (ID read, missing file, short file)
+   ``python3 tests/test_model.py``     41 tests pass in 16 s, among them the case
+                                       files against the model and the generator
+   ``make sim-verilator-all``          12 passed, 0 failed
+   ``make sim-all`` (four-state)       12 passed, 0 failed, in 19 s
+   lane testbench, Verilator           examples, random, switch, rate, gaps and
+                                       reset pass (rate: 3968 cycles)
+   ==================================  ==========================================
+
+A run of the bench without ``+cases`` reads ``tests/cases`` (``registers`` passes with
+``build/cases`` removed, and fails with ``+cases=build/cases`` on the missing file).
+The workload run gives 8000.000 values per 1000 cycles in both simulators, as at
+733f4b9. The lane testbench was built by hand with the simulator's command, since no
+make target runs it.
+
+CI, ``.ci/run`` on a fresh clone of 4005b05 (the README after 237bca2) with an empty
+home folder and ``CI_THREADS=8``, passed 15 steps of 15 in 8 minutes 1 second. Its
+function runs read ``tests/cases``: lane bench 15 of 15 items, coverage 99.54% of lines
+and 98.97% of branches, mutants 100%; top bench 16 of 16 items, coverage 99.72% and
+99.33%, mutants 96.7% (29 of 30, mutant 25 equivalent as before) and control mutants
+100%, the figures of sign-off runs 7 and 10.
+
+5 Not done or not checked
 =========================
 
 * top-rev03-1 to -8 show the final setup moving by tens of ps between runs whose
@@ -157,3 +194,5 @@ CI, ``.ci/run`` on a fresh clone of 8ff55e7 with an empty home folder and
   The fixes above remove the causes found, not the variance.
 * top-rev03-1, -3 and -4 were stopped at their reports, and their overflow and router
   markers were not read.
+* No make target or CI step runs the lane testbench; its six runs of section 4 were
+  built and run by hand.
